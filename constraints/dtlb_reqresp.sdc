@@ -37,9 +37,15 @@ set outside [at_mean_arrival core_clk]
 # Requests from the load-store unit
 # ----------------------------------------------------------------------------
 # req_ and resp_ run straight to the top's ports next to this partition, so
-# they take the top's port budgets unchanged.
+# they take the top's maximum port budgets unchanged. The minimum is the
+# top's 0 ps less what the top adds on the way: its capture clock runs
+# through the H-tree (135 ps at SS, late-derated 5%) before this pin, which
+# this level's clock does not see, and the top keeps plain wires on these
+# ports. Hold is padded here, at the S0 registers that capture the request,
+# and not in the top. Run T3b needed 30 to 50 ps per bit at the top; -30 ps
+# here with the 10 ps hold margin covers that.
 set_input_delay  {*}$outside -max 587 [get_ports {req_valid* req_va* req_asid* req_vmid* req_user*}]
-set_input_delay  {*}$outside -min 0   [get_ports {req_valid* req_va* req_asid* req_vmid* req_user*}]
+set_input_delay  {*}$outside -min -30 [get_ports {req_valid* req_va* req_asid* req_vmid* req_user*}]
 set_output_delay {*}$outside -max 587 [get_ports req_ready*]
 set_output_delay {*}$outside -min 0   [get_ports req_ready*]
 

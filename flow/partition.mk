@@ -62,6 +62,14 @@ export POST_CTS_TCL            = $(FLOW_SCRIPTS)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING  = 1
 export HOLD_SLACK_MARGIN       = 10
 
+# Repair with margin. Run R2 lost 12 ps of bank setup from the global route
+# to the routed database, run R4 lost 40 ps of reqresp setup, and the bank's
+# routed database left two pins 1% over the FF slew limit. Each level sets
+# SETUP_SLACK_MARGIN to its own step (ps); slew and capacitance are repaired
+# 10% below their limits.
+export SLEW_MARGIN             = 10
+export CAP_MARGIN              = 10
+
 # ----------------------------------------------------------------------------
 # Routing and finishing
 # ----------------------------------------------------------------------------

@@ -55,9 +55,19 @@ modes     = ["shift"]
 output_ns = [0.0, 4.000]
 load_ff   = 10.0
 
+# The request inputs' minimum takes in the top's capture clock through the
+# H-tree, so that hold is padded here at the S0 registers (constraints file)
 [[timing.port]]
 name      = ["req_*"]
-modes     = ["func", "shift"]
+modes     = ["func"]
+input_ns  = [-0.030, 0.587]
+output_ns = [0.0, 0.587]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["req_*"]
+modes     = ["shift"]
 input_ns  = [0.0, 0.587]
 output_ns = [0.0, 0.587]
 driver    = "BUFx4_ASAP7_75t_L"

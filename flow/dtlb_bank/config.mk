@@ -31,3 +31,10 @@ export CORE_ASPECT_RATIO       = 2.04
 # The platform ships no layout of the SRAM. Its cell stays empty in the GDS,
 # and sign-off reads it as a black box.
 export GDS_ALLOW_EMPTY         = fakeram_32x46
+
+# ----------------------------------------------------------------------------
+# Repair margin
+# ----------------------------------------------------------------------------
+# Setup is repaired 20 ps beyond zero after the tree and at global
+# routing: routed setup fell 12 ps below the global route in run R2.
+export SETUP_SLACK_MARGIN      = 20

@@ -25,3 +25,10 @@ export SDC_FILE                = $(PROJECT_ROOT)/constraints/dtlb_reqresp.sdc
 # overflowed, with M5 at 35%. Square, they are 69% and 50%.
 export CORE_UTILIZATION        = 50
 export CORE_ASPECT_RATIO       = 1.0
+
+# ----------------------------------------------------------------------------
+# Repair margin
+# ----------------------------------------------------------------------------
+# Setup is repaired 40 ps beyond zero after the tree and at global
+# routing: routed setup fell 40 ps below the global route in run R4.
+export SETUP_SLACK_MARGIN      = 40

@@ -22,6 +22,29 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 
+# One more strap pair across the middle of each SRAM. The regular pitch puts
+# a strap near either end of the SRAM's 6 um supply bars, and the bank's
+# worst drop (0.524% in run R2) sat at the middle of SRAM copy A, 2.8 um
+# along the bars from either strap. The SRAMs stand in one column, so one
+# pair serves them all.
+set macro_x {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+}
+if {[llength $macro_x]} {
+    set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
+    set core_x [[[ord::get_db_block] getCoreArea] xMin]
+    foreach x [lsort -unique -integer $macro_x] {
+        # The pair's VDD strap left of the middle, its VSS strap right of it
+        set offset [expr {($x - $core_x) / double($dbu) - 0.12 - 0.036}]
+        add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
+            -offset [format %.3f $offset] -number_of_straps 1
+    }
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
