@@ -1,0 +1,622 @@
+.. ============================================================================
+.. integration.rst  Placement, timing, clock, power and test of dtlb_top
+.. ============================================================================
+
+================================
+Timbales-DTLB integration notes
+================================
+
+1 Design
+========
+
+Timbales-DTLB is delivered as one hard block, dtlb_top, on an L-shaped die
+whose missing north-east quarter holds the neighbouring L1D tag array. The
+block contains four copies of the bank partition dtlb_bank, one
+request/response partition dtlb_reqresp and the top's own logic (AHB-Lite
+slave, clock domain bridge, maintenance and L2 TLB interface). It runs on
+core_clk at 1,067 ps and fabric_clk at 4,000 ps, is fed from a bump array
+over the whole L, and has twelve scan chains. Ports and protocols are
+specified in doc/interface.rst.
+
+Coordinates are in um from the lower-left corner of the bounding box, with
+the block in R0. Every figure names the run that made it (runs/README.rst):
+R2 for the bank, R4 for reqresp, T3b for the top and F2 for flat timing
+across the levels. The design is not signed off yet. Section 9 lists what
+is open.
+
+2 Outline and placement
+=======================
+
+2.1 Die outline
+---------------
+
+The die is an L in a 233.28 by 233.28 um bounding box, derived from the
+partition sizes by flow/dtlb_top/outline.tcl as set out in doc/spec.rst
+(Die outline). The following table gives its vertices, counter-clockwise
+from the origin.
+
+======== ========== ==========
+Vertex   x (um)     y (um)
+======== ========== ==========
+1        0.000      0.000
+2        233.280    0.000
+3        233.280    116.640
+4        116.640    116.640
+5        116.640    233.280
+6        0.000      233.280
+======== ========== ==========
+
+The notch is the square from (116.640, 116.640) to (233.280, 233.280). Its
+two inner edges are called the notch's west edge (x = 116.640) and the
+notch's south edge (y = 116.640), and they meet at the inner corner. The
+core is the same L inset by 1.080 um, and its rows stop at the notch. In
+the final database of T3b the notch holds no cell and no wire, and it is
+obstructed on M1 to M9 and Pad.
+
+2.2 Partitions
+--------------
+
+Every partition is placed and locked by flow/dtlb_top/partitions.tcl at the
+origin that outline.tcl computes. The following table gives their boxes in
+the final database of T3b and the x of each core_clk pin, which lies on the
+edge that faces the spine.
+
+=========== ============ ====== ===================== ===================== ============
+Instance    Master       Orient Lower left (um)       Upper right (um)      core_clk x
+=========== ============ ====== ===================== ===================== ============
+u_bank0     dtlb_bank    MX     (4.320, 116.640)      (55.832, 219.644)     27.117
+u_bank1     dtlb_bank    MX     (60.480, 116.640)     (111.992, 219.644)    83.277
+u_bank2     dtlb_bank    R0     (120.960, 2.160)      (172.472, 105.164)    143.757
+u_bank3     dtlb_bank    R0     (177.120, 2.160)      (228.632, 105.164)    199.917
+u_reqresp   dtlb_reqresp R0     (19.872, 12.960)      (112.057, 105.145)    65.997
+=========== ============ ====== ===================== ===================== ============
+
+Banks 0 and 1 hang above the spine mirrored and banks 2 and 3 stand below
+it, so the pins of every bank face the spine. The spine runs the full width
+from y = 105.164 to 116.640 um (11.476 um). The other channels are 4.648 um
+between the banks of a pair and 8.903 um between reqresp and bank 2. In
+T3b the top's own cells stand along the south edge, west of reqresp, in the
+spine and in the channel between reqresp and bank 2.
+
+2.3 Pins
+--------
+
+flow/dtlb_top/pins.tcl places every signal port with place_pin, because
+the stock pin placer does not handle the rectilinear die. Ports that reach
+a partition pin are ordered along the edge like those pins, so their wires
+do not cross. The following table gives the pins of T3b by edge. From and
+to are pin centres along the edge.
+
+============ ============= =========================================== ====================== ===== =====
+Edge         Edge at       Ports                                       From, to (um)          Layer Count
+============ ============= =========================================== ====================== ===== =====
+West         x = 0         req\_, all six ports                        y 14.316, 104.076      M4    297
+West         x = 0         req\_, all six ports                        y 14.032, 103.632      M6    153
+Notch west   x = 116.640   resp\_ of ports 0 to 3                      y 120.684, 156.588     M4    196
+Notch south  y = 116.640   resp\_ of ports 4 and 5                     x 120.684, 156.588     M5    98
+South        y = 0         ahb\_                                       x 21.900, 48.012       M5    82
+South        y = 0         refill\_                                    x 48.396, 83.532       M5    110
+South        y = 0         miss\_                                      x 83.916, 103.596      M5    62
+South        y = 0         fabric_clk, fabric_rst_n, core_rst_n,       x 103.884, 104.844     M5    4
+                           scan_en, in this order
+South        y = 0         scan_in[0] to scan_in[11]                   x 105.228, 108.780     M5    12
+South        y = 0         scan_out[0] to scan_out[11]                 x 109.068, 112.620     M5    12
+South        y = 0         core_clk                                    x 116.604              M5    1
+============ ============= =========================================== ====================== ===== =====
+
+The north and east edges of the L carry no pins. The request ports lie
+beside reqresp's west edge, and the result ports within 40 um of the inner
+corner, with the first 4 um of each notch edge left free. core_clk sits
+alone at the middle of the south edge, at the foot of the channel that
+takes the clock trunk up to the spine.
+
+Pins use every second routing track and reach 0.192 um in from the edge.
+The following table gives their shapes.
+
+===== ================ =============== ===========
+Layer Direction        Pin (um)        Slot pitch
+===== ================ =============== ===========
+M4    horizontal       0.192 by 0.024  0.096 um
+M5    vertical         0.024 by 0.192  0.096 um
+M6    horizontal       0.192 by 0.032  0.128 um
+===== ================ =============== ===========
+
+The partitions route on M2 to M5. The top routes signals on M2 to M7 and
+the core_clk H-tree on M6 and M7, and carries its power mesh on M8 and M9.
+
+3 Views
+=======
+
+3.1 Corners
+-----------
+
+Timing is closed at SS and checked for hold at FF, with 5% OCV derates on
+cells and nets, 10% on the SRAM (whose kit view is typical only), and 32 ps
+setup and 8 ps hold uncertainty. The following table gives the corners of
+the kit's Liberty files.
+
+====== ============ ========= ============= =========================================
+Corner View suffix  Supply    Temperature   Used for
+====== ============ ========= ============= =========================================
+SS     \_slow       0.63 V    100 C         Setup, port budgets, clock latency targets
+TT     \_typ        0.70 V    25 C          Power and clock slew in sign-off
+FF     \_fast       0.77 V    0 C           Hold
+====== ============ ========= ============= =========================================
+
+3.2 Partition views
+-------------------
+
+Each partition is handed to the top as an abstract LEF and one Liberty
+timing model per corner. flow/scripts/write_views.tcl writes them from the
+partition's final database with the flow's extracted SPEF, one corner per
+session, so that a fast view never takes the slow clock-to-output. The
+clock is propagated through the partition's own tree, so every arc
+includes its insertion, and the SDC is read without set_driving_cell and
+with a source latency of 0. The abstract blocks M1 to M5 over the
+partition. The following table gives the partition abstracts of R2 and R4.
+
+============ ================ ================================================= ==============================
+Master       Size (um)        Signal pins                                       Power pins
+============ ================ ================================================= ==============================
+dtlb_bank    51.512 x 103.004 North edge (the spine edge in R0) on M3 and M5    10 VDD and 10 VSS straps on M5
+dtlb_reqresp 92.185 x 92.185  req\_ on the west and resp\_ on the east edge on  17 VDD and 17 VSS straps on M5
+                              M2 and M4, lookup\_, result\_ and core_clk on the
+                              north edge on M3 and M5, the top's buses, reset
+                              and scan on the south edge on M5
+============ ================ ================================================= ==============================
+
+The views are built by make targets and are not kept in the repository.
+``make handoff`` builds the views of every level for integration from the
+final databases in build/flow. ``make bank-views``, ``make reqresp-views``
+and ``make top-handoff-views`` write one level's flow views next to its
+results (LEF and the slow, typical and fast Liberty). The top of T3b was
+placed and routed on the bank's views of R2 and on reqresp's views of its
+clock tree database (run R3), and signed off with the final views of R2 and
+R4.
+
+The flow has changed since these runs in ways that alter the views. The
+bank's grid has one more M5 strap pair across its SRAM column, reqresp
+pads request hold itself (section 4.2), and both partitions now repair
+setup with a margin (bank 20 ps, reqresp 40 ps).
+
+3.3 Top views
+-------------
+
+The top's own views are written the same way, each corner with the
+partitions' views of that corner. The following table lists the files of
+the top.
+
+================= =============================================================
+File              Contents
+================= =============================================================
+dtlb_top.lef      Abstract, 233.28 x 233.28 um, VDD and VSS up to the M9 straps
+dtlb_top_slow.lib Timing model at SS (also \_typ and \_fast)
+6_final.def       Routed database with the L-shaped DIEAREA
+6_final.gds       Layout with the partitions' GDS merged in
+================= =============================================================
+
+Note that the abstract LEF is a rectangle that obstructs the whole bounding
+box on every layer, the notch included, and that the resp\_ pins on the
+notch edges lie inside that obstruction. The notch must be cut out of the
+obstruction, or the DEF used, before the tag array is placed. The kit has no
+layout of the SRAM macro fakeram_32x46, so its eight instances are empty
+cells in the GDS and the macro's layout must be supplied by the chip. The
+clock-tree-path attributes of the top's Liberty view (144.8 to 203.3 ps at
+SS, T3b) lie near the partition pin arrivals and well below the register
+arrival of 425.8 ps, so chip clock balancing should use the register
+arrivals of section 5.2.
+
+4 Timing budgets
+================
+
+4.1 Top ports
+-------------
+
+The top's port budgets are the specification's, locked in
+signoff/dtlb_top.limits.toml and applied by constraints/dtlb_top.sdc. Every
+delay counts from the mean arrival of its clock at the block's own
+registers (at_mean_arrival), which T3b's sign-off gives as 425.8 ps after
+the core_clk pin at SS and 275.0 ps at FF, and 187.8 ps and 114.1 ps after
+the fabric_clk pin. The chip's clock tree must treat each clock pin as a
+sink with that insertion. The following table gives the budgets of
+functional mode.
+
+================================ ========== ======== ======== =================================
+Ports                            Clock      Max (ps) Min (ps) Drive and load
+================================ ========== ======== ======== =================================
+req\_ in, req_ready out          core_clk   587      0        BUFx4 on inputs, 10 fF on outputs
+resp\_ out                       core_clk   373      0        5 fF
+miss\_ out, miss_ready in        core_clk   533      0        BUFx4, 10 fF
+refill\_ in, refill_ready out    core_clk   480      0        BUFx4, 10 fF
+ahb\_ both ways                  fabric_clk 2,000    0        BUFx4, 10 fF
+core_rst_n in                    core_clk   500      0        BUFx4
+fabric_rst_n in                  fabric_clk 500      0        BUFx4
+scan_en and the other scan ports core_clk   500      0        BUFx4, 10 fF
+scan_in[1], scan_out[1]          fabric_clk 500      0        BUFx4, 10 fF
+================================ ========== ======== ======== =================================
+
+In functional mode scan_en is held at 0 by case analysis. In shift mode
+(constraints/dtlb_top_shift.sdc) both clocks run at 10,000 ps, scan_en is
+held at 1, and every port has a maximum of 4,000 ps and a minimum of 0 ps.
+The crossings between core_clk and fabric_clk are bounded to one core
+period (1,067 ps in func, 10,000 ps in shift) with clock latency ignored,
+and are not checked for hold.
+
+4.2 Partition budgets
+---------------------
+
+The split of each boundary path between sender, transport and receiver is
+derived in doc/spec.rst (Partition budgets). Each partition's SDC counts
+from the mean arrival at its own registers. Bank max delays are taken at
+bank 3 and min delays at the nearest bank. The following table gives the
+functional budgets of constraints/dtlb_bank.sdc and dtlb_reqresp.sdc.
+
+============ ================================================= ==== ======== ======== ==========================
+Level        Ports                                             Dir  Max (ps) Min (ps) Note
+============ ================================================= ==== ======== ======== ==========================
+dtlb_bank    lookup\_                                          in   600      30       From reqresp
+dtlb_bank    maint\_                                           in   600      30       Held by the top
+dtlb_bank    core_rst_n, scan_en, scan_in                      in   600      30
+dtlb_bank    result\_                                          out  885      0        To reqresp's crossbar
+dtlb_bank    entry\_                                           out  885      0        To the top
+dtlb_bank    scan_out                                          out  885      0
+dtlb_reqresp req\_ (not req_ready)                             in   587      -30      Hold padded at S0
+dtlb_reqresp req_ready                                         out  587      0
+dtlb_reqresp resp\_                                            out  373      0
+dtlb_reqresp lookup\_                                          out  835      0        To bank 3
+dtlb_reqresp result\_                                          in   450      30       Not registered
+dtlb_reqresp miss\_ (not miss_credit), reserve_ack,             out  500      0
+             reserve_dropped
+dtlb_reqresp miss_credit, refill\_, reserve_valid, reserve_op,  in   500      30
+             reserve_bank
+dtlb_reqresp core_rst_n, scan_en, scan_in                      in   500      30
+dtlb_reqresp scan_out                                          out  500      0
+============ ================================================= ==== ======== ======== ==========================
+
+reqresp's req\_ minimum takes in the top's capture clock through the
+H-tree, so that hold is padded at reqresp's S0 registers and the top keeps
+plain wires on those ports. R4 was built with the earlier minimum of 0 ps.
+In the shift SDCs (dtlb_bank_shift.sdc and dtlb_reqresp_shift.sdc) core_clk
+runs at 10,000 ps, scan_en and scan_in have a maximum of 4,000 ps and a
+minimum of 30 ps, scan_out a maximum of 4,000 ps, and the functional ports
+keep their functional budgets, except that reqresp's req\_ minimum stays at
+0 ps.
+
+4.3 Checks
+----------
+
+Each level's sign-off (``signoff run signoff/<level>.toml``) times that
+level alone against its own SDC in both modes at SS, TT and FF, with the
+top reading the partitions through their views. Flat timing
+(``make flat-timing``, scripts/flat_timing.tcl) reads every level's final
+netlist and SPEF together in four sessions (func and shift, SS and FF),
+and compares the flat arrival at each partition pin with the budget in that
+partition's SDC. ``make clock-tree`` measures the H-tree and the skew
+across the hierarchy. The following table gives the latest results.
+
+================================== ============================================================ =========
+Check                              Result                                                       Run
+================================== ============================================================ =========
+Bank sign-off, setup and hold      Output setup -1.7 ps on result_ppn[49], hold +3.6 ps          R2
+reqresp sign-off, setup and hold   Setup -104.6 ps at SS (result_hit[1] to the miss queue),     R4
+                                   output setup -16.1 ps on lookup_asid[21], hold +1.0 ps
+Top sign-off on the views          Setup -46.1 ps at SS (maint_ppn[22] to bank 3), hold +3.3 ps  T3b
+Flat, func SS                      Setup -249.1 ps, TNS -44,001 ps, hold +15.6 ps               F2
+Flat, func FF                      Setup +24.0 ps, hold -8.5 ps (top inputs into req\_)         F2
+Flat, shift SS and FF              Hold +11.8 ps at SS, -9.3 ps at FF (top inputs into req\_)    F2
+lookup\_ into the banks            At most 336 ps against 600 ps                                F2
+result\_ into reqresp              At most 169 ps against 450 ps                                F2
+maint\_ into banks 2 and 3         858 and 967 ps against 600 ps                                F2
+resp\_ out of the block            785 ps against 373 ps                                        F2
+Inter-partition hold at FF         Worst +1.3 ps (bank 1 entry\_), every path passes            F2
+================================== ============================================================ =========
+
+The budgets that fail cross the congested inner corner, where the buses to
+banks 2 and 3, the resp\_ wires and the H-tree all pass (run T3).
+
+5 Clocks
+========
+
+5.1 core_clk H-tree
+-------------------
+
+core_clk runs from its pin on the south edge through a foot buffer and a
+108.3 um trunk up the channel between reqresp and bank 2 to six branch heads
+in the spine. Five heads each drive one branch through a mid buffer to a tap
+2.5 um into the spine beside a partition's core_clk pin, and the sixth feeds
+the top's own registers. Every branch is about 89 um long from head to tap,
+and short branches reach that length by a detour through their mid buffer.
+The tree buffers are BUFx12f and the wires are on M6 and M7 at minimum
+width. The nets that stay clear of the inner corner have double spacing. The
+following table gives the buffers of T3b.
+
+================== ==================== ====================== ======================
+Branch             Head (um)            Mid (um)               Tap (um)
+================== ==================== ====================== ======================
+u_bank0            (110.54, 110.84)     (67.01, 110.03)        (27.11, 114.35)
+u_bank1            (111.73, 110.84)     (55.03, 111.11)        (83.27, 114.35)
+u_bank2            (112.91, 110.57)     (119.02, 80.06)        (143.75, 107.60)
+u_bank3            (114.10, 110.57)     (156.01, 108.14)       (199.91, 107.60)
+u_reqresp          (115.34, 110.84)     (113.99, 88.97)        (65.99, 107.60)
+Top registers      (116.53, 110.84)     \-                     \-
+================== ==================== ====================== ======================
+
+The foot buffer htree_foot stands at (116.59, 2.57). The top's registers
+hang on a local tree below their head, padded by three BUFx4 and balanced
+between its clock gate groups by five BUFx2.
+
+5.2 Arrival and latency
+-----------------------
+
+Each partition builds its own tree below its core_clk pin, padded ahead of
+its root by flow/scripts/post_cts.tcl until the mean register latency
+reaches 250 ps at SS on placement parasitics. After routing it is 235.7 ps
+in the bank (R2) and 232.8 ps in reqresp (R4) at SS. The following table
+gives, for each partition, the arrival at its tap input and pin (T3b final
+report), its mean latency below the pin (F2 at SS, the partition's own
+sign-off at FF) and its registers' arrival from the core_clk pin (F2). Times
+are in ps.
+
+============ ========== ======== ======== ============ ============ ==================
+Partition    Tap SS     Pin SS   Pin FF   Below SS     Below FF     Registers SS
+============ ========== ======== ======== ============ ============ ==================
+u_bank0      139.5      157.5    112.0    233.7        145.6 (R2)   372.5 to 410.2
+u_bank1      144.7      162.2    115.9    233.6        145.6 (R2)   377.2 to 414.8
+u_bank2      165.4      195.1    143.5    234.9        145.6 (R2)   411.3 to 449.0
+u_bank3      144.8      163.9    117.2    233.7        145.6 (R2)   379.0 to 416.7
+u_reqresp    154.8      183.3    134.6    231.8        146.2 (R4)   399.2 to 433.8
+============ ========== ======== ======== ============ ============ ==================
+
+The top's own 750 core_clk registers arrive at 416.8 to 442.2 ps at SS
+(mean 425.8 ps) and 268.3 to 285.4 ps at FF (mean 275.0 ps), T3b. The
+following table compares the tree with the specification (doc/spec.rst,
+Clock distribution).
+
+============================= ============= =========================================== =======
+Figure                        Limit         Measured                                    Run
+============================= ============= =========================================== =======
+Spread of the partition pins  15 ps         37.6 ps at SS (2.5 ps at the taps after the F2, T3b
+                                            tree, before routing detours)
+Insertion to any register     595 ps        485.7 ps at a bank 2 register               F2
+Skew across the hierarchy     100 ps        76.5 ps over 15,951 registers               F2
+Latency below a partition pin 250 +/- 20 ps 231.8 to 234.9 ps                           F2
+============================= ============= =========================================== =======
+
+Bank 2's branch is the slowest, 37.6 ps behind bank 0's, because its route
+detours around the congested inner corner.
+
+5.3 Rebuilding the tree
+-----------------------
+
+The tree is built from the placed database by query, so it follows any
+change of the floorplan. flow/dtlb_top/pre_cts.tcl sources htree.tcl at the
+start of ``make top-cts``. htree.tcl reads the core_clk pin, the five
+partition clock pins, the spine and the notch, places the foot, heads, taps
+and mid buffers, connects them, and hands the flow's tree builder only the
+top's local net, fabric_clk and the gated nets below them. After a change
+of the outline, partitions or pins, ``make top-place`` and ``make top-cts``
+are run again.
+
+flow/dtlb_top/post_cts.tcl then delays each clock gate group of the top at
+its root to within half a buffer of the latest group, and pads the local
+tree until the top's registers arrive at the partition pins' mean plus
+TOP_PARTITION_LATENCY (250 ps, flow/dtlb_top/config.mk). This value must
+equal the partitions' own padding target. flow/dtlb_top/htree_report.tcl
+writes the tap, pin and register arrivals at SS and FF to
+htree_tree.rpt, htree_cts.rpt, htree_grt.rpt and htree_final.rpt in the
+top's reports.
+
+5.4 fabric_clk and the bridge
+-----------------------------
+
+fabric_clk enters on the south edge at x = 103.884 um and drives an
+ordinary tree built by the flow in the top only. Its 239 registers are the
+AHB-Lite slave and the fabric half of the bridge, and their mean arrival is
+187.8 ps at SS, 140.5 ps at TT and 114.1 ps at FF (T3b sign-off). The two
+clocks are asynchronous. The following table gives the synchronizers, each
+two flops of dtlb_sync in the receiving domain.
+
+======================= ============== ==================================================
+Synchronizer            Clock          Carries
+======================= ============== ==================================================
+u_core_reset_sync       core_clk       core_rst_n
+u_fabric_reset_sync     fabric_clk     fabric_rst_n
+u_request_sync          core_clk       Bridge request, fabric to core
+u_acknowledge_sync      fabric_clk     Bridge acknowledge, core to fabric
+u_core_ready_sync       fabric_clk     Core domain out of reset (STATUS[0])
+======================= ============== ==================================================
+
+The bridge's held command and response fields are qualified by the
+handshake, and sign-off lists them in signoff/dtlb_top.toml (241 crossings
+in T3b). A core command typically completes within 8 fabric_clk cycles
+(doc/interface.rst, Transfer timing).
+
+6 Power
+=======
+
+6.1 Grids
+---------
+
+The block has one supply pair, VDD and VSS, with no switches. The top's
+mesh on M8 and M9 drops through via stacks onto each partition's M5 power
+pins, wherever an M8 strap crosses a pin of its net, and onto the top's own
+rows. The following table gives the grid of each level
+(flow/scripts/pdn.tcl for the partitions, flow/dtlb_top/pdn.tcl for the
+top).
+
+========== ====== ============================================ ========== =============
+Level      Layer  Use                                          Width (um) Pitch (um)
+========== ====== ============================================ ========== =============
+Partitions M1, M2 Cell rails                                   0.018      0.54
+Partitions M5     Vertical straps, the power pins              0.120      5.4 a pair
+dtlb_bank  M4     SRAM supply bars, joined to the M5 straps    \-         \-
+dtlb_top   M1, M2 Cell rails of the top's rows                 0.018      0.54
+dtlb_top   M5     Vertical straps over the top's rows          0.120      10.8 a pair
+dtlb_top   M6, M7 Via stacks only                              \-         \-
+dtlb_top   M8     Horizontal straps, VSS 4 um from VDD         1.600      8.0 a net
+dtlb_top   M9     Vertical straps, VSS 4 um from VDD           1.600      8.0 a net
+========== ====== ============================================ ========== =============
+
+The M5 to M8 stacks hold three rows of cuts, because a stack as tall as
+the 1.6 um M8 strap would draw M6 wider than the deck allows.
+
+6.2 Bumps
+---------
+
+flow/dtlb_top/bumps.tcl places 16 um bump pads on a 40 um pitch for each
+rail, with VSS 20 um from VDD in x and y, wholly inside the L and clear of
+the notch. It writes the bumps to bumps.txt and their feed points to
+power_sources.toml in the top's results. The feed points of a bump lie on
+the M9 strap of its net under its pad, up to four of them, 4 um apart. The
+following table gives the bumps of T3b.
+
+==== ====================== ============================================== ===== ===========
+Rail Columns x (um)         Rows y (um)                                    Bumps Feed points
+==== ====================== ============================================== ===== ===========
+VDD  15.08 to 215.08, 40 um 8, 48 and 88 across the die, and 128, 168 and  27    96
+                            208 for x up to 95.08
+VSS  35.08 to 195.08, 40 um 28, 68 and 108 across the die, and 148 and 188 19    72
+                            for x up to 75.08
+==== ====================== ============================================== ===== ===========
+
+Sign-off takes the feed points as its power sources. They are copied into
+signoff/dtlb_top.toml after each new floorplan, and must match the bumps of
+the database being signed off.
+
+6.3 IR drop and power
+---------------------
+
+The static drop limit of 3% is shared between the levels, because their
+drops add: 2.5% for the top and 0.5% for each partition (doc/spec.rst,
+Power). The following table gives the shares and the measured drops.
+Percentages are of 0.70 V.
+
+============ ====== ======================================== ======================================== =====
+Level        Share  VDD drop                                 VSS drop                                 Run
+============ ====== ======================================== ======================================== =====
+dtlb_top     2.5%   2.19% (15.3 mV) over u_bank2             2.95% (20.7 mV) over u_bank1, fail       T3b
+dtlb_bank    0.5%   0.524% (3.67 mV) at SRAM copy A, fail    0.488% (3.42 mV) at SRAM copy A          R2
+dtlb_reqresp 0.5%   0.374% (2.62 mV)                         0.433% (3.03 mV)                         R4
+============ ====== ======================================== ======================================== =====
+
+Added up, VDD drops 2.71% and VSS 3.44% at a bank, against the 3% of the
+whole. The worst VSS drop of the top lies over bank 1 at (86.1, 168.2),
+midway between VSS bumps, where the notch leaves VSS fewer bumps than VDD.
+Sign-off gives 51.7 mW for the whole block at the workload's activity
+(T3b), of which 50.4 mW is in the partitions. A bank takes 9.87 mW (R2),
+7.33 mW of it in its two SRAMs, each counted with 1.0 mW added, and
+reqresp 10.89 mW (R4).
+
+7 Scan
+======
+
+Every flop is a scan flop with a synchronous reset, and the chains are
+stitched after placement by flow/scripts/scan_stitch.tcl. Within a level,
+each chain runs up and back through strips about 6 um wide at right angles
+to the edge that holds the scan pins, so both of its ends lie on that edge,
+and functional shift pairs such as synchronizer stages stay together in
+order. Chains never mix clock domains. The following table gives the
+chains at the top's ports, from the stitch reports (scan_chains.txt in each
+level's reports). Register names are given without their synthesis suffix.
+
+====== ========= ========== ===== ========================================= ================================= ========
+Chain  Level     Clock      Flops First flop                                Last flop                         Out
+====== ========= ========== ===== ========================================= ================================= ========
+0      dtlb_top  core_clk   750   u_l2_interface.g_miss_entry[1].stored[45] u_maintenance.maint_index[1]      inverted
+1      dtlb_top  fabric_clk 239   u_ahb_slave.invalidate_vmid[4]            u_ahb_slave.entry_vpn[1]          true
+2      u_reqresp core_clk   2,169 reset_n                                   u_miss_queue.marker_asid[8]       inverted
+3      u_reqresp core_clk   2,168 u_miss_queue.marker_asid[13]              u_response_crossbar.resp_ppn[182] true
+4      u_bank0   core_clk   1,357 held_asid[8]                              rst_n                             inverted
+5      u_bank0   core_clk   1,357 u_datapath.result_ppn[28]                 u_tag_cam.g_entry[24].vpn[21]     inverted
+6, 7   u_bank1   core_clk   1,357 as chains 4 and 5                         as chains 4 and 5                 inverted
+8, 9   u_bank2   core_clk   1,357 as chains 4 and 5                         as chains 4 and 5                 inverted
+10, 11 u_bank3   core_clk   1,357 as chains 4 and 5                         as chains 4 and 5                 inverted
+====== ========= ========== ===== ========================================= ================================= ========
+
+Chain c runs from scan_in[c] to scan_out[c]. Chains 2b+4 and 2b+5 are
+chains 0 and 1 of bank b, and chains 2 and 3 those of reqresp, each
+connected straight to the partition's pins without inversion. Out tells
+whether scan_out gives the complement of the data shifted in, which
+follows from the number of flops (each shifts through its QN output) and
+of inverters on the links. The chains hold 16,182 flops in all, and the
+longest takes 2,169 shift cycles, 21.7 us at the 100 MHz shift clock.
+
+In shift mode scan_en is 1, which also opens every clock gate through its
+test enable, and both clocks run at 10 ns. Chain 1 is shifted by
+fabric_clk and every other chain by core_clk. ``make scan-shift-top``
+(scripts/scan_shift.py) traces every chain back from its scan_out in the
+routed top with the partitions' netlists in place and simulates the shift.
+It passed on all twelve chains with no bit wrong (F2), as did
+``make scan-shift-reqresp`` on reqresp's two chains.
+
+8 Resets
+========
+
+core_rst_n and fabric_rst_n are asynchronous, active low, and must be held
+low for at least four cycles of their own clock (doc/interface.rst, Clocks,
+resets and test). Each enters a two-flop synchronizer and is timed there
+like a synchronous input (500 ps input budget). Every flop has a
+synchronous reset, because no ASAP7 scan flop has an asynchronous one. The
+following table gives the reset stages (rtl/dtlb_top.sv, rtl/dtlb_sync.sv).
+
+=================== ========== ============================== =================================================
+Stage               Clock      Register                       Drives
+=================== ========== ============================== =================================================
+1 and 2             core_clk   u_core_reset_sync              partition_rst_n
+3                   core_clk   partition_rst_n                core_rst_n of the five partitions, and core_reset_n
+4                   core_clk   core_reset_n in the top        The top's core logic and the bridge's core half
+4                   core_clk   rst_n (bank), reset_n          Every flop of the partition
+                               (reqresp), on arrival
+1 and 2             fabric_clk u_fabric_reset_sync            AHB-Lite slave and the bridge's fabric half
+=================== ========== ============================== =================================================
+
+Every core flop therefore enters and leaves reset in the same cycle, and
+the core domain's outputs follow core_rst_n within six core_clk cycles,
+both when it falls and when it rises. The fabric domain follows
+fabric_rst_n on the third fabric_clk edge, and ahb_hreadyout stays low until
+then. Either reset may be asserted alone. What each does at the ports, and
+the rule that the L2 TLB is reset with core_rst_n, are in doc/interface.rst
+(Resets and Requests that meet). ``make four-state`` simulates the RTL
+from an unknown state with resets of four cycles, and checks that the
+control outputs are known from the sixth core_clk cycle and the third
+fabric_clk edge on.
+
+9 Open items
+============
+
+The design is not signed off. Every level has a routed database, a GDS and
+a full sign-off report, and the items in the following table are open.
+signoff/pending holds the current list with its figures.
+
+=========================== =================================================================== =======
+Item                        Figure                                                              Run
+=========================== =================================================================== =======
+Bank IR drop                VDD 0.524% against 0.5%                                             R2
+Bank slew                   2 pins over 0.32 ns at FF, worst 0.3226 ns                          R2
+Bank output setup           -1.7 ps on result_ppn[49], 1 of 214 outputs                         R2
+reqresp setup               -104.6 ps at SS on 1,222 of 8,696 endpoints behind the unregistered R4
+                            result\_ inputs, and output setup -16.1 ps on lookup_asid[21]
+reqresp slew                85 pins over 0.32 ns at SS and 95 at FF, worst 0.452 ns             R4
+Top setup                   -46.1 ps on the views and -249.1 ps flat, maint_ppn[22] to bank 3   T3b, F2
+Top slew and capacitance    115 pins over 0.32 ns (worst 0.992 ns at the resp\_ output          T3b
+                            buffers), 26 pins over 92.16 fF (worst 119.6 fF)
+Top routing                 2 spacing violations between resp\_ wires and the notch             T3b
+                            obstruction on M2 and M4 at the notch's west edge
+Top IR drop                 VSS 2.95% against 2.5%                                              T3b
+Flat timing                 Hold -8.5 ps (func FF) and -9.3 ps (shift FF) into reqresp's req\_  F2
+                            pins, maint\_ into bank 3 at 967 ps and resp\_ at 785 ps against
+                            their budgets
+H-tree spread               37.6 ps against 15 ps at SS                                         F2
+Top hold buffers            10.22% of the top's cell area against 8%                            T3b
+Shift budgets               reqresp's req\_ and resp\_ budgets (587 and 373 ps) differ from     F2
+                            the top's 4,000 ps, and the partitions' scan\_ budgets are
+                            exceeded by up to 155 ps
+Top abstract over the notch dtlb_top.lef obstructs the notch on every layer (section 3.3)       T3b
+reqresp shift SDC           req\_ minimum 0 ps against -30 ps in func (section 4.2)             \-
+=========================== =================================================================== =======
+
+Most of the top's items come from congestion at the inner corner of the L,
+which detours the buses to banks 2 and 3, the resp\_ wires and the H-tree
+(run T3). The flow changes of section 3.2 aim at reqresp's setup after
+routing, the top's hold buffers and the bank's IR drop, and no run has
+confirmed them yet.

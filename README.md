@@ -87,7 +87,7 @@ not signed off.
 | flow/ | OpenROAD-flow-scripts configuration and Tcl hooks by level |
 | signoff/ | Sign-off configurations, locked limits and the pending list |
 | scripts/ | The project's own checks and helpers |
-| doc/ | Specification, interface, review table, testbench |
+| doc/ | Specification, interface, review table, testbench, integration notes (doc/integration.rst) |
 | runs/ | Table of runs, run records and layout pictures |
 | tests/cases/ | Test inputs written for this project |
 
