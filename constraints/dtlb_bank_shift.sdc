@@ -36,19 +36,27 @@ set outside [at_mean_arrival core_clk]
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
-# scan_in and scan_out join the top's scan ports and the other levels'
-# chains. Their minimum delays equal the functional ones, so that one hold
-# repair covers both modes.
-set_input_delay  {*}$outside -max 4000 [get_ports {scan_en scan_in*}]
-set_input_delay  {*}$outside -min 30   [get_ports {scan_en scan_in*}]
-set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
+# scan_in and scan_out run straight to the top's scan ports, which keep
+# 4,000 ps outside, and the top's route takes 500 ps more. The route reaches
+# bank 2, whose tap is the latest, only 4 ps after its mean clock at FF, so
+# the minimum gives no credit for it. That is 30 ps below the functional
+# minimum, which is what the flow's hold repair works to.
+set_input_delay  {*}$outside -max 4500 [get_ports {scan_en scan_in*}]
+set_input_delay  {*}$outside -min 0    [get_ports {scan_en scan_in*}]
+set_output_delay {*}$outside -max 4500 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0    [get_ports scan_out*]
 
 # ----------------------------------------------------------------------------
-# Functional ports
+# Lookup slots, maintenance operands and reset
 # ----------------------------------------------------------------------------
-# Held at their functional budgets, which the shift clock meets with ease.
-set_input_delay  {*}$outside -max 600 [get_ports {lookup_* maint_* core_rst_n}]
-set_input_delay  {*}$outside -min 30  [get_ports {lookup_* maint_* core_rst_n}]
-set_output_delay {*}$outside -max 885 [get_ports {result_* entry_*}]
-set_output_delay {*}$outside -min 0   [get_ports {result_* entry_*}]
+# Between levels the cycle is split into 4,734 ps for the sender, 500 ps for
+# the top's route and 4,734 ps for the receiver. Hold does not depend on the
+# period, so the minimums are the functional ones.
+set_input_delay  {*}$outside -max 5234 [get_ports {lookup_* maint_* core_rst_n}]
+set_input_delay  {*}$outside -min 30   [get_ports {lookup_* maint_* core_rst_n}]
+
+# ----------------------------------------------------------------------------
+# Results and entry reads
+# ----------------------------------------------------------------------------
+set_output_delay {*}$outside -max 5234 [get_ports {result_* entry_*}]
+set_output_delay {*}$outside -min 0    [get_ports {result_* entry_*}]

@@ -337,7 +337,56 @@ nearest one, and reqresp's result\_ inputs likewise. The constraint files in
 constraints/ hold the numbers, and flat timing across both levels with
 extracted parasitics confirms them at SS and FF in both modes.
 
-10.3 Cells and derates
+10.3 Shift budgets
+------------------
+
+In shift, both clocks run at 10,000 ps, so a boundary path has 9,968 ps
+after the 32 ps setup uncertainty. The top's shift constraints give the
+world outside each top port 4,000 ps in both directions, with a minimum of
+0 ps. The top's route gets 500 ps on every path, which covers the largest
+share that the top took in run F2 (427 ps on reqresp's resp\_ outputs,
+which are detoured around the inner corner). Between two levels, which
+includes the top's own registers at the maint\_, entry\_, core_rst_n,
+miss\_, refill\_ and reserve\_ pins, the sender and the receiver share the
+rest evenly. The following table gives the split and the maximum delay that
+follows for the partition pin.
+
+====================== ========= ========= ========= ==================
+Path                   Sender    Transport Receiver  Partition budget
+====================== ========= ========= ========= ==================
+Top port to partition  4,000 ps  500 ps    5,468 ps  4,500 ps in
+Partition to top port  5,468 ps  500 ps    4,000 ps  4,500 ps out
+Between levels         4,734 ps  500 ps    4,734 ps  5,234 ps in and out
+====================== ========= ========= ========= ==================
+
+Hold does not depend on the period, and the top's minimum is 0 ps in both
+modes, so each minimum keeps its functional value. Two are lowered because
+the top's wiring gives less at FF in run F2. The banks' scan_in reaches
+bank 2, whose tap is the latest, 4.4 ps after its mean clock, so no credit
+is given for the route (0 ps). The results from the nearest bank reach
+reqresp 22.1 ps after its mean clock, so 10 ps of the route is credited.
+The partitions' hold repair works to the functional constraints and does
+not cover these two lower minimums.
+
+The following table gives each partition's shift budgets.
+
+=================================================== ======= ============== ======== ======
+Ports                                               Level   Path           Max      Min
+=================================================== ======= ============== ======== ======
+scan_en, scan_in                                    bank    top port       4,500 ps 0 ps
+scan_out                                            bank    top port       4,500 ps 0 ps
+lookup\_, maint\_, core_rst_n                       bank    between levels 5,234 ps 30 ps
+result\_, entry\_                                   bank    between levels 5,234 ps 0 ps
+scan_en, scan_in                                    reqresp top port       4,500 ps 30 ps
+scan_out                                            reqresp top port       4,500 ps 0 ps
+req\_ inputs                                        reqresp top port       4,500 ps -30 ps
+req_ready, resp\_                                   reqresp top port       4,500 ps 0 ps
+result\_                                            reqresp between levels 5,234 ps 10 ps
+miss_credit, refill\_, reserve\_ inputs, core_rst_n reqresp between levels 5,234 ps 30 ps
+lookup\_, miss\_, reserve\_ outputs                 reqresp between levels 5,234 ps 0 ps
+=================================================== ======= ============== ======== ======
+
+10.4 Cells and derates
 ----------------------
 
 Cells are LVT, and SLVT is used only where a path needs it, at most 28% of

@@ -38,32 +38,46 @@ stage  = "layout"
 reason = "scan flops and chains are stitched after placement"
 
 # ----------------------------------------------------------------------------
-# Port budgets, from the split in doc/spec.rst section 10.2
+# Port budgets, from the splits in doc/spec.rst sections 10.2 (func) and
+# 10.3 (shift)
 # ----------------------------------------------------------------------------
 [[timing.port]]
 name      = ["scan_en", "scan_in*"]
 modes     = ["shift"]
-input_ns  = [0.030, 4.000]
+input_ns  = [0.0, 4.500]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10.0
 
 [[timing.port]]
 name      = ["scan_out*"]
 modes     = ["shift"]
-output_ns = [0.0, 4.000]
+output_ns = [0.0, 4.500]
 load_ff   = 10.0
 
 [[timing.port]]
 name      = ["lookup_*", "maint_*", "core_rst_n", "scan_en", "scan_in*"]
-modes     = ["func", "shift"]
+modes     = ["func"]
 input_ns  = [0.030, 0.600]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10.0
 
 [[timing.port]]
 name      = ["result_*", "entry_*", "scan_out*"]
-modes     = ["func", "shift"]
+modes     = ["func"]
 output_ns = [0.0, 0.885]
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["lookup_*", "maint_*", "core_rst_n"]
+modes     = ["shift"]
+input_ns  = [0.030, 5.234]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["result_*", "entry_*"]
+modes     = ["shift"]
+output_ns = [0.0, 5.234]
 load_ff   = 10.0
 
 [[timing.port]]

@@ -39,20 +39,20 @@ names  = ["req_va"]
 reason = "only VA[47:12] is translated; the page offset VA[11:0] is not read"
 
 # ----------------------------------------------------------------------------
-# Port budgets: the top's for req_ and resp_, the split of doc/spec.rst
-# section 10.2 for the rest
+# Port budgets: the top's for req_ and resp_, the splits of doc/spec.rst
+# sections 10.2 (func) and 10.3 (shift) for the rest
 # ----------------------------------------------------------------------------
 [[timing.port]]
 name      = ["scan_en", "scan_in*"]
 modes     = ["shift"]
-input_ns  = [0.030, 4.000]
+input_ns  = [0.030, 4.500]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10.0
 
 [[timing.port]]
 name      = ["scan_out*"]
 modes     = ["shift"]
-output_ns = [0.0, 4.000]
+output_ns = [0.0, 4.500]
 load_ff   = 10.0
 
 # The request inputs' minimum takes in the top's capture clock through the
@@ -68,41 +68,75 @@ load_ff   = 10.0
 [[timing.port]]
 name      = ["req_*"]
 modes     = ["shift"]
-input_ns  = [0.0, 0.587]
-output_ns = [0.0, 0.587]
+input_ns  = [-0.030, 4.500]
+output_ns = [0.0, 4.500]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10.0
 
 [[timing.port]]
 name      = ["resp_*"]
-modes     = ["func", "shift"]
+modes     = ["func"]
 output_ns = [0.0, 0.373]
 load_ff   = 5.0
 
 [[timing.port]]
 name      = ["result_*"]
-modes     = ["func", "shift"]
+modes     = ["func"]
 input_ns  = [0.030, 0.450]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10.0
 
 [[timing.port]]
 name      = ["lookup_*"]
-modes     = ["func", "shift"]
+modes     = ["func"]
 output_ns = [0.0, 0.835]
 load_ff   = 10.0
 
 [[timing.port]]
 name      = ["miss_credit", "refill_*", "reserve_valid", "reserve_op*", "reserve_bank*", "core_rst_n", "scan_en", "scan_in*"]
-modes     = ["func", "shift"]
+modes     = ["func"]
 input_ns  = [0.030, 0.500]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10.0
 
 [[timing.port]]
 name      = ["miss_valid", "miss_vpn*", "miss_asid*", "miss_vmid*", "reserve_ack", "reserve_dropped", "scan_out*"]
-modes     = ["func", "shift"]
+modes     = ["func"]
 output_ns = [0.0, 0.500]
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["resp_*"]
+modes     = ["shift"]
+output_ns = [0.0, 4.500]
+load_ff   = 5.0
+
+# The results' minimum credits less of the route than in func, because the
+# nearest bank's arrive 22 ps after the mean clock at FF
+[[timing.port]]
+name      = ["result_*"]
+modes     = ["shift"]
+input_ns  = [0.010, 5.234]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["lookup_*"]
+modes     = ["shift"]
+output_ns = [0.0, 5.234]
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["miss_credit", "refill_*", "reserve_valid", "reserve_op*", "reserve_bank*", "core_rst_n"]
+modes     = ["shift"]
+input_ns  = [0.030, 5.234]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["miss_valid", "miss_vpn*", "miss_asid*", "miss_vmid*", "reserve_ack", "reserve_dropped"]
+modes     = ["shift"]
+output_ns = [0.0, 5.234]
 load_ff   = 10.0
 
 [[timing.port]]
