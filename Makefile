@@ -74,3 +74,4 @@ check-cells-case:
 -include flow/Makefile.top
 include scripts/Makefile.flat
 include scripts/Makefile.checks
+include flow/Makefile.handoff

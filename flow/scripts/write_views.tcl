@@ -28,8 +28,15 @@ read_db $::env(VIEW_ODB)
 # Parasitics
 # A final database comes with the flow's extraction and a built tree. A
 # clock tree database is estimated with its tree, and a placed one with
-# ideal clocks.
+# ideal clocks. VIEW_SPEF names the SPEF of the corner instead, and must
+# exist.
 set spef [file rootname $::env(VIEW_ODB)].spef
+if {[info exists ::env(VIEW_SPEF)]} {
+    set spef $::env(VIEW_SPEF)
+    if {![file readable $spef]} {
+        error "write_views: no SPEF '$spef'"
+    }
+}
 if {[file exists $spef]} {
     read_spef $spef
     set ::clock_tree_built 1
@@ -47,7 +54,11 @@ set file [open $::env(VIEW_SDC)]
 set text [read $file]
 close $file
 regsub -all -line {^set_driving_cell.*$} $text {} text
-set stripped $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.sdc
+set work $::env(VIEW_DIR)
+if {[info exists ::env(VIEW_WORK)]} {
+    set work $::env(VIEW_WORK)
+}
+set stripped $work/$::env(DESIGN_NAME)_$corner.sdc
 set file [open $stripped w]
 puts $file $text
 close $file
