@@ -71,6 +71,10 @@ set_output_delay {*}$outside -min 0   [get_ports entry_*]
 # arrival. The scan ports join the top's scan ports and the other levels'
 # chains. Both take the budgets of the top's own buses.
 set_input_delay  {*}$outside -max 600 [get_ports {core_rst_n scan_en scan_in*}]
-set_input_delay  {*}$outside -min 30  [get_ports {core_rst_n scan_en scan_in*}]
+set_input_delay  {*}$outside -min 30  [get_ports {core_rst_n scan_en}]
+# The top's scan wiring reaches bank 2's scan_in 4 ps after the bank's mean
+# register arrival at FF (run F2), so hold is padded here from 0 ps, as in
+# shift mode
+set_input_delay  {*}$outside -min 0   [get_ports scan_in*]
 set_output_delay {*}$outside -max 885 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0   [get_ports scan_out*]

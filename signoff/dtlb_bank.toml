@@ -55,9 +55,16 @@ output_ns = [0.0, 4.500]
 load_ff   = 10.0
 
 [[timing.port]]
-name      = ["lookup_*", "maint_*", "core_rst_n", "scan_en", "scan_in*"]
+name      = ["lookup_*", "maint_*", "core_rst_n", "scan_en"]
 modes     = ["func"]
 input_ns  = [0.030, 0.600]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.600]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10.0
 
