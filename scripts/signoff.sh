@@ -35,18 +35,20 @@ signoff_level() {
 # ----------------------------------------------------------------------------
 # Partitions
 # ----------------------------------------------------------------------------
-# Side by side on four threads each, so that every run repeats exactly
+# Side by side, the bank on four threads and reqresp on eight, as in the
+# recorded runs, so that every run repeats exactly
 partition() {
     local prefix=$1
-    make "$prefix-place" NUM_CORES=4 &&
-        make "$prefix-cts" NUM_CORES=4 &&
-        make "$prefix-route" NUM_CORES=4 &&
-        make "$prefix-final" NUM_CORES=4 &&
-        make "$prefix-views" NUM_CORES=4
+    local cores=$2
+    make "$prefix-place" NUM_CORES=$cores &&
+        make "$prefix-cts" NUM_CORES=$cores &&
+        make "$prefix-route" NUM_CORES=$cores &&
+        make "$prefix-final" NUM_CORES=$cores &&
+        make "$prefix-views" NUM_CORES=$cores
 }
 
-step flow_bank    partition bank &
-step flow_reqresp partition reqresp &
+step flow_bank    partition bank 4 &
+step flow_reqresp partition reqresp 8 &
 wait
 
 # ----------------------------------------------------------------------------

@@ -29,6 +29,10 @@ export CORE_ASPECT_RATIO       = 1.0
 # ----------------------------------------------------------------------------
 # Repair margin
 # ----------------------------------------------------------------------------
-# Setup is repaired 40 ps beyond zero after the tree and at global
-# routing: routed setup fell 40 ps below the global route in run R4.
+# Setup is repaired 40 ps beyond zero at global routing: routed setup fell
+# 40 ps below the global route in run R4. After the tree the margin is 0,
+# because 40 ps there took over 50 minutes for a third of the 1,094
+# endpoints, and global routing repairs the worst 30% of endpoints.
 export SETUP_SLACK_MARGIN      = 40
+export CTS_SETUP_MARGIN        = 0
+export TNS_END_PERCENT         = 30

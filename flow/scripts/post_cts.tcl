@@ -113,8 +113,12 @@ report_stage tree
 # the gates are clocked about 100 ps ahead of the registers behind them.
 # Repair there gains little per pass, so every setup pass is bounded and the
 # stage ends.
+# A level whose routing margin would take the tree stage hours on placement
+# parasitics sets CTS_SETUP_MARGIN lower and leaves the margin to global
+# routing.
+set cts_margin [expr {[info exists ::env(CTS_SETUP_MARGIN)] ? $::env(CTS_SETUP_MARGIN) : $::env(SETUP_SLACK_MARGIN)}]
 repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations 90 -verbose
-repair_timing_helper -setup -max_iterations 40
+repair_timing_helper -setup -max_iterations 40 -setup_margin $cts_margin
 repair_timing_helper -hold
 
 detailed_placement
@@ -125,7 +129,7 @@ check_placement -verbose
 # moves cost the registered lookup outputs up to 36 ps. Setup is repaired
 # once more on the legal placement.
 estimate_parasitics -placement
-repair_timing_helper -setup -max_iterations 30
+repair_timing_helper -setup -max_iterations 30 -setup_margin $cts_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
