@@ -100,7 +100,16 @@ set core_scan_out   [get_ports {scan_out[0] scan_out[2] scan_out[3] scan_out[4] 
 set fabric_scan_in  [get_ports {scan_in[1]}]
 set fabric_scan_out [get_ports {scan_out[1]}]
 
-set_input_delay  {*}$core_outside   -max 500 [get_ports scan_en]
+# scan_en switches only in shift mode, which sign-off times at its 10 ns
+# period. The flow leaves it free and times it at the functional period,
+# where its net to every scan flop took most of the repair after the tree
+# (bank 3's scan_en pin at -100 ps). There its budget starts earlier by the
+# difference of the two periods.
+set scan_en_max 500
+if {[info exists ::env(SCAN_EN_FREE)]} {
+    set scan_en_max [expr {$scan_en_max - (10000 - 1067)}]
+}
+set_input_delay  {*}$core_outside   -max $scan_en_max [get_ports scan_en]
 set_input_delay  {*}$core_outside   -min 0   [get_ports scan_en]
 set_input_delay  {*}$core_outside   -max 500 $core_scan_in
 set_input_delay  {*}$core_outside   -min 0   $core_scan_in

@@ -17,7 +17,15 @@ export PLATFORM        = asap7
 BANK_VIEWS    ?= $(REPO_DIR)/build/flow/dtlb_bank/results/asap7/dtlb_bank/base
 REQRESP_VIEWS ?= $(REPO_DIR)/build/flow/dtlb_reqresp/results/asap7/dtlb_reqresp/base
 
-PARTITION_LEFS      = $(BANK_VIEWS)/dtlb_bank.lef $(REQRESP_VIEWS)/dtlb_reqresp.lef
+# The global router halves the capacity of M6 over any M5 obstruction of a
+# macro, to leave room for the fat vias where M6 meets M5. Over the
+# partitions no via lands, and the halving cut the top's M6 supply from
+# 1.11 to 0.67 million tracks. The top therefore reads the partitions'
+# abstracts without their M5 obstruction (route views, made by make
+# top-views) and blocks M5 over them with obstructions of its own
+# (partition_obstructions.tcl), which the router does not halve above.
+ROUTE_VIEWS    = $(REPO_DIR)/build/flow/dtlb_top/route_views
+PARTITION_LEFS = $(ROUTE_VIEWS)/dtlb_bank.lef $(ROUTE_VIEWS)/dtlb_reqresp.lef
 PARTITION_SLOW_LIBS = $(BANK_VIEWS)/dtlb_bank_slow.lib $(REQRESP_VIEWS)/dtlb_reqresp_slow.lib
 PARTITION_FAST_LIBS = $(BANK_VIEWS)/dtlb_bank_fast.lib $(REQRESP_VIEWS)/dtlb_reqresp_fast.lib
 

@@ -95,6 +95,7 @@ dict set ::floorplan width       $width
 dict set ::floorplan height      $height
 dict set ::floorplan half_width  $half_width
 dict set ::floorplan half_height $half_height
+dict set ::floorplan spine_bottom $spine_bottom
 
 # ----------------------------------------------------------------------------
 # Channels

@@ -21,3 +21,5 @@ foreach layer [[ord::get_db_tech] getLayers] {
 }
 
 source [file join [file dirname [info script]] partitions.tcl]
+source [file join [file dirname [info script]] keep_out.tcl]
+source [file join [file dirname [info script]] partition_obstructions.tcl]

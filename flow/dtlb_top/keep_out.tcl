@@ -1,0 +1,37 @@
+# ============================================================================
+# keep_out.tcl  Placement keep-out at the inner corner
+# ============================================================================
+
+# In run T3b the top's own logic filled the channel between reqresp and
+# bank 2 and the spine at the inner corner (1,700 cells), where every bus
+# to banks 2 and 3, the resp_ wires and the H-tree trunk must pass, and
+# global routing overflowed there. Global placement now leaves the corner
+# empty. The blockage is soft, so that the tap cells and the H-tree's
+# buffers, which are placed by script, stay legal there. Fences for the top's blocks stopped global placement (GPL-0304, its
+# region density came out negative), so the blocks follow their pins.
+set block [ord::get_db_block]
+
+set half_width   [dict get $::floorplan half_width]
+set half_height  [dict get $::floorplan half_height]
+set spine_bottom [dict get $::floorplan spine_bottom]
+lassign [dict get $::floorplan place [dict get $::floorplan reqresp]] reqresp_x reqresp_y
+
+proc box_dbu {x1 y1 x2 y2} {
+    return [list [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] \
+                 [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]]
+}
+
+# ----------------------------------------------------------------------------
+# Corner keep-out
+# ----------------------------------------------------------------------------
+# The spine within 30 um of the corner and the channel up to it
+set corner_west [expr {$half_width - 30.0}]
+set keep_outs [list \
+    [box_dbu $corner_west $spine_bottom [expr {$half_width + 12.0}] $half_height] \
+    [box_dbu [expr {$reqresp_x + [ord::dbu_to_microns [[[$block findInst [dict get $::floorplan reqresp]] getMaster] getWidth]]}] \
+             $reqresp_y [expr {$half_width + 4.32}] $spine_bottom]]
+foreach box $keep_outs {
+    set blockage [odb::dbBlockage_create $block {*}$box]
+    $blockage setSoft
+    puts [format "keep_out: (%s)" [join [lmap value $box {format %.2f [ord::dbu_to_microns $value]}] " "]]
+}
