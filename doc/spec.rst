@@ -244,6 +244,81 @@ Partitions route on M1 to M5 with their power pins on M5. The top routes
 on M1 to M7, with the H-tree on M6 and M7, and carries the power mesh on M8
 and M9.
 
+7.4 Bus plan
+------------
+
+Every partition pin of a bus lies on the partition edge that faces the
+spine, spread along that edge in bus order (bank 0 at the west end of
+reqresp's north edge). Over the partitions only M6 (horizontal) and M7
+(vertical) are free, so a bus leaves its pins into the spine on M3 and M5,
+runs along the spine on M2, M4 and M6 or over the partitions on M6, and
+drops to the pins of the receiving partition. The following table gives the
+buses that reach banks 2 and 3 or the notch, and so pass the inner corner.
+
+=================== ======= ====================================== ===============
+Bus                 Wires   Path                                   Layers
+=================== ======= ====================================== ===============
+lookup\_, result\_  436     reqresp north edge (x 66 to 112 um)    M3/M5 up, M2/M4
+to banks 2 and 3            east along the spine, to the banks'    and M6 east,
+                            north edges (x 121 to 219 um)          M6 over bank 2
+maint\_             117     top maintenance registers west of the  as above
+                            corner, to all four banks
+entry\_ from banks  236     north edges of banks 2 and 3 west to   as above
+2 and 3                     the maintenance registers
+resp\_ ports 0 to 3 196     reqresp east edge, north through the   M3/M5/M7 north,
+                            channel to bank 2 and the strip beside M4 into the
+                            bank 1, to the notch's west edge       pins
+resp\_ ports 4 and  98      reqresp east edge, north through the   M3/M5/M7, then
+5                           channel, east to the notch's south     M4/M6 east, M5
+                            edge                                   into the pins
+H-tree              7 nets  port on the south edge, up the channel M6/M7, double
+                            to the heads at the corner, out to     spacing
+                            the five taps
+=================== ======= ====================================== ===============
+
+The supply of each layer is counted as the global router sees it: its
+tracks (M2 0.039 um, M3 0.036 um, M4 and M5 0.048 um, M6 and M7 0.064 um)
+less the reserve that the top leaves (25% on M2 and M3, 15% on M4 and M5,
+5% on M6 and M7). That gives 19, 21, 18, 18, 15 and 15 tracks per um on M2
+to M7. Over a partition the grid's via stacks from M8 down to the M5 supply
+straps stand every 5.4 um on the rows of the M8 straps and interrupt about
+8% of the M6 tracks, which leaves 13.6 per um. The H-tree's nets take two
+tracks each. The router halves M6 above any macro M5 obstruction, for the
+fat vias of a transition layer. Over the partitions no via lands, so the top
+reads the partitions without their M5 obstruction and blocks M5 over them
+with obstructions of its own, open only at their M5 pins, which keeps the
+full M6.
+
+The following table gives the tracks needed against the tracks supplied at
+each cut line of the corner.
+
+========================================= ====== ====== ============================
+Cut line                                  Needed Supply Supply counted
+========================================= ====== ====== ============================
+x = W/2 from y = 0 to H/2 (east-west)     901    1,993  spine 11.5 um on M2, M4, M6
+                                                        (593), M6 over bank 2,
+                                                        103 um (1,400)
+y = 105.2 um across the channel between   300    474    8.9 um on M3, M5, M7
+reqresp and bank 2 (north-south)
+y = H/2 across the strip between bank 1   196    248    4.6 um on M3, M5, M7, plus
+and the notch (north-south)                             M7 over bank 1
+x = 170 um, between banks 2 and 3         453    1,993  as the first line
+(east-west)
+========================================= ====== ====== ============================
+
+No cut line needs more than 80% of its supply. The first line needed 901
+tracks against 1,293 while the router halved M6 over bank 2, and global
+routing then overflowed at the corner (run T3b). The top's own cells are
+kept out of the spine within 30 um of the corner and out of the channel
+between reqresp and bank 2 (a soft placement blockage), so that these tracks
+are not taken by local wiring.
+
+The far bank is bank 3. Its lookup\_ pins lie 70 to 130 um from reqresp's
+slot 6 and 7 pins, and its maint\_ pins up to 190 um from the maintenance
+registers. Along a straight route on M6 with one repeater that is about
+150 ps, within the 400 ps transport share of section 10.2, so no register
+stage is added for the far banks.
+
 8 Clock distribution
 ====================
 
@@ -281,8 +356,10 @@ padded to it.
 
 The top carries the power mesh on M8 and M9, fed from bumps given to sign-off
 as power sources, and drops through via stacks to each partition's M5 power
-pins and to the top's own rails. The bumps are placed on a 40 um pitch for
-each rail (VDD and VSS staggered by 20 um) over the whole L.
+pins and to the top's own rails. The bumps stand on a 28 um grid over the
+whole L, VDD and VSS alternating as on a chessboard, so that each rail's
+bumps are 40 um apart on the diagonal. The L holds 24 bumps of each rail,
+and each 16 um pad spans two M9 straps of its own net.
 
 The static IR drop limit of 3% is shared between the levels, because their
 drops add: 2.5% for the top and 0.5% for each partition. A partition fed over
