@@ -42,8 +42,9 @@ in random order when several are due. The translation is taken from the page
 table when the walk is transferred, so a remap after that point leaves the
 walk with the old translation. Pages that no region covers are 4 KB pages
 with a hashed PPN. Regions give 2 MB, 1 GB and global pages, and the
-unused low PPN bits of a large page carry random values. miss_ready can be
-always high, random or held low, and single refills can be held back.
+unused low PPN bits of a large page carry random values, or a fixed PPN that
+the run sets. miss_ready can be always high, random or held low, and single
+refills can be held back.
 miss_ready stays low until the first core reset has been released, because
 the miss\_ outputs show power-up values until that reset has acted and the
 scoreboard judges no transfer before it.
@@ -113,12 +114,21 @@ Miss port                    Held while miss_ready is low, one walk per page, at
 Miss order                   Walks leave in the order in which their misses entered the queue (directed runs)
 Walk origin                  A walk follows a miss of its page that no installed refill covered
 Stale walks                  A walk offered before an invalidation never installs
-Core reset                   Outputs low from the sixth edge after core_rst_n falls, req_ready high
-                             by the sixth edge after it rises, state cleared also by a short pulse
-AHB-Lite                     One wait state for plain registers, two-cycle ERROR, OKAY when idle and
+Core reset                   Outputs low from the sixth edge after core_rst_n falls, state cleared
+                             also by a short pulse
+Ready after core reset       All of req_ready and refill_ready rise on one edge, at the latest the
+                             sixth after core_rst_n rises. The first requests accepted then are
+                             answered exactly six cycles later, except one that loses its bank
+AHB-Lite                     Exactly one OKAY wait state before the response of every transfer that
+                             carries no core command, ERROR responses included. ERROR in two cycles,
+                             HREADY low and then high with HRESP ERROR in both. OKAY when idle and
                              while another slave holds HREADY low
-Registers                    INFO, STATUS, read-back masks, WO reads 0, entry and parity results,
-                             PARITY_LOG 0 after a clear or a core reset
+Registers                    INFO, STATUS, read-back masks, WO reads 0 (also during a core reset),
+                             entry and parity results, PARITY_LOG 0 after a clear or a core reset
+Large-page entries           A read of an entry that holds a 2 MB or 1 GB page gives its size, G,
+                             ASID, VMID, attributes and parity, and the VPN and PPN bits above the
+                             page size, as the model holds them. It fails where the model cannot
+                             tell the entry's content
 Fabric reset                 hreadyout low during reset and two cycles after, transfer then served
 ============================ ====================================================================
 
@@ -146,16 +156,19 @@ walks            Case R4: four 4 KB pages of one 2 MB page (one entry per bank, 
                  A page that is the second miss of every cycle during its walk is walked once.
                  Misses in every two of the eight bank slots in one cycle are both walked.
                  Unsent misses in every ordered pair of queue entries leave oldest first.
-ahb              Register map, ERROR responses, wait states of another slave, entry reads of all
-                 page kinds, invalidation of each kind, parity injection and log, a pseudo-LRU
-                 eviction, every bank filled and then 32 pages evicted from each with hits in
-                 between, and case R6
+ahb              Register map, ERROR responses, wait states of another slave, a 2 MB page and a
+                 global 1 GB page read back from every bank, entry reads of all page kinds,
+                 invalidation of each kind, parity injection and log, a pseudo-LRU eviction,
+                 every bank filled and then 32 pages evicted from each with hits in between,
+                 and case R6
 stale            Case R7 with invalidation by VA, by ASID and of all, and with the held refill
                  arriving while the invalidation is in flight
 traffic          Case R8: six-wide random traffic with remaps and invalidations of every kind
 reset            Core reset alone and fabric reset alone in mid-traffic, with the accesses of
-                 section 5 in the first cycle after each, and a logged parity error that the
-                 core reset clears
+                 section 5 in the first cycle after each, WO reads, illegal accesses and a
+                 command during a core reset, a logged parity error that the core reset
+                 clears, and requests on all six ports (two pages per bank at most) that wait
+                 through a 12-cycle and a 4-cycle core reset
 parity           Injected tag errors, the miss and log they cause, two banks in one cycle,
                  the count stopping at 255, and the overwriting refill, then every entry of
                  every bank filled with its own ASID and VMID, hit on both compare ports, read
@@ -187,24 +200,48 @@ refill ports from core cycle A to B. ``+trace_vpn=V`` follows every model
 event of the pages with VPN V (hexadecimal), and ``+trace_ahb`` lists every
 AHB-Lite transfer with its window in core cycles.
 
-Known limits
-============
+Loose spots
+===========
 
-The refill window rests on an assumption of the bench, since the interface
-specification gives no upper bound for a refill's write. The reset checks
-use the bound of the interface, six core_clk cycles from each edge of
-core_rst_n, and take a pulse shorter than that to clear the state at the
-same edge as a long one. The rule that no walk is raised for a page whose
-covering refill is being installed is checked only when that refill is the
-sole maintenance operation in progress. AHB-Lite commands in a scenario file
-block until they end, so a scenario cannot place a reset inside a command.
-The ahb and reset runs do that. The order of walks is checked only in the
-directed sequences of the walks run, where no refill or invalidation can
-remove a queued miss. A merged lookup takes the replay class of
-any of its requests and the lowest of their port numbers, and the first lookup
-of a bank in that order is taken to use compare port 0 for the pseudo-LRU
-update. A bank whose placement has become uncertain is checked loosely until
-it is emptied, and its entry reads are not compared (the runs print a note).
-The parity count is checked only while every logged error is certain. An
-injected parity error on a lower entry of a multi-hit is not exercised, and
-scan is held off.
+The bench leaves the following points unchecked or checks them more loosely
+than the interface allows, and its model is simpler than the design in
+places.
+
+========================== ============================================================================
+Area                       Loose spot
+========================== ============================================================================
+Refill window              The write window of 2 to 24 cycles is an assumption of the bench, since the
+                           interface gives no upper bound for a refill's write
+Reset bounds               Outputs may follow core_rst_n earlier than the sixth edge. A pulse shorter
+                           than six cycles is taken to clear the state at the same edge as a long one
+STATUS                     Read only well inside or well outside a core reset. Its delay after
+                           core_rst_n is not checked, because the interface gives none
+Core command wait states   Any number up to the bench's limit of 400 fabric_clk cycles, also before an
+                           ERROR, because the interface gives only a typical figure
+After a fabric reset       The wait states of a transfer whose address phase falls within four
+                           fabric_clk cycles after fabric_rst_n rises are not counted
+AHB-Lite traffic           Single NONSEQ transfers with idle cycles between them, and idle during an
+                           ERROR. SEQ, BUSY and an address phase in the last data phase are not used
+Clock phase                fabric_clk keeps one period and offset against core_clk, so the bridge's
+                           synchronizers see one fixed sequence of relative edges
+Large-page entry reads     The VPN and PPN bits below the page size are accepted as written or as 0,
+                           because the interface leaves them open (the design returns them as written)
+Walks during a refill      No walk for a page whose covering refill is being installed is checked only
+                           while that refill is the sole maintenance operation in progress
+Walk order                 Checked only in the directed sequences of the walks run, where no refill or
+                           invalidation can remove a queued miss
+Scenario files             AHB-Lite commands block until they end, so a scenario cannot place a reset
+                           inside a command. The ahb and reset runs do that
+Merged lookups             A merged lookup takes the replay class of any of its requests and the lowest
+                           of their port numbers, and the first lookup of a bank in that order is taken
+                           to use compare port 0 for the pseudo-LRU update
+Uncertain banks            Checked loosely until emptied, and their entry reads are not compared (the
+                           runs print a note). The large-page reads of the ahb run fail instead
+Parity log                 The count is checked only while every logged error is certain. An injected
+                           error on a lower entry of a multi-hit is not exercised
+L2 model and core reset    The L2 model answers walks that it accepted before a core reset, which the
+                           interface forbids an L2 TLB. The reference model then accepts the page as
+                           installed or not, so the drop of such a refill is checked only loosely
+Scan                       Held off (scan_en 0). The chains are checked by the project's own scan
+                           shift simulation
+========================== ============================================================================

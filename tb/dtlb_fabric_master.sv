@@ -37,9 +37,6 @@ module dtlb_fabric_master
 
     bit trace_transfers;
 
-    // The transfer started while the slave still left its reset
-    bit settling;
-
     initial begin
         trace_transfers = $test$plusargs("trace_ahb");
         ahb_hsel = 1'b0;
@@ -51,7 +48,6 @@ module dtlb_fabric_master
         data_phase = 1'b0;
         low_run = 0;
         high_run = 0;
-        settling = 1'b0;
         other_slave_busy = 1'b0;
         transfers = 0;
         error_responses = 0;
@@ -82,13 +78,99 @@ module dtlb_fabric_master
     end
 
     // ------------------------------------------------------------------------
+    // Response rules of every transfer
+    // ------------------------------------------------------------------------
+
+    // Illegal accesses need no core domain either, so they too get one OKAY
+    // wait state ahead of the two ERROR cycles. A transfer started within
+    // four cycles after fabric_rst_n rises also waits for the synchronizer.
+    bit          bus_active;
+    logic [7:0]  bus_address;
+    bit          bus_write;
+    bit          bus_command;
+    bit          bus_settling;
+    bit          bus_error_first;
+    int          bus_okay_waits;
+    int          bus_release_age;
+
+    function automatic bit carries_command(logic [7:0] address, bit write, logic [2:0] size);
+        if (size != 3'd2) begin
+            return 1'b0;
+        end
+        if (write) begin
+            return address == REG_INV_CMD || address == REG_ENTRY_CMD || address == REG_PARITY_CLEAR;
+        end
+        return address == REG_PARITY_LOG;
+    endfunction
+
+    function automatic string bus_text();
+        return $sformatf("%s of 0x%02h", pick(bus_write, "write", "read"), bus_address);
+    endfunction
+
+    initial begin
+        bus_active = 1'b0;
+        bus_release_age = 0;
+    end
+
+    always @(posedge fabric_clk) begin
+        if (!fabric_rst_n) begin
+            bus_release_age = 0;
+            bus_active = 1'b0;
+        end else begin
+            if (bus_release_age < 8) begin
+                bus_release_age++;
+            end
+
+            // data phase
+            if (bus_active) begin
+                if (!ahb_hreadyout && ahb_hresp) begin
+                    if (bus_error_first) begin
+                        fail($sformatf("ERROR response to the %s holds HREADY low in its second cycle", bus_text()));
+                    end else if (!bus_command && !bus_settling && bus_okay_waits != 1) begin
+                        fail($sformatf("ERROR response to the %s after %0d OKAY wait states (one expected, section 6.2)",
+                                       bus_text(), bus_okay_waits));
+                    end
+                    bus_error_first = 1'b1;
+                end else if (!ahb_hreadyout) begin
+                    if (bus_error_first) begin
+                        fail($sformatf("ERROR response to the %s withdrawn: HRESP OKAY in its second cycle", bus_text()));
+                    end
+                    bus_okay_waits++;
+                end else begin
+                    if (bus_error_first && !ahb_hresp) begin
+                        fail($sformatf("ERROR response to the %s ends OKAY in its second cycle", bus_text()));
+                    end
+                    if (!bus_error_first && ahb_hresp) begin
+                        fail($sformatf("ERROR response to the %s without its first cycle (HREADY high at once)", bus_text()));
+                    end
+                    if (!bus_error_first && !ahb_hresp && !bus_command && !bus_settling && bus_okay_waits != 1) begin
+                        fail($sformatf("%s completes after %0d wait states (one expected, section 6.2)",
+                                       bus_text(), bus_okay_waits));
+                    end
+                    bus_active = 1'b0;
+                end
+            end
+
+            // address phase
+            if (ahb_hready && ahb_hsel && ahb_htrans[1]) begin
+                bus_active = 1'b1;
+                bus_address = ahb_haddr;
+                bus_write = ahb_hwrite;
+                bus_command = carries_command(ahb_haddr, ahb_hwrite, ahb_hsize);
+                bus_settling = bus_release_age < 4;
+                bus_error_first = 1'b0;
+                bus_okay_waits = 0;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // One single transfer, address phase then data phase
     // ------------------------------------------------------------------------
 
     // immediate: the caller is at a falling edge and the address phase starts now
     task automatic transfer(input logic [7:0] address, input bit write, input logic [2:0] size,
                             input logic [31:0] wdata, output ahb_result_t result, input bit immediate = 0);
-        bit error_first;
         result = '{default: 0};
         if (!immediate) begin
             @(negedge fabric_clk);
@@ -104,7 +186,6 @@ module dtlb_fabric_master
         ahb_hsize <= size;
         @(posedge fabric_clk);
         result.lo = current_cycle;
-        settling = high_run < 4;
         @(negedge fabric_clk);
         ahb_hsel <= 1'b0;
         ahb_htrans <= HTRANS_IDLE;
@@ -113,7 +194,6 @@ module dtlb_fabric_master
         ahb_hsize <= 3'd2;
         ahb_hwdata <= write ? wdata : 32'd0;
         data_phase <= 1'b1;
-        error_first = 1'b0;
         forever begin
             @(posedge fabric_clk);
             if (!fabric_rst_n) begin
@@ -123,19 +203,7 @@ module dtlb_fabric_master
             if (ahb_hreadyout) begin
                 result.data = ahb_hrdata;
                 result.error = ahb_hresp;
-                if (ahb_hresp && !error_first) begin
-                    fail($sformatf("ERROR response to 0x%02h without its first cycle", address));
-                end
                 break;
-            end
-            if (error_first && !ahb_hresp) begin
-                fail($sformatf("ERROR response to 0x%02h withdrawn before its second cycle", address));
-            end
-            if (ahb_hresp) begin
-                if (error_first) begin
-                    fail($sformatf("ERROR response to 0x%02h longer than two cycles", address));
-                end
-                error_first = 1'b1;
             end
             result.waits++;
             if (result.waits > 400) begin
@@ -199,15 +267,6 @@ module dtlb_fabric_master
         if (expect_error == 1 && !result.error) begin
             fail($sformatf("%s of 0x%02h (size %0d) ends OKAY, ERROR expected", pick(write, "write", "read"),
                            address, size));
-        end
-        // One OKAY wait state may come ahead of the two ERROR cycles
-        if (result.error && !is_core_register(address) && result.waits > 2) begin
-            fail($sformatf("ERROR response to 0x%02h after %0d wait states", address, result.waits));
-        end
-        // the first transfer after a fabric reset waits for the synchronizer
-        if (!result.error && !is_core_register(address) && result.waits != 1 && !immediate && !settling) begin
-            fail($sformatf("%s of 0x%02h completes with %0d wait states (one expected)",
-                           pick(write, "write", "read"), address, result.waits));
         end
         if (!result.error && !write && is_core_register(address) && address != REG_PARITY_LOG
             && result.data != 0) begin

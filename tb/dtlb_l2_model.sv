@@ -27,10 +27,12 @@ module dtlb_l2_model
     // ------------------------------------------------------------------------
 
     typedef struct {
-        page_key_t  base;
-        logic [1:0] size;
-        bit         global;
-        int         generation;
+        page_key_t   base;
+        logic [1:0]  size;
+        bit          global;
+        int          generation;
+        bit          fixed;
+        logic [35:0] ppn;
     } region_t;
 
     typedef struct {
@@ -97,7 +99,16 @@ module dtlb_l2_model
         region.size = size;
         region.global = global;
         region.generation = 0;
+        region.fixed = 1'b0;
+        region.ppn = '0;
         regions.push_back(region);
+    endfunction
+
+    // A region whose walks return one PPN as given, low bits included
+    function automatic void add_fixed_region(page_key_t base, logic [1:0] size, bit global, logic [35:0] ppn);
+        add_region(base, size, global);
+        regions[$].fixed = 1'b1;
+        regions[$].ppn = ppn;
     endfunction
 
     function automatic void clear_regions();
@@ -138,6 +149,9 @@ module dtlb_l2_model
                 walk.size = regions[r].size;
                 // low bits of a large page are not read, so they carry noise
                 walk.ppn = hash[51:16] ^ (36'(next_random()) & ~compare_mask(regions[r].size));
+                if (regions[r].fixed) begin
+                    walk.ppn = regions[r].ppn;
+                end
                 walk.attr = attributes(mix(hash), regions[r].global);
                 return walk;
             end

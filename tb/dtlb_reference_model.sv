@@ -1250,6 +1250,85 @@ package dtlb_reference_model;
             return text;
         endfunction
 
+        // A read of an entry that must hold a 2 MB or 1 GB page, judged
+        // against that single version. The interface leaves the bits below
+        // the page size of the VPN and PPN open, so they may read as
+        // written or as 0.
+        function automatic string check_large_entry(operation op, page_key_t key, entry_image_t image);
+            int          b;
+            int          i;
+            int          found;
+            version_t    v;
+            logic [35:0] mask;
+            bit          parity;
+            string       wrong;
+            b = op.bank;
+            i = op.index;
+            if (lost[b] || index_uncertain[b]) begin
+                return $sformatf("large-page entry read of bank %0d index %0d cannot be judged: bank placement uncertain",
+                                 b, i);
+            end
+            found = -1;
+            foreach (history[b][i][j]) begin
+                if (history[b][i][j].operation == op.id || !version_possible_between(b, i, j, op.lo, op.hi)) begin
+                    continue;
+                end
+                if (found >= 0) begin
+                    return $sformatf("large-page entry read of bank %0d index %0d cannot be judged: the entry changes during the read",
+                                     b, i);
+                end
+                found = j;
+            end
+            if (found < 0) begin
+                return $sformatf("large-page entry read of bank %0d index %0d cannot be judged: no version of the entry fits the read",
+                                 b, i);
+            end
+            v = history[b][i][found];
+            if (!v.valid || v.maybe || v.size == SIZE_4K || !page_matches(v.key, v.size, v.global, key)) begin
+                return $sformatf("large-page entry read of bank %0d index %0d: the model does not hold %s there",
+                                 b, i, key_text(key));
+            end
+
+            mask = compare_mask(v.size);
+            parity = tag_parity(image.vpn, image.asid, image.vmid, image.size, image.global) ^ v.parity_bad;
+            wrong = "";
+            if (!image.tag_valid) begin
+                wrong = {wrong, " valid 0"};
+            end
+            if (image.size != v.size) begin
+                wrong = {wrong, $sformatf(" size %0d (expected %0d)", image.size, v.size)};
+            end
+            if (((image.ppn ^ v.ppn) & mask) != 0) begin
+                wrong = {wrong, $sformatf(" masked ppn %09h (expected %09h)", image.ppn & mask, v.ppn & mask)};
+            end
+            if ((image.ppn & ~mask) != 0 && (image.ppn & ~mask) != (v.ppn & ~mask)) begin
+                wrong = {wrong, $sformatf(" ppn low bits %05h (written %05h)", image.ppn & ~mask, v.ppn & ~mask)};
+            end
+            if (((image.vpn ^ v.key.vpn) & mask) != 0) begin
+                wrong = {wrong, $sformatf(" masked vpn %09h (expected %09h)", image.vpn & mask, v.key.vpn & mask)};
+            end
+            if ((image.vpn & ~mask) != 0 && (image.vpn & ~mask) != (v.key.vpn & ~mask)) begin
+                wrong = {wrong, $sformatf(" vpn low bits %05h (written %05h)", image.vpn & ~mask, v.key.vpn & ~mask)};
+            end
+            if (image.asid != v.key.asid || image.vmid != v.key.vmid) begin
+                wrong = {wrong, $sformatf(" asid %04h vmid %02h", image.asid, image.vmid)};
+            end
+            if (image.global != v.global) begin
+                wrong = {wrong, $sformatf(" G %0b", image.global)};
+            end
+            if (image.attr != v.attr) begin
+                wrong = {wrong, $sformatf(" attr %03h (expected %03h)", image.attr, v.attr)};
+            end
+            if (!v.parity_maybe && image.parity != parity) begin
+                wrong = {wrong, $sformatf(" parity %0b", image.parity)};
+            end
+            if (wrong != "") begin
+                return $sformatf("large-page entry read of bank %0d index %0d (%s, %s):%s",
+                                 b, i, key_text(key), pick(v.size == SIZE_2M, "2 MB", "1 GB"), wrong);
+            end
+            return "";
+        endfunction
+
         // --------------------------------------------------------------------
         // Parity log
         // --------------------------------------------------------------------

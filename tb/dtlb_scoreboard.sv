@@ -95,6 +95,12 @@ module dtlb_scoreboard
     page_key_t     miss_held_key;
     dtlb_reference_model::walk_t presented_walk;
 
+    // Readiness after a core reset and the first answer that follows
+    bit            awaiting_ready;
+    longint        ready_cycle;
+    longint        first_accepted;
+    logic [5:0]    first_ports;
+
     // Counters and figures
     bit            measuring;
     longint        measure_start;
@@ -136,6 +142,10 @@ module dtlb_scoreboard
         fall_age = 0;
         pulse_length = 0;
         reset_seen = 1'b0;
+        awaiting_ready = 1'b0;
+        ready_cycle = -1;
+        first_accepted = -1;
+        first_ports = '0;
         miss_holding = 1'b0;
         measuring = 1'b0;
         measure_start = 0;
@@ -360,6 +370,31 @@ module dtlb_scoreboard
         if (high_run == RESET_SHOWN && req_ready != 6'b111111) begin
             fail($sformatf("req_ready %b six cycles after core_rst_n rises (section 2.1)", req_ready));
         end
+
+        // ready after core reset
+        if (fall_age == RESET_SHOWN) begin
+            awaiting_ready = 1'b1;
+            ready_cycle = -1;
+            first_accepted = -1;
+        end
+        if (low_run > 0) begin
+            first_accepted = -1;
+        end
+        if (awaiting_ready && high_run >= 1) begin
+            if (req_ready != 0 || refill_ready) begin
+                // every core flop leaves reset in the same cycle
+                if (req_ready != 6'b111111 || !refill_ready) begin
+                    fail($sformatf("core domain leaves reset piecemeal: req_ready %b refill_ready %b on edge %0d after core_rst_n rises (section 2.1)",
+                                   req_ready, refill_ready, high_run));
+                end
+                awaiting_ready = 1'b0;
+                ready_cycle = c;
+            end else if (high_run >= RESET_SHOWN) begin
+                fail($sformatf("core domain not ready six cycles after core_rst_n rises: req_ready %b refill_ready %b (section 2.1)",
+                               req_ready, refill_ready));
+                awaiting_ready = 1'b0;
+            end
+        end
         ready_history[c] = req_ready;
         if (tracing(c)) begin
             note($sformatf("req_valid %b req_ready %b", req_valid, req_ready));
@@ -453,6 +488,23 @@ module dtlb_scoreboard
             fail("response while the core domain is in reset");
         end
 
+        // first answer after core reset
+        if (first_accepted >= 0 && c == first_accepted + 6) begin
+            bit slots_taken;
+            slots_taken = 1'b1;
+            for (int p = 0; p < PORTS; p++) begin
+                if (first_ports[p] && pending[p].size() > 0
+                    && !model.slots_reserved(bank_of(pending[p][0].key.vpn), first_accepted + 4, 0)) begin
+                    slots_taken = 1'b0;
+                end
+            end
+            if ((resp_valid & first_ports) == 0 && !slots_taken) begin
+                fail($sformatf("no answer in cycle %0d to the first requests after core reset, accepted in cycle %0d on ports %b (section 3.3 gives six cycles)",
+                               c, first_accepted, first_ports));
+            end
+            first_accepted = -1;
+        end
+
         // lookups of the cycle, merged by page, bank by bank in slot order
         begin
             response_t lookups[$];
@@ -516,6 +568,14 @@ module dtlb_scoreboard
                 end
                 timeline[p].push_back('{accepted: c, issued: -1});
                 accepted_requests++;
+                if (ready_cycle >= 0) begin
+                    first_accepted = c;
+                    first_ports = 6'b000000;
+                    ready_cycle = -1;
+                end
+                if (first_accepted == c) begin
+                    first_ports[p] = 1'b1;
+                end
                 if (low_run >= RESET_SHOWN) begin
                     fail($sformatf("port %0d request accepted during core reset", p));
                 end

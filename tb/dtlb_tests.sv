@@ -204,8 +204,9 @@ module dtlb_tests
         model().end_operation(op, current_cycle);
     endtask
 
+    // holds_large: the entry must hold the 2 MB or 1 GB page large_key
     task automatic read_entry(int bank, int index, bit inject, output entry_image_t image,
-                              input bit check = 1);
+                              input bit check = 1, input bit holds_large = 0, input page_key_t large_key = '0);
         operation_t  op;
         ahb_result_t result;
         logic [31:0] tag_lo;
@@ -246,6 +247,13 @@ module dtlb_tests
         if (check) begin
             string error;
             error = model().check_entry_read(op, image);
+            if (error != "") begin
+                fail(error);
+            end
+        end
+        if (holds_large) begin
+            string error;
+            error = model().check_large_entry(op, large_key, image);
             if (error != "") begin
                 fail(error);
             end
@@ -1243,6 +1251,33 @@ module dtlb_tests
         dtlb_tb.u_ahb.read_expect(REG_INV_VPN_LO, 32'h1234_5678);
     endtask
 
+    // A 2 MB page and a global 1 GB page, each read back from all four
+    // banks. Their PPNs carry set bits below and just above each size's
+    // boundary, so a wrong mask shows in the read.
+    task automatic large_page_reads();
+        page_key_t pages[$];
+        invalidate(INV_ALL, make_key(36'h0));
+        dtlb_tb.u_l2.add_fixed_region(make_key(large_page(9, 0)), SIZE_2M, 1'b0, 36'h9_a5c3_e1ff);
+        dtlb_tb.u_l2.add_fixed_region(make_key(huge_page(3, 0), 16'h0007, 8'h02), SIZE_1G, 1'b1, 36'h5_3c96_9a5b);
+        pages.push_back(make_key(large_page(9, 9'h1a6)));
+        pages.push_back(make_key(huge_page(3, 18'h2d5c9), 16'h0007, 8'h02));
+        touch(pages);
+        foreach (pages[k]) begin
+            for (int b = 0; b < BANKS; b++) begin
+                entry_image_t image;
+                int index;
+                index = model().index_of(b, pages[k]);
+                if (index < 0) begin
+                    fail($sformatf("%s is not held in bank %0d after its refill", key_text(pages[k]), b));
+                    continue;
+                end
+                read_entry(b, index, 1'b0, image, 1'b1, 1'b1, pages[k]);
+            end
+        end
+        dtlb_tb.u_l2.clear_regions();
+        invalidate(INV_ALL, make_key(36'h0));
+    endtask
+
     // Each page is looked up alone; the model decides hit or miss
     task automatic look_up_each(page_key_t pages[$]);
         foreach (pages[i]) begin
@@ -1274,6 +1309,7 @@ module dtlb_tests
         int index;
 
         check_register_file();
+        large_page_reads();
 
         // pages of every size, ASID, VMID and a global page
         dtlb_tb.u_l2.add_region(make_key(large_page(6, 0)), SIZE_2M, 1'b0);
@@ -1538,6 +1574,7 @@ module dtlb_tests
     task automatic run_reset();
         page_key_t pool[$];
         logic [31:0] value;
+        int pulses[$];
         for (int n = 0; n < 16; n++) begin
             pool.push_back(make_key(small_page(n % 4, n)));
         end
@@ -1557,13 +1594,20 @@ module dtlb_tests
             wait_walks(100);
         end
 
-        // core reset alone, with a core register access during it
+        // core reset alone, with AHB-Lite accesses during it: reads of WO
+        // registers and illegal accesses need no core domain, a command ends
+        // with ERROR
         push_random(pool, 200);
         cycles(40);
         fork
-            core_reset(120);
+            core_reset(160);
             begin
+                ahb_result_t result;
                 cycles(8);
+                dtlb_tb.u_ahb.read_expect(REG_ENTRY_CMD, 32'h0);
+                dtlb_tb.u_ahb.read_expect(REG_PARITY_CLEAR, 32'h0);
+                dtlb_tb.u_ahb.access(8'h44, 1'b0, 32'h0, 1, result);
+                dtlb_tb.u_ahb.access(REG_STATUS, 1'b1, 32'h1, 1, result);
                 invalidate(INV_ALL, pool[0], 1);
                 dtlb_tb.u_ahb.read_expect(REG_STATUS, 32'h0);
             end
@@ -1600,6 +1644,29 @@ module dtlb_tests
             end
         end
         drain();
+
+        // six requests, at most two pages per bank, wait through a long and
+        // a minimum core reset and are all answered six cycles after req_ready
+        // rises
+        pulses = '{12, 4};
+        foreach (pulses[k]) begin
+            fork
+                core_reset(pulses[k]);
+                begin
+                    cycles(7);
+                    for (int p = 0; p < PORTS; p++) begin
+                        request(p, pool[p]);
+                    end
+                end
+            join
+            drain();
+            for (int p = 0; p < PORTS; p++) begin
+                if (dtlb_tb.u_scoreboard.last_latency[p] != 6) begin
+                    fail($sformatf("port %0d answered %0d cycles after acceptance following a %0d-cycle core reset",
+                                   p, dtlb_tb.u_scoreboard.last_latency[p], pulses[k]));
+                end
+            end
+        end
 
         // fabric reset alone during core traffic and an AHB-Lite read, then a
         // transfer in the first cycle after the reset
