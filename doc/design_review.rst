@@ -63,3 +63,83 @@ prevents a repeat loop; scan flops without reset force synchronous resets;
 the pin counts fit the edges at two-track spacing; the clock insertion sum
 (about 478 ps) and skew (about 55 ps) meet 595 and 100 ps; the SLVT and hold
 buffer shares are plausible; the S3 match is tight but feasible in LVT.
+
+2 Inner corner and far banks
+============================
+
+The floorplan of the L with the bus plan of section 7.4 of the specification
+was reviewed in the same way when it was written. The review worked from the
+requirements, the specification, the port widths of doc/interface.rst, and the
+picture and M4 and M6 demand map of the globally routed top of run T4b. Each
+cut line of the corner was recounted from the port widths, and section numbers
+below are those of the specification. The following table gives the failing
+cases.
+
+==== ======================================================================================= ======== ======================================================================================= ==============================================
+#    Failing case                                                                            Severity Fix, or reason for none                                                                 Covered by
+==== ======================================================================================= ======== ======================================================================================= ==============================================
+R13  Run T4b places top cells in the spine on both sides of the corner (x 87 to 115 um, and  medium   Hard placement blockages over the three areas, created after the H-tree script has      open (next top placement, and the CI floorplan
+     x 118 to 146 um under the port 4 and 5 pins) and in the channel between reqresp and              placed and fixed its own cells, because the heads and bank 2's tap (about x 144 um)     check once it lists the three areas)
+     bank 2 (x 112 to 120 um, y 1 to 105 um), which section 7.4 keeps free, and along the             stand inside them. The resp\_ outputs need no top cells there. Their wires are under
+     port 0 to 3 pins in the strip beside bank 1 (x 113 to 115 um, y 117 to 154 um), which            150 um, and an unrepeated 152 um wire on M2 from a BUFx4 stays under the 320 ps slew
+     no blockage covers. The soft blockage did not keep them out, and the strip's count of            limit (250 ps).
+     79% assumes it empty.
+R14  A bank's maint\_ inputs are 118 wires (2 + 2 + 36 + 16 + 8 + 2 + 36 + 10 + 5 + 1), not  low      The table of section 7.4 must be corrected. The ratios stay far below the supply, so    Run T4b global route (no overflow)
+     117. The cut lines leave out the scan_in, scan_out, scan_en and core_rst_n wires of              the plan stands.
+     banks 2 and 3 (10 to 12), and count an H-tree net as two tracks, although a
+     double-width, double-spaced net on the 0.064 um pitch blocks its own track and one on
+     each side. The line at x = 170 um lies over bank 2, which ends at 172.5 um. Recounted,
+     x = W/2 needs about 905 of 1,993 tracks (45%), and the channel between banks 2 and 3
+     (x = 174.8 um) about 463 (23%).
+R15  Section 7.4 takes a cut line under 80% of its supply as routable, but run T3b           low      The margin must be shown by each top run's global and detailed route, not by the ratio. Run T4b global route; detailed route of the
+     overflowed at the corner with its first line at 901 of 1,293 tracks (70%). The strip             The strip's count must add the H-tree branches and the M7 over bank 1, which the table  top (open)
+     beside bank 1 stands at 79% (196 of 248), and the H-tree branches to banks 0 and 1               names but does not add.
+     climb along its west side (x about 110 and 112 um in T4b) without being counted.
+R16  Section 7.2 puts reqresp's request pins on its west edge on M3 and M5. Both are         low      The 450 request pins fit on M4 alone at two-track spacing along the 92.2 um edge of     open
+     vertical layers, so a req\_ wire that arrives from the west cannot enter such a pin on           section 11.2 (about 960 places), so the text must name M4, or M2 and M4.
+     its own layer.
+==== ======================================================================================= ======== ======================================================================================= ==============================================
+
+The far-bank paths were timed in OpenSTA at SS with the LVT libraries, 5% late
+derate and the 32 ps setup uncertainty. Each path runs from a scan flop
+(64 ps clock to output) through a BUFx4 at the sender's pin, the top's wire
+with BUFx12f repeaters, and a BUFx2 at the receiver's pin to a scan flop. The
+wires are distributed RC lines with the ASAP7 platform's per-layer figures,
+which match its extraction rules (46, 20, 12 and 13 ohm/um on M2, M4, M6 and
+M7, and 0.15 to 0.19 fF/um). The following table gives the results, with the
+smaller of each path's transport shares and the slack of the whole
+flop-to-flop path with ideal clocks.
+
+=========================== ========================================== ========= ========= ====== ======
+Path                        Route                                      Repeaters Transport Share  Slack
+=========================== ========================================== ========= ========= ====== ======
+lookup\_, result\_, bank 3  152 um along the spine on M6               1         49 ps     300 ps 815 ps
+lookup\_, result\_, bank 3  152 um along the spine on M2               1         84 ps     300 ps 773 ps
+lookup\_, result\_, bank 3  238 um, 43 um deep over bank 2 on M6, M7   1         81 ps     300 ps 779 ps
+entry\_, bank 3             288 um, 43 um deep over bank 2 on M6, M7   1         104 ps    400 ps 753 ps
+maint\_, all banks          322 um of M2, broadcast                    2         265 ps    400 ps 597 ps
+=========================== ========================================== ========= ========= ====== ======
+
+Every path meets its share. The slack exceeds the 55 ps of skew that section 8
+allows between two partitions and about 35 ps of derate on the clock below the
+heads. With the wire resistance doubled and the capacitance raised by half,
+the detoured lookup\_ takes 156 ps. reqresp does not register result\_, but
+bank 3's result reaches its pin about 200 ps after the clock, against the
+450 ps that its input budget assumes. No register stage is needed for the far
+banks. The maint\_ broadcast needs its second repeater for the 320 ps slew
+limit, not for delay, and its repeaters can stand in the spine outside the
+corner areas.
+
+The review also found these points sound. A bus on M6 over bank 2 reaches the
+banks' M5 pins through M7 and the openings in the top's M5 blockage, and their
+M3 pins through a via stack at the spine's lower edge. The resp\_ pins lie on
+M4 on the notch's west edge and on M5 on its south edge, the layers that enter
+those edges. With the heads at the corner, every tap in T4b lies within about
+90 um of them, and three BUFx12f stages over 215 um of double-width wire take
+about 100 ps at SS against the 200 ps budget. The 28 um chessboard is an 8 by 8
+grid less the 4 by 4 notch, so each quarter of the L holds 8 bumps of each
+rail, and the two arms, which are mirror images about the diagonal, are covered
+alike by both rails. The review did not check the vertical layers in the
+channel and the strip, which the M4 and M6 demand map does not show, the top's
+detailed route, or extracted parasitics, which the flat timing run after the
+routed top will give.
