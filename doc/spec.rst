@@ -232,10 +232,10 @@ In each bank the two SRAMs are stacked flush with one side edge, with their
 pins (all on the macro's west edge, M4) facing the logic, next to the entry
 index logic and the result flops near the spine edge.
 
-reqresp has about 450 request pins on its 44 um west edge. At the M4 and M6
-track pitches this needs pins on two horizontal layers, which the partition
-carries as M3 and M5 pins within its M1 to M5 stack (checked at the first pin
-placement).
+reqresp has about 450 request pins on its west edge. The partition carries
+them on its horizontal layers M4 and M2 within its M1 to M5 stack, at two
+tracks' spacing, and the top brings them in on M4 and M6 from its west edge
+(checked at the first pin placement).
 
 7.3 Routing layers
 ------------------
@@ -261,7 +261,7 @@ Bus                 Wires   Path                                   Layers
 lookup\_, result\_  436     reqresp north edge (x 66 to 112 um)    M3/M5 up, M2/M4
 to banks 2 and 3            east along the spine, to the banks'    and M6 east,
                             north edges (x 121 to 219 um)          M6 over bank 2
-maint\_             117     top maintenance registers west of the  as above
+maint\_             118     top maintenance registers west of the  as above
                             corner, to all four banks
 entry\_ from banks  236     north edges of banks 2 and 3 west to   as above
 2 and 3                     the maintenance registers
@@ -282,8 +282,9 @@ less the reserve that the top leaves (25% on M2 and M3, 15% on M4 and M5,
 5% on M6 and M7). That gives 19, 21, 18, 18, 15 and 15 tracks per um on M2
 to M7. Over a partition the grid's via stacks from M8 down to the M5 supply
 straps stand every 5.4 um on the rows of the M8 straps and interrupt about
-8% of the M6 tracks, which leaves 13.6 per um. The H-tree's nets take two
-tracks each. The router halves M6 above any macro M5 obstruction, for the
+8% of the M6 tracks, which leaves 13.6 per um. An H-tree net at double
+spacing takes three tracks. The scan and reset wires of banks 2 and 3 add
+12 wires to every cut line that their buses cross. The router halves M6 above any macro M5 obstruction, for the
 fat vias of a transition layer. Over the partitions no via lands, so the top
 reads the partitions without their M5 obstruction and blocks M5 over them
 with obstructions of its own, open only at their M5 pins, which keeps the
@@ -295,20 +296,23 @@ each cut line of the corner.
 ========================================= ====== ====== ============================
 Cut line                                  Needed Supply Supply counted
 ========================================= ====== ====== ============================
-x = W/2 from y = 0 to H/2 (east-west)     901    1,993  spine 11.5 um on M2, M4, M6
+x = W/2 from y = 0 to H/2 (east-west)     905    1,993  spine 11.5 um on M2, M4, M6
                                                         (593), M6 over bank 2,
                                                         103 um (1,400)
 y = 105.2 um across the channel between   300    474    8.9 um on M3, M5, M7
 reqresp and bank 2 (north-south)
-y = H/2 across the strip between bank 1   196    248    4.6 um on M3, M5, M7, plus
-and the notch (north-south)                             M7 over bank 1
-x = 170 um, between banks 2 and 3         453    1,993  as the first line
+y = H/2 across the strip between bank 1   202    248    4.6 um on M3, M5, M7, plus
+and the notch (north-south), with the                   M7 over bank 1
+H-tree branches to banks 0 and 1
+x = 174.8 um, between banks 2 and 3       463    1,993  as the first line
 (east-west)
 ========================================= ====== ====== ============================
 
-No cut line needs more than 80% of its supply. The first line needed 901
-tracks against 1,293 while the router halved M6 over bank 2, and global
-routing then overflowed at the corner (run T3b). The top's own cells are
+The ratios alone do not show that a line routes: the first line needed
+905 tracks against 1,293 (70%) while the router halved M6 over bank 2, and
+global routing then overflowed at the corner (run T3b). The margin is
+therefore taken from each global and detailed route of the top (run T4b:
+no overflow at global routing). The top's own cells are
 kept out of the spine within 30 um of the corner and out of the channel
 between reqresp and bank 2 (a soft placement blockage), so that these tracks
 are not taken by local wiring.
