@@ -104,48 +104,96 @@ lib  = { slow = "build/flow/dtlb_reqresp/results/asap7/dtlb_reqresp/base/dtlb_re
 # in the top's results) and pasted here after each new floorplan.
 [power]
 sources.VDD = [
-    ["M9", 15.080, 10.000], ["M9", 15.080, 14.000], ["M9", 15.080, 42.000], ["M9", 15.080, 46.000],
-    ["M9", 15.080, 50.000], ["M9", 15.080, 54.000], ["M9", 15.080, 82.000], ["M9", 15.080, 86.000],
-    ["M9", 15.080, 90.000], ["M9", 15.080, 94.000], ["M9", 15.080, 122.000], ["M9", 15.080, 126.000],
-    ["M9", 15.080, 130.000], ["M9", 15.080, 134.000], ["M9", 15.080, 162.000], ["M9", 15.080, 166.000],
-    ["M9", 15.080, 170.000], ["M9", 15.080, 174.000], ["M9", 15.080, 202.000], ["M9", 15.080, 206.000],
-    ["M9", 15.080, 210.000], ["M9", 15.080, 214.000], ["M9", 55.080, 10.000], ["M9", 55.080, 14.000],
-    ["M9", 55.080, 42.000], ["M9", 55.080, 46.000], ["M9", 55.080, 50.000], ["M9", 55.080, 54.000],
-    ["M9", 55.080, 82.000], ["M9", 55.080, 86.000], ["M9", 55.080, 90.000], ["M9", 55.080, 94.000],
-    ["M9", 55.080, 122.000], ["M9", 55.080, 126.000], ["M9", 55.080, 130.000], ["M9", 55.080, 134.000],
-    ["M9", 55.080, 162.000], ["M9", 55.080, 166.000], ["M9", 55.080, 170.000], ["M9", 55.080, 174.000],
-    ["M9", 55.080, 202.000], ["M9", 55.080, 206.000], ["M9", 55.080, 210.000], ["M9", 55.080, 214.000],
-    ["M9", 95.080, 10.000], ["M9", 95.080, 14.000], ["M9", 95.080, 42.000], ["M9", 95.080, 46.000],
-    ["M9", 95.080, 50.000], ["M9", 95.080, 54.000], ["M9", 95.080, 82.000], ["M9", 95.080, 86.000],
-    ["M9", 95.080, 90.000], ["M9", 95.080, 94.000], ["M9", 95.080, 122.000], ["M9", 95.080, 126.000],
-    ["M9", 95.080, 130.000], ["M9", 95.080, 134.000], ["M9", 95.080, 162.000], ["M9", 95.080, 166.000],
-    ["M9", 95.080, 170.000], ["M9", 95.080, 174.000], ["M9", 95.080, 202.000], ["M9", 95.080, 206.000],
-    ["M9", 95.080, 210.000], ["M9", 95.080, 214.000], ["M9", 135.080, 10.000], ["M9", 135.080, 14.000],
-    ["M9", 135.080, 42.000], ["M9", 135.080, 46.000], ["M9", 135.080, 50.000], ["M9", 135.080, 54.000],
-    ["M9", 135.080, 82.000], ["M9", 135.080, 86.000], ["M9", 135.080, 90.000], ["M9", 135.080, 94.000],
-    ["M9", 175.080, 10.000], ["M9", 175.080, 14.000], ["M9", 175.080, 42.000], ["M9", 175.080, 46.000],
-    ["M9", 175.080, 50.000], ["M9", 175.080, 54.000], ["M9", 175.080, 82.000], ["M9", 175.080, 86.000],
-    ["M9", 175.080, 90.000], ["M9", 175.080, 94.000], ["M9", 215.080, 10.000], ["M9", 215.080, 14.000],
-    ["M9", 215.080, 42.000], ["M9", 215.080, 46.000], ["M9", 215.080, 50.000], ["M9", 215.080, 54.000],
-    ["M9", 215.080, 82.000], ["M9", 215.080, 86.000], ["M9", 215.080, 90.000], ["M9", 215.080, 94.000],
+    ["M9", 15.080, 10.000], ["M9", 15.080, 14.000], ["M9", 7.080, 10.000], ["M9", 7.080, 14.000],
+    ["M9", 15.080, 58.000], ["M9", 15.080, 62.000], ["M9", 15.080, 66.000], ["M9", 15.080, 70.000],
+    ["M9", 7.080, 58.000], ["M9", 7.080, 62.000], ["M9", 7.080, 66.000], ["M9", 7.080, 70.000],
+    ["M9", 15.080, 114.000], ["M9", 15.080, 118.000], ["M9", 15.080, 122.000], ["M9", 15.080, 126.000],
+    ["M9", 7.080, 114.000], ["M9", 7.080, 118.000], ["M9", 7.080, 122.000], ["M9", 7.080, 126.000],
+    ["M9", 15.080, 170.000], ["M9", 15.080, 174.000], ["M9", 15.080, 178.000], ["M9", 15.080, 182.000],
+    ["M9", 7.080, 170.000], ["M9", 7.080, 174.000], ["M9", 7.080, 178.000], ["M9", 7.080, 182.000],
+    ["M9", 39.080, 30.000], ["M9", 39.080, 34.000], ["M9", 39.080, 38.000], ["M9", 39.080, 42.000],
+    ["M9", 31.080, 30.000], ["M9", 31.080, 34.000], ["M9", 31.080, 38.000], ["M9", 31.080, 42.000],
+    ["M9", 39.080, 86.000], ["M9", 39.080, 90.000], ["M9", 39.080, 94.000], ["M9", 39.080, 98.000],
+    ["M9", 31.080, 86.000], ["M9", 31.080, 90.000], ["M9", 31.080, 94.000], ["M9", 31.080, 98.000],
+    ["M9", 39.080, 142.000], ["M9", 39.080, 146.000], ["M9", 39.080, 150.000], ["M9", 39.080, 154.000],
+    ["M9", 31.080, 142.000], ["M9", 31.080, 146.000], ["M9", 31.080, 150.000], ["M9", 31.080, 154.000],
+    ["M9", 39.080, 198.000], ["M9", 39.080, 202.000], ["M9", 39.080, 206.000], ["M9", 39.080, 210.000],
+    ["M9", 31.080, 198.000], ["M9", 31.080, 202.000], ["M9", 31.080, 206.000], ["M9", 31.080, 210.000],
+    ["M9", 71.080, 10.000], ["M9", 71.080, 14.000], ["M9", 63.080, 10.000], ["M9", 63.080, 14.000],
+    ["M9", 71.080, 58.000], ["M9", 71.080, 62.000], ["M9", 71.080, 66.000], ["M9", 71.080, 70.000],
+    ["M9", 63.080, 58.000], ["M9", 63.080, 62.000], ["M9", 63.080, 66.000], ["M9", 63.080, 70.000],
+    ["M9", 71.080, 114.000], ["M9", 71.080, 118.000], ["M9", 71.080, 122.000], ["M9", 71.080, 126.000],
+    ["M9", 63.080, 114.000], ["M9", 63.080, 118.000], ["M9", 63.080, 122.000], ["M9", 63.080, 126.000],
+    ["M9", 71.080, 170.000], ["M9", 71.080, 174.000], ["M9", 71.080, 178.000], ["M9", 71.080, 182.000],
+    ["M9", 63.080, 170.000], ["M9", 63.080, 174.000], ["M9", 63.080, 178.000], ["M9", 63.080, 182.000],
+    ["M9", 95.080, 30.000], ["M9", 95.080, 34.000], ["M9", 95.080, 38.000], ["M9", 95.080, 42.000],
+    ["M9", 87.080, 30.000], ["M9", 87.080, 34.000], ["M9", 87.080, 38.000], ["M9", 87.080, 42.000],
+    ["M9", 95.080, 86.000], ["M9", 95.080, 90.000], ["M9", 95.080, 94.000], ["M9", 95.080, 98.000],
+    ["M9", 87.080, 86.000], ["M9", 87.080, 90.000], ["M9", 87.080, 94.000], ["M9", 87.080, 98.000],
+    ["M9", 95.080, 142.000], ["M9", 95.080, 146.000], ["M9", 95.080, 150.000], ["M9", 95.080, 154.000],
+    ["M9", 87.080, 142.000], ["M9", 87.080, 146.000], ["M9", 87.080, 150.000], ["M9", 87.080, 154.000],
+    ["M9", 95.080, 198.000], ["M9", 95.080, 202.000], ["M9", 95.080, 206.000], ["M9", 95.080, 210.000],
+    ["M9", 87.080, 198.000], ["M9", 87.080, 202.000], ["M9", 87.080, 206.000], ["M9", 87.080, 210.000],
+    ["M9", 127.080, 10.000], ["M9", 127.080, 14.000], ["M9", 119.080, 10.000], ["M9", 119.080, 14.000],
+    ["M9", 127.080, 58.000], ["M9", 127.080, 62.000], ["M9", 127.080, 66.000], ["M9", 127.080, 70.000],
+    ["M9", 119.080, 58.000], ["M9", 119.080, 62.000], ["M9", 119.080, 66.000], ["M9", 119.080, 70.000],
+    ["M9", 151.080, 30.000], ["M9", 151.080, 34.000], ["M9", 151.080, 38.000], ["M9", 151.080, 42.000],
+    ["M9", 143.080, 30.000], ["M9", 143.080, 34.000], ["M9", 143.080, 38.000], ["M9", 143.080, 42.000],
+    ["M9", 151.080, 86.000], ["M9", 151.080, 90.000], ["M9", 151.080, 94.000], ["M9", 151.080, 98.000],
+    ["M9", 143.080, 86.000], ["M9", 143.080, 90.000], ["M9", 143.080, 94.000], ["M9", 143.080, 98.000],
+    ["M9", 183.080, 10.000], ["M9", 183.080, 14.000], ["M9", 175.080, 10.000], ["M9", 175.080, 14.000],
+    ["M9", 183.080, 58.000], ["M9", 183.080, 62.000], ["M9", 183.080, 66.000], ["M9", 183.080, 70.000],
+    ["M9", 175.080, 58.000], ["M9", 175.080, 62.000], ["M9", 175.080, 66.000], ["M9", 175.080, 70.000],
+    ["M9", 207.080, 30.000], ["M9", 207.080, 34.000], ["M9", 207.080, 38.000], ["M9", 207.080, 42.000],
+    ["M9", 199.080, 30.000], ["M9", 199.080, 34.000], ["M9", 199.080, 38.000], ["M9", 199.080, 42.000],
+    ["M9", 207.080, 86.000], ["M9", 207.080, 90.000], ["M9", 207.080, 94.000], ["M9", 207.080, 98.000],
+    ["M9", 199.080, 86.000], ["M9", 199.080, 90.000], ["M9", 199.080, 94.000], ["M9", 199.080, 98.000]
 ]
 sources.VSS = [
-    ["M9", 35.080, 22.000], ["M9", 35.080, 26.000], ["M9", 35.080, 30.000], ["M9", 35.080, 34.000],
-    ["M9", 35.080, 62.000], ["M9", 35.080, 66.000], ["M9", 35.080, 70.000], ["M9", 35.080, 74.000],
-    ["M9", 35.080, 102.000], ["M9", 35.080, 106.000], ["M9", 35.080, 110.000], ["M9", 35.080, 114.000],
-    ["M9", 35.080, 142.000], ["M9", 35.080, 146.000], ["M9", 35.080, 150.000], ["M9", 35.080, 154.000],
-    ["M9", 35.080, 182.000], ["M9", 35.080, 186.000], ["M9", 35.080, 190.000], ["M9", 35.080, 194.000],
-    ["M9", 75.080, 22.000], ["M9", 75.080, 26.000], ["M9", 75.080, 30.000], ["M9", 75.080, 34.000],
-    ["M9", 75.080, 62.000], ["M9", 75.080, 66.000], ["M9", 75.080, 70.000], ["M9", 75.080, 74.000],
-    ["M9", 75.080, 102.000], ["M9", 75.080, 106.000], ["M9", 75.080, 110.000], ["M9", 75.080, 114.000],
-    ["M9", 75.080, 142.000], ["M9", 75.080, 146.000], ["M9", 75.080, 150.000], ["M9", 75.080, 154.000],
-    ["M9", 75.080, 182.000], ["M9", 75.080, 186.000], ["M9", 75.080, 190.000], ["M9", 75.080, 194.000],
-    ["M9", 115.080, 22.000], ["M9", 115.080, 26.000], ["M9", 115.080, 30.000], ["M9", 115.080, 34.000],
-    ["M9", 115.080, 62.000], ["M9", 115.080, 66.000], ["M9", 115.080, 70.000], ["M9", 115.080, 74.000],
-    ["M9", 115.080, 102.000], ["M9", 115.080, 106.000], ["M9", 115.080, 110.000], ["M9", 115.080, 114.000],
-    ["M9", 155.080, 22.000], ["M9", 155.080, 26.000], ["M9", 155.080, 30.000], ["M9", 155.080, 34.000],
-    ["M9", 155.080, 62.000], ["M9", 155.080, 66.000], ["M9", 155.080, 70.000], ["M9", 155.080, 74.000],
-    ["M9", 155.080, 102.000], ["M9", 155.080, 106.000], ["M9", 195.080, 22.000], ["M9", 195.080, 26.000],
-    ["M9", 195.080, 30.000], ["M9", 195.080, 34.000], ["M9", 195.080, 62.000], ["M9", 195.080, 66.000],
-    ["M9", 195.080, 70.000], ["M9", 195.080, 74.000], ["M9", 195.080, 102.000], ["M9", 195.080, 106.000],
+    ["M9", 11.080, 30.000], ["M9", 11.080, 34.000], ["M9", 11.080, 38.000], ["M9", 11.080, 42.000],
+    ["M9", 3.080, 30.000], ["M9", 3.080, 34.000], ["M9", 3.080, 38.000], ["M9", 3.080, 42.000],
+    ["M9", 11.080, 86.000], ["M9", 11.080, 90.000], ["M9", 11.080, 94.000], ["M9", 11.080, 98.000],
+    ["M9", 3.080, 86.000], ["M9", 3.080, 90.000], ["M9", 3.080, 94.000], ["M9", 3.080, 98.000],
+    ["M9", 11.080, 142.000], ["M9", 11.080, 146.000], ["M9", 11.080, 150.000], ["M9", 11.080, 154.000],
+    ["M9", 3.080, 142.000], ["M9", 3.080, 146.000], ["M9", 3.080, 150.000], ["M9", 3.080, 154.000],
+    ["M9", 11.080, 198.000], ["M9", 11.080, 202.000], ["M9", 11.080, 206.000], ["M9", 11.080, 210.000],
+    ["M9", 3.080, 198.000], ["M9", 3.080, 202.000], ["M9", 3.080, 206.000], ["M9", 3.080, 210.000],
+    ["M9", 43.080, 6.000], ["M9", 43.080, 10.000], ["M9", 43.080, 14.000], ["M9", 35.080, 6.000],
+    ["M9", 35.080, 10.000], ["M9", 35.080, 14.000], ["M9", 43.080, 58.000], ["M9", 43.080, 62.000],
+    ["M9", 43.080, 66.000], ["M9", 43.080, 70.000], ["M9", 35.080, 58.000], ["M9", 35.080, 62.000],
+    ["M9", 35.080, 66.000], ["M9", 35.080, 70.000], ["M9", 43.080, 114.000], ["M9", 43.080, 118.000],
+    ["M9", 43.080, 122.000], ["M9", 43.080, 126.000], ["M9", 35.080, 114.000], ["M9", 35.080, 118.000],
+    ["M9", 35.080, 122.000], ["M9", 35.080, 126.000], ["M9", 43.080, 170.000], ["M9", 43.080, 174.000],
+    ["M9", 43.080, 178.000], ["M9", 43.080, 182.000], ["M9", 35.080, 170.000], ["M9", 35.080, 174.000],
+    ["M9", 35.080, 178.000], ["M9", 35.080, 182.000], ["M9", 67.080, 30.000], ["M9", 67.080, 34.000],
+    ["M9", 67.080, 38.000], ["M9", 67.080, 42.000], ["M9", 59.080, 30.000], ["M9", 59.080, 34.000],
+    ["M9", 59.080, 38.000], ["M9", 59.080, 42.000], ["M9", 67.080, 86.000], ["M9", 67.080, 90.000],
+    ["M9", 67.080, 94.000], ["M9", 67.080, 98.000], ["M9", 59.080, 86.000], ["M9", 59.080, 90.000],
+    ["M9", 59.080, 94.000], ["M9", 59.080, 98.000], ["M9", 67.080, 142.000], ["M9", 67.080, 146.000],
+    ["M9", 67.080, 150.000], ["M9", 67.080, 154.000], ["M9", 59.080, 142.000], ["M9", 59.080, 146.000],
+    ["M9", 59.080, 150.000], ["M9", 59.080, 154.000], ["M9", 67.080, 198.000], ["M9", 67.080, 202.000],
+    ["M9", 67.080, 206.000], ["M9", 67.080, 210.000], ["M9", 59.080, 198.000], ["M9", 59.080, 202.000],
+    ["M9", 59.080, 206.000], ["M9", 59.080, 210.000], ["M9", 99.080, 6.000], ["M9", 99.080, 10.000],
+    ["M9", 99.080, 14.000], ["M9", 91.080, 6.000], ["M9", 91.080, 10.000], ["M9", 91.080, 14.000],
+    ["M9", 99.080, 58.000], ["M9", 99.080, 62.000], ["M9", 99.080, 66.000], ["M9", 99.080, 70.000],
+    ["M9", 91.080, 58.000], ["M9", 91.080, 62.000], ["M9", 91.080, 66.000], ["M9", 91.080, 70.000],
+    ["M9", 99.080, 114.000], ["M9", 99.080, 118.000], ["M9", 99.080, 122.000], ["M9", 99.080, 126.000],
+    ["M9", 91.080, 114.000], ["M9", 91.080, 118.000], ["M9", 91.080, 122.000], ["M9", 91.080, 126.000],
+    ["M9", 99.080, 170.000], ["M9", 99.080, 174.000], ["M9", 99.080, 178.000], ["M9", 99.080, 182.000],
+    ["M9", 91.080, 170.000], ["M9", 91.080, 174.000], ["M9", 91.080, 178.000], ["M9", 91.080, 182.000],
+    ["M9", 123.080, 30.000], ["M9", 123.080, 34.000], ["M9", 123.080, 38.000], ["M9", 123.080, 42.000],
+    ["M9", 115.080, 30.000], ["M9", 115.080, 34.000], ["M9", 115.080, 38.000], ["M9", 115.080, 42.000],
+    ["M9", 123.080, 86.000], ["M9", 123.080, 90.000], ["M9", 123.080, 94.000], ["M9", 123.080, 98.000],
+    ["M9", 115.080, 86.000], ["M9", 115.080, 90.000], ["M9", 115.080, 94.000], ["M9", 115.080, 98.000],
+    ["M9", 155.080, 6.000], ["M9", 155.080, 10.000], ["M9", 155.080, 14.000], ["M9", 147.080, 6.000],
+    ["M9", 147.080, 10.000], ["M9", 147.080, 14.000], ["M9", 155.080, 58.000], ["M9", 155.080, 62.000],
+    ["M9", 155.080, 66.000], ["M9", 155.080, 70.000], ["M9", 147.080, 58.000], ["M9", 147.080, 62.000],
+    ["M9", 147.080, 66.000], ["M9", 147.080, 70.000], ["M9", 179.080, 30.000], ["M9", 179.080, 34.000],
+    ["M9", 179.080, 38.000], ["M9", 179.080, 42.000], ["M9", 171.080, 30.000], ["M9", 171.080, 34.000],
+    ["M9", 171.080, 38.000], ["M9", 171.080, 42.000], ["M9", 179.080, 86.000], ["M9", 179.080, 90.000],
+    ["M9", 179.080, 94.000], ["M9", 179.080, 98.000], ["M9", 171.080, 86.000], ["M9", 171.080, 90.000],
+    ["M9", 171.080, 94.000], ["M9", 171.080, 98.000], ["M9", 211.080, 6.000], ["M9", 211.080, 10.000],
+    ["M9", 211.080, 14.000], ["M9", 203.080, 6.000], ["M9", 203.080, 10.000], ["M9", 203.080, 14.000],
+    ["M9", 211.080, 58.000], ["M9", 211.080, 62.000], ["M9", 211.080, 66.000], ["M9", 211.080, 70.000],
+    ["M9", 203.080, 58.000], ["M9", 203.080, 62.000], ["M9", 203.080, 66.000], ["M9", 203.080, 70.000]
 ]
