@@ -7,9 +7,12 @@
 # except its M5 supply pins, where the grid's vias land, and a window
 # around each M5 signal pin. Runs before the grid, which cuts the top's own
 # M5 straps at these obstructions.
+# The router takes an obstruction for wide metal, which M5 must clear by
+# 0.072 um (run T4b left 421 spacing violations at 0.048 um). A window
+# leaves that and one pitch more on each side of a signal pin.
 set block [ord::get_db_block]
 set m5    [[ord::get_db_tech] findLayer M5]
-set clear [expr {[$m5 getSpacing] + [$m5 getWidth]}]
+set clear [expr {[ord::microns_to_dbu 0.072] + [$m5 getPitch]}]
 
 proc obstruct {block layer x0 y0 x1 y1} {
     if {$x1 > $x0 && $y1 > $y0} {
