@@ -28,6 +28,9 @@ R4    dtlb_reqresp   GDS             -101.3    -43,830   +0.9      0          0 
 T3a   dtlb_top       global route    -211.2    -27,217   -30.1     4,294      \-    899            t3_top_routed_views.rst
 T3b   dtlb_top       GDS             -153.0    -40,756   +2.2      4,447      4     865            t3_top_routed_views.rst
 F2    flat, all      final           -249.1    -44,001   -8.5      \-         \-    \-             f2_flat_timing.rst
+T4a   dtlb_top       global route    -103.8    n/r       -124.0    5,014      \-    n/r            t4_top_corner.rst
+T4b   dtlb_top       detailed route  -10.2     n/r       -2.6      0          423   n/r            t4_top_corner.rst
+T4c   dtlb_top       detailed route  -3.8      n/r       n/r       0          n/r   n/r            t4_top_corner.rst
 ===== ============== =============== ========= ========= ========= ========== ===== ============== =========================
 
 Hold is the worst of SS and FF. In P1 and T1 it is read before clock tree
@@ -45,7 +48,11 @@ partition views; T3b balances the top's clock groups and repairs hold with
 the HB delay cells, and its figures are the flow's final report with the
 views. Its overflow is given as total overflowed track units, all at the
 inner corner. F2 timed every level flat on the final databases with their
-extracted parasitics.
+extracted parasitics. T4a to T4c are the top on the views of R2 and R4
+with the corner keep-out, and T4b and T4c with the route views of the
+partitions. Their slack and hold are read at global routing, and n/r marks
+a figure that was not recorded. T4b's detailed route was stopped at 423
+violations and T4c's was lost with its machine before it ended.
 
 A repair stage on the bank's routed database (setup -10.3 ps and two slew
 pins in the flow's timing) was tried in the same session: the detailed
