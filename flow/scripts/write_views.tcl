@@ -66,8 +66,9 @@ read_sdc $stripped
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
+# The abstract is written once, with the slow view
 if {$corner ne "slow"} {
-    return
+    exit
 }
 
 # Abstract
