@@ -146,7 +146,8 @@ conflict         Six-wide random traffic over many pages per bank and four 2 MB 
 order            Case R2 (six pages of bank 0 from all ports, then new requests to banks 1 and 2),
                  repeated 24 times, and case R5 (latency after a conflict returns to 6)
 merge            Case R3: loads, stores, user and supervisor accesses to one page in one cycle
-                 for all eight R, W, U combinations, and a global page from two ASIDs
+                 for all eight R, W, U combinations, a global page from two ASIDs, and the
+                 global page sweep
 walks            Case R4: four 4 KB pages of one 2 MB page (one entry per bank, read back), a page
                  looked up every cycle during its walk, twelve misses with miss_ready held low,
                  random miss_ready, a refill of reserved size, multi-hits of a 2 MB page over
@@ -177,6 +178,16 @@ random           A seeded mix of the above, with both resets, stalled ports that
                  request and random miss_ready
 cases            The scenario files of tests/cases
 ================ ===================================================================================
+
+The global page sweep at the end of the merge run reaches the G bit and the
+valid bit of every entry. After an invalidation of all entries, every entry
+of every bank is read and must return valid 0. Every entry then receives a
+global 4 KB page with its own ASID and VMID, and each page is looked up on
+both compare ports with an ASID that differs from the one of its walk, so a
+hit needs the entry's G bit. Each entry is then read back and must return
+valid 1, G 1 and the ASID and VMID of its walk. The sweep checks these reads
+itself and also through the model, because the model does not compare the
+reads of an uncertain bank.
 
 Figures
 =======

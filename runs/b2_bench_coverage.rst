@@ -144,7 +144,61 @@ mutants (897 s) the top needs about 22 minutes and the partitions about 25,
 over the 20 minutes of the flows. Most of each check is the C++ compile of
 the bench, which every level and check repeats.
 
-5 Not checked
+5 Global page sweep
+===================
+
+Three mutants of the bank's control draw had survived in dtlb_tag_cam, in
+the G bit of an entry and in the valid bit of the entry read. The merge run
+now ends with a sweep that reads every entry of every bank after an
+invalidation of all entries, then fills every entry with a global 4 KB page,
+looks each one up on both compare ports from an ASID other than that of its
+walk, and reads it back. The bench, then the bank's mutants and then the
+top's were run on two threads, each into its own folder:
+
+.. code-block:: text
+
+   signoff run signoff/dtlb_bank.toml --only lock,design,bench -j 2
+   signoff run signoff/dtlb_top.toml --only lock,design,bench -j 2
+   signoff run signoff/dtlb_bank.toml --only lock,design,bench,mutants -j 2
+   signoff run signoff/dtlb_top.toml --only lock,design,bench,mutants -j 2
+
+The following table compares the figures before and after the sweep.
+
+=============================== ===================== ======================
+Figure                          Before                After
+=============================== ===================== ======================
+Bench, top / bank               pass / pass           pass / pass
+Bank mutants, all-modules draw  30 of 30 (100%)       30 of 30 (100%)
+Bank mutants, control draw      17 of 20 (85%)        20 of 20 (100%)
+Top mutants, all-modules draw   29 of 30 (96.7%)      29 of 30 (96.7%)
+Top mutants, control draw       16 of 20 (80%)        16 of 20 (80%)
+Merge run                       451 cycles, 0.05 s    36,048 cycles, 1.7 s
+Simulation of all runs          5.8 s                 8.3 s
+Bench check, two threads        not measured          182 s (bank), 175 s (top)
+Mutant check, two threads       897 s (top)           459 s (bank), 1,236 s (top)
+=============================== ===================== ======================
+
+The three survivors are now caught by the merge run and by no other run.
+With the G bit of entry 19 stuck at 0, the entry's tag parity fails, so
+its global page misses already on the lookups of the fill. With the read's
+valid bit stuck at 1 for the selected entry, an invalid entry reads as
+valid. With the OR of the G bits into the read stuck at 0, the read-back
+returns G 0:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 18608: port 0 (accepted in cycle 18602): miss for vpn 00033004c asid 814c vmid cc where the page must hit
+   BENCH FAIL cycle 3214: entry read of bank 0 index 21 returns valid after INV_CMD all
+   BENCH FAIL cycle 22094: entry read of bank 0 index 15 returns valid 1 G 0 ASID 013c VMID bc for global vpn 00033003c asid 013c vmid bc
+
+The merge run is also the first run to catch eight other mutants of the
+bank's draws, which the parity run catches as well. The top's draw is
+unchanged, and its five survivors are the bridge mutants of section 4. The
+sweep adds about 35,600 cycles to the merge run, most of them in the 256
+entry reads over AHB-Lite, and the top's mutant check took 339 s more than
+in section 4.
+
+6 Not checked
 =============
 
 Gate-level simulation needs the final netlists. The whole bench now takes

@@ -447,6 +447,59 @@ module dtlb_tests
         wait_walks(400);
     endtask
 
+    // Every entry of every bank read while invalid, then a global page with
+    // its own VMID in every entry, hit on both compare ports from an ASID
+    // that none of them was walked with, and read back. The reads are also
+    // judged here, because the model skips those of an uncertain bank.
+    task automatic global_sweep();
+        bank_pages_t pages;
+        bank_pages_t strangers;
+        longint      since;
+        invalidate(INV_ALL, make_key(36'h0));
+        for (int b = 0; b < BANKS; b++) begin
+            for (int i = 0; i < ENTRIES; i++) begin
+                entry_image_t image;
+                read_entry(b, i, 1'b0, image);
+                if (image.tag_valid) begin
+                    fail($sformatf("entry read of bank %0d index %0d returns valid after INV_CMD all", b, i));
+                end
+            end
+        end
+
+        sweep_pages(pages, 3);
+        for (int b = 0; b < BANKS; b++) begin
+            for (int n = 0; n < ENTRIES; n++) begin
+                dtlb_tb.u_l2.add_region(pages[b][n], SIZE_4K, 1'b1);
+                strangers[b][n] = pages[b][n];
+                strangers[b][n].asid = pages[b][n].asid ^ 16'h2a00;
+            end
+        end
+        fill_banks(pages);
+        since = current_cycle;
+        look_up_both_slots(strangers);
+        for (int b = 0; b < BANKS; b++) begin
+            for (int n = 0; n < ENTRIES; n++) begin
+                entry_image_t image;
+                if (!page_hits(strangers[b][n], since)) begin
+                    fail($sformatf("global page %s misses from ASID %04h", key_text(pages[b][n]),
+                                   strangers[b][n].asid));
+                end
+                if (model().index_of(b, pages[b][n]) != n) begin
+                    fail($sformatf("%s is not held at index %0d of bank %0d", key_text(pages[b][n]), n, b));
+                end
+                read_entry(b, n, 1'b0, image);
+                if (!image.tag_valid || !image.global || image.asid != pages[b][n].asid
+                    || image.vmid != pages[b][n].vmid) begin
+                    fail($sformatf("entry read of bank %0d index %0d returns valid %0b G %0b ASID %04h VMID %02h for global %s",
+                                   b, n, image.tag_valid, image.global, image.asid, image.vmid,
+                                   key_text(pages[b][n])));
+                end
+            end
+        end
+        dtlb_tb.u_l2.clear_regions();
+        invalidate(INV_ALL, make_key(36'h0));
+    endtask
+
     // ------------------------------------------------------------------------
     // Miss queue order
     // ------------------------------------------------------------------------
@@ -1066,6 +1119,8 @@ module dtlb_tests
         end
         drain();
         expect_hit(other_asid);
+
+        global_sweep();
     endtask
 
     // ------------------------------------------------------------------------
