@@ -6,7 +6,13 @@
 # in place of the platform's far more resistive default.
 set_wire_rc -clock -layer M6
 
+# The H-tree's heads and bank 2's tap stand inside the corner keep-out, so
+# its hard segments are cut again around them
+source [file join [file dirname [info script]] keep_out_hard.tcl]
+keep_out_clear
 source [file join [file dirname [info script]] htree.tcl]
+keep_out_harden
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Nets for the tree builder
