@@ -36,3 +36,7 @@ export CORE_ASPECT_RATIO       = 1.0
 export SETUP_SLACK_MARGIN      = 40
 export CTS_SETUP_MARGIN        = 0
 export TNS_END_PERCENT         = 30
+# The global-route repair stops after 250 moves. Run R5's stayed at
+# -11.3 ps on lookup_vpn[117] from its 150th move on, while each further ten
+# took up to 20 minutes and gained under 1% of the TNS.
+export GRT_REPAIR_MAX_ITERATIONS = 250

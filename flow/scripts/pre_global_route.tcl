@@ -7,3 +7,11 @@
 foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# Bounded repair, where the level asks for it
+if {[info exists ::env(GRT_REPAIR_MAX_ITERATIONS)] && [info commands flow_repair_timing_helper] eq ""} {
+    rename repair_timing_helper flow_repair_timing_helper
+    proc repair_timing_helper {args} {
+        flow_repair_timing_helper {*}$args -max_iterations $::env(GRT_REPAIR_MAX_ITERATIONS)
+    }
+}
