@@ -78,11 +78,11 @@ cases.
 ==== ======================================================================================= ======== ======================================================================================= ==============================================
 #    Failing case                                                                            Severity Fix, or reason for none                                                                 Covered by
 ==== ======================================================================================= ======== ======================================================================================= ==============================================
-R13  Run T4b places top cells in the spine on both sides of the corner (x 87 to 115 um, and  medium   Hard placement blockages over the three areas, created after the H-tree script has      open (next top placement, and the CI floorplan
-     x 118 to 146 um under the port 4 and 5 pins) and in the channel between reqresp and              placed and fixed its own cells, because the heads and bank 2's tap (about x 144 um)     check once it lists the three areas)
-     bank 2 (x 112 to 120 um, y 1 to 105 um), which section 7.4 keeps free, and along the             stand inside them. The resp\_ outputs need no top cells there. Their wires are under
-     port 0 to 3 pins in the strip beside bank 1 (x 113 to 115 um, y 117 to 154 um), which            150 um, and an unrepeated 152 um wire on M2 from a BUFx4 stays under the 320 ps slew
-     no blockage covers. The soft blockage did not keep them out, and the strip's count of            limit (250 ps).
+R13  Run T4b places top cells in the spine on both sides of the corner (x 87 to 115 um, and  medium   Hard placement blockages over the three areas, created after the H-tree script has      Run T5: the spine is hard (11 cells left, the
+     x 118 to 146 um under the port 4 and 5 pins) and in the channel between reqresp and              placed and fixed its own cells, because the heads and bank 2's tap (about x 144 um)     H-tree's and the local tree's). The channel
+     bank 2 (x 112 to 120 um, y 1 to 105 um), which section 7.4 keeps free, and along the             stand inside them. The resp\_ outputs need no top cells there. Their wires are under     stays soft (86 cells) and the strip open (220
+     port 0 to 3 pins in the strip beside bank 1 (x 113 to 115 um, y 117 to 154 um), which            150 um, and an unrepeated 152 um wire on M2 from a BUFx4 stays under the 320 ps slew    cells): hard, both stopped the detailed placer
+     no blockage covers. The soft blockage did not keep them out, and the strip's count of            limit (250 ps).                                                                         (DPL-0036). Open for those two areas
      79% assumes it empty.
 R14  A bank's maint\_ inputs are 118 wires (2 + 2 + 36 + 16 + 8 + 2 + 36 + 10 + 5 + 1), not  low      The table of section 7.4 must be corrected. The ratios stay far below the supply, so    Run T4b global route (no overflow)
      117. The cut lines leave out the scan_in, scan_out, scan_en and core_rst_n wires of              the plan stands.
