@@ -94,6 +94,7 @@ export PLACE_DENSITY           = 0.55
 export HOLD_SLACK_MARGIN       = 10
 export SCAN_CHAINS             = core_clk 1 fabric_clk 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_GROUP_BY_GATE      = 1
 # With the HB delay cells free, buffer_ports took HB3xp67 for 943 of the
 # 959 port buffers, about 60 ps on every req_, refill_ and resp_ port
 export BUFFER_PORTS_ARGS       = -buffer_cell BUFx2_ASAP7_75t_L

@@ -46,6 +46,30 @@ proc input_net {inst pin} {
     return [[$inst findITerm $pin] getNet]
 }
 
+# First clock gate above a flop, or none. A level that sets
+# SCAN_GROUP_BY_GATE keeps each gate's flops together within a strip: in
+# run T5, 337 of the top's 392 hold-padded scan links joined flops under
+# different gates, whose branches arrive up to 40 ps apart.
+proc clock_gate {inst} {
+    set net [input_net $inst CLK]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            break
+        }
+        set gate [$driver getInst]
+        if {[string match ICG* [[$gate getMaster] getName]]} {
+            return [$gate getName]
+        }
+        if {![is_repeater [$gate getMaster]]} {
+            break
+        }
+        set net [input_net $gate A]
+    }
+    return ""
+}
+set group_by_gate [expr {[info exists ::env(SCAN_GROUP_BY_GATE)] && $::env(SCAN_GROUP_BY_GATE)}]
+
 # Clock port behind buffers, inverters and clock gates
 proc clock_root {inst} {
     set net [input_net $inst CLK]
@@ -246,7 +270,13 @@ foreach {domain count} $::env(SCAN_CHAINS) {
                 lappend keyed [list [lindex [unit_location $unit] $along_axis] $unit]
             }
             set direction [expr {$k % 2 == 0 ? $outward : $inward}]
-            foreach item [lsort -integer $direction -index 0 $keyed] {
+            set keyed [lsort -integer $direction -index 0 $keyed]
+            if {$group_by_gate} {
+                set keyed [lsort -index 2 [lmap item $keyed {
+                    list {*}$item [clock_gate [lindex $item 1 0]]
+                }]]
+            }
+            foreach item $keyed {
                 lappend ordered {*}[lindex $item 1]
             }
         }
