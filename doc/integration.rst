@@ -16,13 +16,14 @@ request/response partition dtlb_reqresp and the top's own logic (AHB-Lite
 slave, clock domain bridge, maintenance and L2 TLB interface). It runs on
 core_clk at 1,067 ps and fabric_clk at 4,000 ps, is fed from a bump array
 over the whole L, and has twelve scan chains. Ports and protocols are
-specified in doc/interface.rst.
+specified in the interface specification (doc/interface.rst), and sizes and
+budgets are derived in the design specification (doc/spec.rst).
 
 Coordinates are in um from the lower-left corner of the bounding box, with
-the block in R0. Every figure names the run that made it (runs/README.rst):
-R2 for the bank, R4 for reqresp, T3b for the top and F2 for flat timing
-across the levels. The design is not signed off yet. Section 9 lists what
-is open.
+the block in R0. Every figure names the run that made it (runs/README.rst),
+which is R2 for the bank, R4 for reqresp, T3b for the top and F2 for flat
+timing across the levels. The design is not signed off yet, and section 9
+lists the open items.
 
 2 Outline and placement
 =======================
@@ -31,8 +32,8 @@ is open.
 ---------------
 
 The die is an L in a 233.28 by 233.28 um bounding box, derived from the
-partition sizes by flow/dtlb_top/outline.tcl as set out in doc/spec.rst
-(Die outline). The following table gives its vertices, counter-clockwise
+partition sizes by flow/dtlb_top/outline.tcl as set out in section 11.2 of
+the design specification. The following table gives its vertices, counter-clockwise
 from the origin.
 
 ======== ========== ==========
@@ -246,7 +247,7 @@ and are not checked for hold.
 ---------------------
 
 The split of each boundary path between sender, transport and receiver is
-derived in doc/spec.rst (Partition budgets). Each partition's SDC counts
+derived in section 10.2 of the design specification. Each partition's SDC counts
 from the mean arrival at its own registers. Bank max delays are taken at
 bank 3 and min delays at the nearest bank. The following table gives the
 functional budgets of constraints/dtlb_bank.sdc and dtlb_reqresp.sdc.
@@ -369,8 +370,8 @@ u_reqresp    154.8      183.3    134.6    231.8        146.2 (R4)   399.2 to 433
 
 The top's own 750 core_clk registers arrive at 416.8 to 442.2 ps at SS
 (mean 425.8 ps) and 268.3 to 285.4 ps at FF (mean 275.0 ps), T3b. The
-following table compares the tree with the specification (doc/spec.rst,
-Clock distribution).
+following table compares the tree with section 8 of the design
+specification.
 
 ============================= ============= =========================================== =======
 Figure                        Limit         Measured                                    Run
@@ -429,7 +430,7 @@ u_core_ready_sync       fabric_clk     Core domain out of reset (STATUS[0])
 The bridge's held command and response fields are qualified by the
 handshake, and sign-off lists them in signoff/dtlb_top.toml (241 crossings
 in T3b). A core command typically completes within 8 fabric_clk cycles
-(doc/interface.rst, Transfer timing).
+(interface specification, section 6.2).
 
 6 Power
 =======
@@ -463,21 +464,22 @@ the 1.6 um M8 strap would draw M6 wider than the deck allows.
 6.2 Bumps
 ---------
 
-flow/dtlb_top/bumps.tcl places 16 um bump pads on a 40 um pitch for each
-rail, with VSS 20 um from VDD in x and y, wholly inside the L and clear of
-the notch. It writes the bumps to bumps.txt and their feed points to
-power_sources.toml in the top's results. The feed points of a bump lie on
-the M9 strap of its net under its pad, up to four of them, 4 um apart. The
-following table gives the bumps of T3b.
+flow/dtlb_top/bumps.tcl places 16 um bump pads on a 28 um grid over the
+whole L, VDD and VSS alternating as on a chessboard, wholly inside the L and
+clear of the notch. It writes the bumps to bumps.txt and their feed points
+to power_sources.toml in the top's results. The feed points of a bump lie
+on the M9 straps of its net under its pad, 4 um apart. The following table
+gives the bumps of runs T5 and T6.
 
-==== ====================== ============================================== ===== ===========
-Rail Columns x (um)         Rows y (um)                                    Bumps Feed points
-==== ====================== ============================================== ===== ===========
-VDD  15.08 to 215.08, 40 um 8, 48 and 88 across the die, and 128, 168 and  27    96
-                            208 for x up to 95.08
-VSS  35.08 to 195.08, 40 um 28, 68 and 108 across the die, and 148 and 188 19    72
-                            for x up to 75.08
-==== ====================== ============================================== ===== ===========
+==== ========================== ========================== ===== ===========
+Rail Columns x (um)             Rows y (um)                Bumps Feed points
+==== ========================== ========================== ===== ===========
+VDD  9.08 to 205.08, 28 um      8 to 204, 28 um            24    176
+VSS  9.08 to 205.08, 28 um      8 to 204, 28 um            24    184
+==== ========================== ========================== ===== ===========
+
+Each grid point carries one rail, and the points above the notch carry
+none, so each rail's bumps are 40 um apart on the diagonal.
 
 Sign-off takes the feed points as its power sources. They are copied into
 signoff/dtlb_top.toml after each new floorplan, and must match the bumps of
@@ -487,8 +489,9 @@ the database being signed off.
 ---------------------
 
 The static drop limit of 3% is shared between the levels, because their
-drops add: 2.5% for the top and 0.5% for each partition (doc/spec.rst,
-Power). The following table gives the shares and the measured drops.
+drops add. The top is given 2.5% and each partition 0.5% (design
+specification, section 9). The following table gives the shares and the
+measured drops.
 Percentages are of 0.70 V.
 
 ============ ====== ======================================== ======================================== =====
@@ -553,8 +556,8 @@ It passed on all twelve chains with no bit wrong (F2), as did
 ========
 
 core_rst_n and fabric_rst_n are asynchronous, active low, and must be held
-low for at least four cycles of their own clock (doc/interface.rst, Clocks,
-resets and test). Each enters a two-flop synchronizer and is timed there
+low for at least four cycles of their own clock (interface specification,
+section 2.1). Each enters a two-flop synchronizer and is timed there
 like a synchronous input (500 ps input budget). Every flop has a
 synchronous reset, because no ASAP7 scan flop has an asynchronous one. The
 following table gives the reset stages (rtl/dtlb_top.sv, rtl/dtlb_sync.sv).
@@ -575,8 +578,8 @@ the core domain's outputs follow core_rst_n within six core_clk cycles,
 both when it falls and when it rises. The fabric domain follows
 fabric_rst_n on the third fabric_clk edge, and ahb_hreadyout stays low until
 then. Either reset may be asserted alone. What each does at the ports, and
-the rule that the L2 TLB is reset with core_rst_n, are in doc/interface.rst
-(Resets and Requests that meet). ``make four-state`` simulates the RTL
+the rule that the L2 TLB is reset with core_rst_n, are given in sections 5
+and 8 of the interface specification. ``make four-state`` simulates the RTL
 from an unknown state with resets of four cycles, and checks that the
 control outputs are known from the sixth core_clk cycle and the third
 fabric_clk edge on.

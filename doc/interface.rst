@@ -18,8 +18,8 @@ missed page is sent to the L2 TLB, which answers with a refill. An AHB-Lite
 slave on fabric_clk reads entries, injects and logs tag parity errors and
 starts invalidations.
 
-This document states everything that is visible at the ports of dtlb_top and
-at the ports of its two partition types, fully enough to verify from. Cycle
+Everything that is visible at the ports of dtlb_top and at the ports of its
+two partition types is specified here, fully enough to verify from. Cycle
 numbers count core_clk rising edges, and a signal "in cycle t" is the value
 sampled at the end of cycle t.
 
@@ -58,7 +58,8 @@ scan chains are listed in section 7.
 
 Port p (0 to 5) uses bit p of each one-bit field and bits [48p+47:48p] of
 req_va, [16p+15:16p] of req_asid and [8p+7:8p] of req_vmid. A transfer takes
-place in a cycle in which req_valid[p] and req_ready[p] are both high.
+place in a cycle in which req_valid[p] and req_ready[p] are both high. The
+following table lists the request ports.
 
 ============== ===== ====== ===============================================
 Port           Dir   Width  Description
@@ -80,7 +81,8 @@ while req_ready[p] is low.
 --------------------------
 
 Port p uses bit p, bits [36p+35:36p] of resp_ppn and [10p+9:10p] of
-resp_attr. Responses are not back-pressured.
+resp_attr. Responses are not back-pressured. The following table lists the
+response ports.
 
 ============== ===== ====== ===============================================
 Port           Dir   Width  Description
@@ -125,6 +127,9 @@ are merged into one lookup.
 2.5 Miss port (miss\_)
 ----------------------
 
+The miss port sends page walk requests to the L2 TLB. The following table
+lists its signals.
+
 ============== ===== ====== ===============================================
 Port           Dir   Width  Description
 ============== ===== ====== ===============================================
@@ -145,6 +150,9 @@ that would otherwise drop such a refill.
 
 2.6 Refill port (refill\_)
 --------------------------
+
+The refill port receives the results of page walks from the L2 TLB. The
+following table lists its signals.
 
 ============== ===== ====== ===============================================
 Port           Dir   Width  Description
@@ -170,7 +178,7 @@ refill_size 3 is accepted and dropped, and frees the miss that it answers.
 
 The slave follows AHB-Lite on fabric_clk. It decodes ahb_haddr[7:0] and
 accepts single 32-bit transfers. Bursts are served as sequences of single
-transfers.
+transfers. The following table lists the AHB-Lite ports.
 
 ============== ===== ====== ===============================================
 Port           Dir   Width  Description
@@ -204,7 +212,7 @@ several entries match, the lowest index is used (multi-hit priority).
 
 The tag parity bit is the even parity of the entry's VPN, ASID, VMID, size
 and G bits, written with the entry. A matched entry whose parity check fails
-is treated as a miss: the response has resp_hit low, a miss is raised for the
+is treated as a miss. The response has resp_hit low, a miss is raised for the
 page as for any other miss, and the error is logged (section 6.4). The
 refill that follows overwrites the entry, because a refill first looks up its
 own page (section 4.2).
@@ -237,9 +245,9 @@ S0 during cycle t (if any) was issued in cycle t. A conflict therefore stalls
 only the ports that lost, for a few cycles. This rule admits at most two
 waiting requests per port, so the twelve entries never overflow.
 
-Latency: a request accepted in cycle t and issued without conflict is
-answered in cycle t+6. A request that loses arbitration k times is answered
-in cycle t+6+k.
+A request accepted in cycle t and issued without conflict is answered in
+cycle t+6. A request that loses arbitration k times is answered in cycle
+t+6+k.
 
 3.4 Misses
 ----------
@@ -389,9 +397,9 @@ Offset Name          Type  Core Fields
 
 Unused bits read as 0, and unused write data bits are ignored. The RW
 registers are 0 after fabric reset. ENTRY_TAG_LO to ENTRY_PPN_HI hold the
-result of the last entry read, and are 0 after fabric reset. A read of a WO register
-returns 0. A write to an RO register, an access to an offset that is not
-listed, and a transfer with ahb_hsize other than 2 end with an ERROR
+result of the last entry read, and are 0 after fabric reset. A read of a WO
+register returns 0. A write to an RO register, an access to an offset that
+is not listed, and a transfer with ahb_hsize other than 2 end with an ERROR
 response.
 
 6.2 Transfer timing
@@ -399,9 +407,8 @@ response.
 
 A register that is not marked core completes with one wait state. A WO
 register that is read needs no core domain and returns 0 also while the core
-domain is in reset. A core
-register completes when the core domain has performed the command, typically
-within 8 fabric_clk cycles. An ERROR response takes two cycles, as AHB-Lite
+domain is in reset. A core register completes when the core domain has
+performed the command, typically within 8 fabric_clk cycles. An ERROR response takes two cycles, as AHB-Lite
 requires. ahb_hrdata is valid in the cycle in which ahb_hreadyout is high
 for a read.
 
@@ -524,7 +531,8 @@ flops.
 All outputs come from flops. All inputs except result\_ and scan_in are
 registered on arrival. The result\_ inputs feed the response crossbar
 directly, because a register there would add a seventh cycle of latency.
-Bank b's slot s uses index 2b+s of the lookup\_ and result\_ buses.
+Bank b's slot s uses index 2b+s of the lookup\_ and result\_ buses. The
+following table lists the ports of reqresp.
 
 ==================== ===== ====== ===========================================
 Port                 Dir   Width  Description

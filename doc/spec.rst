@@ -17,7 +17,7 @@ It runs on core_clk at 937.5 MHz (1,067 ps), the LPDDR5X-7500 command clock,
 in ASAP7 at the slow corner (SS, 0.63 V, 100 C). An AHB-Lite slave on
 fabric_clk (250 MHz, asynchronous) reads entries, injects and logs tag
 parity errors and starts invalidations. Ports, registers and ordering rules
-are specified in doc/interface.rst.
+are specified in the interface specification (doc/interface.rst).
 
 The design is a two-level hierarchy. The following table gives the levels
 and their planned sizes.
@@ -110,13 +110,13 @@ read, so no result may depend on them.
 5.1 Replay
 ----------
 
-A port offers its oldest pending request in each cycle, at most one request
+In each cycle a port offers its oldest pending request. At most one request
 per port issues per cycle, and requests to one page merge. Replayed requests
 go before new ones. A port that has a waiting request stops accepting until
 it has none left, which bounds each port to two waiting requests. Section 3
-of doc/interface.rst gives the exact rules. They follow the bank-conflict
-replay of the banked L1 data array in the XiangShan DCache (DCache
-wrapper, banked data array and load pipe bank-conflict signals).
+of the interface specification gives the exact rules. They follow the
+bank-conflict replay of the banked L1 data array in the XiangShan DCache
+(DCache wrapper, banked data array and load pipe bank-conflict signals).
 
 5.2 Duplicate misses and stale walks
 ------------------------------------
@@ -177,8 +177,8 @@ chain ends on a synchronizer's first stage.
 core_rst_n and fabric_rst_n are synchronized by two flops each in the top.
 The core reset is registered once more and sent to the partitions, which
 register it on arrival, and the top's own core logic uses a copy delayed
-alike, so every core flop leaves reset in the same cycle. Section 5 of
-doc/interface.rst states what each reset alone does at the ports.
+alike, so every core flop leaves reset in the same cycle. Section 5 of the
+interface specification states what each reset alone does at the ports.
 
 7 Floorplan
 ===========
@@ -207,13 +207,13 @@ partitions are arranged around the inner corner of the L as drawn below.
 reqresp sits in the south-west quarter against the spine, and its
 north-east corner is the inner corner, where both notch edges begin. The
 strip west of it, between reqresp and the west edge, carries the request
-ports to reqresp's west pins with their input buffers. Banks 0 and 1 hang above the spine mirrored
-(MX) and banks 2 and 3 stand below it (R0), so every bank's signal and clock
-pins lie on the edge that faces the spine. The lookup, result and
-maintenance buses run along the spine and over the banks on M6 and M7. The
-bus to the farthest bank (bank 3, about 170 um from reqresp) runs straight
-along the spine. Result ports leave within about 40 um of the inner corner
-on both notch edges: ports 0 to 3 on the notch's west edge and ports 4 and 5
+ports to reqresp's west pins with their input buffers. Banks 0 and 1 hang
+above the spine mirrored (MX) and banks 2 and 3 stand below it (R0), so the
+signal and clock pins of every bank lie on the edge that faces the spine.
+The lookup, result and maintenance buses run along the spine and over the
+banks on M6 and M7. The bus to the farthest bank (bank 3, about 170 um from
+reqresp) runs straight along the spine. Result ports leave within about 40 um of the inner corner
+on both notch edges, ports 0 to 3 on the notch's west edge and ports 4 and 5
 on its south edge. The L2 TLB and AHB-Lite pins are on the south edge below
 reqresp, next to the top's own logic.
 
@@ -284,11 +284,13 @@ to M7. Over a partition the grid's via stacks from M8 down to the M5 supply
 straps stand every 5.4 um on the rows of the M8 straps and interrupt about
 8% of the M6 tracks, which leaves 13.6 per um. An H-tree net at double
 spacing takes three tracks. The scan and reset wires of banks 2 and 3 add
-12 wires to every cut line that their buses cross. The router halves M6 above any macro M5 obstruction, for the
-fat vias of a transition layer. Over the partitions no via lands, so the top
-reads the partitions without their M5 obstruction and blocks M5 over them
-with obstructions of its own, open only at their M5 pins, which keeps the
-full M6.
+12 wires to every cut line that their buses cross.
+
+The router halves M6 above any macro M5 obstruction, for the fat vias of a
+transition layer. Over the partitions no via lands, so the top reads the
+partitions without their M5 obstruction and blocks M5 over them with
+obstructions of its own, open only at their M5 pins, which keeps the full
+M6.
 
 The following table gives the tracks needed against the tracks supplied at
 each cut line of the corner.
@@ -308,14 +310,14 @@ x = 174.8 um, between banks 2 and 3       463    1,993  as the first line
 (east-west)
 ========================================= ====== ====== ============================
 
-The ratios alone do not show that a line routes: the first line needed
+The ratios alone do not show that a line routes. The first line needed
 905 tracks against 1,293 (70%) while the router halved M6 over bank 2, and
 global routing then overflowed at the corner (run T3b). The margin is
-therefore taken from each global and detailed route of the top (run T4b:
-no overflow at global routing). The top's own cells are
-kept out of the spine within 30 um of the corner and out of the channel
-between reqresp and bank 2 (a soft placement blockage), so that these tracks
-are not taken by local wiring.
+therefore taken from each global and detailed route of the top, and run T4b
+showed no overflow at global routing. The top's own cells are kept out of
+the spine within 30 um of the corner and out of the channel between reqresp
+and bank 2 (a soft placement blockage), so that these tracks are not taken
+by local wiring.
 
 The far bank is bank 3. Its lookup\_ pins lie 70 to 130 um from reqresp's
 slot 6 and 7 pins, and its maint\_ pins up to 190 um from the maintenance
@@ -366,7 +368,7 @@ bumps are 40 um apart on the diagonal. The L holds 24 bumps of each rail,
 and each 16 um pad spans two M9 straps of its own net.
 
 The static IR drop limit of 3% is shared between the levels, because their
-drops add: 2.5% for the top and 0.5% for each partition. A partition fed over
+drops add. The top is given 2.5% and each partition 0.5%. A partition fed over
 its own M5 pins drops far less than the mesh above it. Each SRAM counts at
 the specified 3.5 mW (an estimate). Its Liberty view gives about 2.5 mW at
 937.5 MHz with the clock running every cycle, so 1.0 mW is added to each
@@ -501,8 +503,8 @@ A bank of 24, 28 and 32 entries gave about 10,800, 12,300 and 14,000 cells in
 the bank's own synthesis trials, so 32 entries, the largest that the
 architects accept, brings the bank nearest its estimate. The bank stays about
 30% under the estimate, and the top's own logic under half of it. Neither is
-padded: the estimates were made before the design, and every cell serves the
-function. reqresp is about 40% over its estimate, mostly in the response
+padded, because the estimates were made before the design and every cell
+serves the function. reqresp is about 40% over its estimate, mostly in the response
 crossbar and the replay entries with their hold multiplexers.
 
 11.2 Die outline
@@ -517,8 +519,8 @@ from the partition masters.
   the bank is drawn 51.512 by 103.004 um.
 * reqresp holds 4,067 um2 of cells after scan insertion. At 50% its core is
   8,134 um2. It is drawn square, 92.185 um on a side with its margins,
-  because its crossbars run mostly east to west: in a 117 by 69 um outline
-  the horizontal layers M2 and M4 were 97% and 91% used at placement and
+  because its crossbars run mostly east to west. In a 117 by 69 um outline
+  the horizontal layers M2 and M4 were 97% and 91% used at placement, and
   global routing overflowed (run R2).
 * H/2 is the south margin (2.16 um), a bank (103.004 um) and the spine
   (11.476 um), rounded down to a row, which gives 116.64 um.
@@ -538,10 +540,10 @@ all within the 12 um of section 7.
 ===============
 
 The reference model (tb/dtlb_reference_model.sv) and the self-checking
-top-level testbench are written from doc/interface.rst. The testbench's runs
-are described in doc/testbench.rst. The sustained conflict-free workload
-prints FIGURE translations_per_cycle and FIGURE lookup_latency_cycles and
-gives the activity for power.
+top-level testbench are written from the interface specification. The runs
+of the testbench are described in the testbench document (doc/testbench.rst).
+The sustained conflict-free workload prints FIGURE translations_per_cycle and
+FIGURE lookup_latency_cycles and gives the activity for power.
 
 Sign-off is the installed signoff command, configured in signoff/ for each
 level. The project's own scripts measure what it does not: flat timing across

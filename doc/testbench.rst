@@ -12,15 +12,18 @@ specification. It is built by Verilator with ``--binary --timing`` and runs
 once for each entry of its run list, selected by ``+test=NAME`` (and
 ``+seed=N`` where a run draws random numbers). A run ends with the line
 BENCH PASS, or with BENCH FAIL and the reason when any check has failed.
+Section numbers in the tables refer to the interface specification
+(doc/interface.rst).
 
-Structure
-=========
+1 Structure
+===========
 
-The bench holds one instance of the design, named dut, and the parts in the
-following table. The core clock period comes from ``+period_ns`` (1.067 ns
-by default), and the fabric clock runs at 4.0 ns with an offset, so the two
-domains stay asynchronous. Inputs change on the falling edge of their clock
-and outputs are sampled on the rising edge.
+The testbench holds one instance of the design, named dut. The core clock
+period comes from ``+period_ns`` (1.067 ns by default), and the fabric clock
+runs at 4.0 ns with an offset, so the two domains stay asynchronous. Inputs
+change on the falling edge of their clock and outputs are sampled on the
+rising edge. The following table lists the files of the testbench and the
+parts that they contain.
 
 ===================== =======================================================
 File                  Contents
@@ -49,8 +52,8 @@ miss_ready stays low until the first core reset has been released, because
 the miss\_ outputs show power-up values until that reset has acted and the
 scoreboard judges no transfer before it.
 
-Reference model
-===============
+2 Reference model
+=================
 
 The model keeps, for each bank and entry, a short history of versions. A
 version holds the tag fields, the PPN, the attributes, a valid bit and the
@@ -60,8 +63,9 @@ it must see exactly one outcome. Lookups follow multi-hit priority (lowest
 index), and the permission check is made per port from the returned
 attributes.
 
-The cycles at which maintenance operations are performed are known only
-within these windows from outside.
+Seen from the ports, the cycle in which a maintenance operation is
+performed is known only within a window. The following table gives the
+window of each operation.
 
 ================== =============================================================
 Operation          Window of its S3 cycle
@@ -71,14 +75,14 @@ Invalidation       From the INV_CMD address phase to the end of its data phase
 Entry read         From the ENTRY_CMD address phase to the end of its data phase
 ================== =============================================================
 
-A refill is placed as the design must place it: over its own tag, else in the
-lowest invalid entry, else in the pseudo-LRU victim, with a 2 MB or 1 GB page
-written to all four banks. The model keeps each bank's tree of 31 nodes with
+A refill is placed as the design must place it. It goes over its own tag,
+else into the lowest invalid entry, else into the pseudo-LRU victim, and a
+2 MB or 1 GB page is written to all four banks. The model keeps each bank's tree of 31 nodes with
 a known flag per node. A hit updates the tree one cycle after its S3, and a
 node that a hit and a refill write both set in an uncertain order becomes
 unknown.
 
-Refills are matched to the walks that the bench saw on the miss port. A walk
+Refills are matched to the walks that the testbench saw on the miss port. A walk
 is stale for an invalidation when it was offered on the miss port before the
 invalidation started, and fresh when every miss that may have raised it came
 after the invalidation ended. A stale walk's refill is never installed. Where
@@ -90,13 +94,15 @@ victim path) accepts any entry that matches and skips its entry read checks
 until every entry of the bank is known to be invalid.
 
 The parity log is rebuilt from the lookups that missed on a matched entry
-with a bad parity bit: one count for each S4 cycle with such a miss, and the
-bank and index of the first one after a clear (lowest bank first).
+with a bad parity bit. It counts one for each S4 cycle with such a miss and
+keeps the bank and index of the first one after a clear (lowest bank
+first).
 
-Checks
-======
+3 Checks
+========
 
-The scoreboard checks every core_clk cycle.
+The scoreboard checks every core_clk cycle against the rules in the
+following table.
 
 ============================ ====================================================================
 Check                        Rule
@@ -132,8 +138,10 @@ Large-page entries           A read of an entry that holds a 2 MB or 1 GB page g
 Fabric reset                 hreadyout low during reset and two cycles after, transfer then served
 ============================ ====================================================================
 
-Runs
-====
+4 Runs
+======
+
+The following table lists the runs.
 
 ================ ===================================================================================
 Run              Contents
@@ -189,11 +197,11 @@ valid 1, G 1 and the ASID and VMID of its walk. The sweep checks these reads
 itself and also through the model, because the model does not compare the
 reads of an uncertain bank.
 
-Figures
-=======
+5 Figures
+=========
 
 Every run prints ``FIGURE cycles`` with its length in core cycles. The
-workload run prints the following.
+workload run also prints the figures in the following table.
 
 ========================== ===================================================
 Figure                     Meaning
@@ -202,8 +210,8 @@ translations_per_cycle     Responses per cycle from first to last measured respo
 lookup_latency_cycles      Longest request-to-response time of the measured requests
 ========================== ===================================================
 
-Debugging
-=========
+6 Debugging
+===========
 
 Three plusargs print more without changing any check. ``+trace_from=A``
 and ``+trace_to=B`` list every transfer of the request, response, miss and
@@ -211,12 +219,12 @@ refill ports from core cycle A to B. ``+trace_vpn=V`` follows every model
 event of the pages with VPN V (hexadecimal), and ``+trace_ahb`` lists every
 AHB-Lite transfer with its window in core cycles.
 
-Loose spots
-===========
+7 Limitations
+=============
 
-The bench leaves the following points unchecked or checks them more loosely
-than the interface allows, and its model is simpler than the design in
-places.
+The testbench leaves the points in the following table unchecked, or checks
+them more loosely than the interface allows, and its model is simpler than
+the design in places.
 
 ========================== ============================================================================
 Area                       Loose spot
