@@ -4,7 +4,7 @@
 
 # Arrivals are taken midway between early and late, as sign-off measures
 # them, at every corner of the session. The partitions' registers are
-# counted at their pins plus the partition latency of the plan.
+# counted at their pins plus TOP_PARTITION_LATENCY.
 source /opt/signoff/sdc.tcl
 
 # The search runs first, since a pin's paths are read only once it has.

@@ -118,8 +118,8 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Local tree padding
 # ----------------------------------------------------------------------------
-# The top's own registers arrive with the partitions' registers, which the
-# plan puts at their pin plus the partition latency. Buffers are added
+# The top's own registers arrive with the partitions' registers, taken at
+# their pin plus TOP_PARTITION_LATENCY. Buffers are added
 # behind the local head until the mean is within half a buffer of that.
 # The head is dont_touch, so each buffer goes in ahead of the net's loads.
 lassign [slow_means] partition_pin latency
