@@ -16,7 +16,7 @@ def read_text(path):
         return handle.read()
 
 
-# Liberty cell bodies, split at each cell group
+# Liberty cell bodies
 def cells(text):
     starts = [(match.start(), match.group(1)) for match in re.finditer(r"\bcell\s*\(\s*\"?([\w]+)\"?\s*\)", text)]
     for index, (start, name) in enumerate(starts):
@@ -32,9 +32,9 @@ def gate_pin(body, attribute):
     return None
 
 
-# read_liberty leaves out cells defined by a statetable, which is how the
-# kit describes its clock gates. The latch opens while the clock is low, as
-# in latch_posedge_precontrol.
+# Clock gates are modelled here because read_liberty leaves out statetable
+# cells, which is how the kit describes them. The latch is open while the
+# clock is low (latch_posedge_precontrol).
 def clock_gate_models(paths):
     models = []
     for path in paths:

@@ -1,30 +1,11 @@
 # ============================================================================
 # check_cells.tcl  Cell shares and utilization of a level
 # ============================================================================
-# openroad -no_init -exit scripts/check_cells.tcl with CHECK_ODB set.
-#
-# Standard cells are every instance except macros (the bank's SRAMs, the
-# top's partitions) and the physical-only taps, fill and decaps. The SLVT
-# share counts standard cells. The hold-buffer share is hold-buffer area over
-# standard-cell area.
-#
-# Hold buffers are the cells that repair_timing inserts to fix hold, after
-# the tree and at global route. OpenROAD's resizer names them hold<N>, and no
-# other step of the flow uses that prefix. Setup repair buffers (rebuffer,
-# split), port buffers (input, output) and clock buffers (clkbuf) are not
-# hold buffers.
-#
-# Utilization is standard cells, taps and macros over the core area, as in
-# check_floorplan.tcl. The top's core is the L, without the notch. The
-# specified figure is a starting utilization, so the bar applies only to the
-# placed database (CHECK_START=1). A partition may exceed its start there by
-# up to 8 points (taps, repair buffers) and fall short of it by 1, the
-# tolerance of check_floorplan.tcl. Later stages grow by the clock tree and
-# hold repair, and their utilization is reported without a bar. The top is
-# sized by its outline, so its utilization is always reported without one.
 
 set slvt_limit_pct   28.0
 set hold_limit_pct   8.0
+# A partition may exceed its starting utilization by up to 8 points (taps,
+# repair buffers) and fall short of it by 1, as in check_floorplan.tcl.
 set start_pct        {dtlb_bank 54 dtlb_reqresp 50}
 set start_below      1.0
 set start_above      8.0
@@ -63,6 +44,8 @@ foreach inst [$block getInsts] {
     if {[string match "*_SL" $name]} {
         incr slvt
     }
+    # The resizer names its hold buffers hold<N>, and no other step uses
+    # that prefix
     if {[regexp {^hold[0-9]+$} [$inst getName]]} {
         incr hold_cells
         set hold_area [expr {$hold_area + $cell_area}]
@@ -106,6 +89,9 @@ report [expr {$hold_pct < $hold_limit_pct ? "PASS" : "FAIL"}] hold_share \
 
 set utilization [expr {100.0 * ($area + $tap_area + $macro_area) / $core_area}]
 set detail [format "%.2f cells + %.2f taps + %.2f macros of %.2f um2 core" $area $tap_area $macro_area $core_area]
+# Only the placed database (CHECK_START=1) is held to the starting
+# utilization, because later stages grow by the clock tree and hold repair.
+# The top is sized by its outline and is only reported.
 set starting [expr {[info exists ::env(CHECK_START)] && $::env(CHECK_START)}]
 if {[dict exists $start_pct $design] && !$starting} {
     set start [dict get $start_pct $design]

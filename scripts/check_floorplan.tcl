@@ -1,10 +1,6 @@
 # ============================================================================
-# check_floorplan.tcl  Hold a placed level to its floorplan and scan plan
+# check_floorplan.tcl  Floorplan and scan checks of a placed level
 # ============================================================================
-# Run in the flow's environment (make LEVEL-check-floorplan), with CHECK_ODB
-# naming the database. The placed utilization may exceed the planned one by
-# the taps, port buffers and repair cells, up to 8 points, and may fall short
-# of it by 1 point.
 
 # ----------------------------------------------------------------------------
 # Targets by level
@@ -26,6 +22,8 @@ set targets {
         macros      {}
     }
 }
+# The placed utilization may exceed the target by up to 8 points (taps,
+# port buffers, repair cells) and fall short of it by 1.
 set utilization_below 1.0
 set utilization_above 8.0
 
@@ -110,10 +108,9 @@ if {[llength $macro_target]} {
                 top    { set gap [expr {[$core yMax] - [$box yMax]}] }
                 bottom { set gap [expr {[$box yMin] - [$core yMin]}] }
             }
-            # The stack is flush with the core edge, each macro with the core
-            # or with the next macro towards that edge. A macro may stand up
-            # to one M4 pitch short of it, because the placement moves each
-            # SRAM onto the M4 tracks of its pins.
+            # A macro counts as flush up to one M4 pitch short of the core
+            # edge or of the next macro in its stack, because placement moves
+            # each SRAM onto the M4 tracks of its pins.
             set flush [expr {$gap >= 0 && $gap < $macro_step}]
             if {!$flush && $side in {top bottom}} {
                 foreach other $macros {
@@ -244,7 +241,7 @@ proc is_repeater {inst} {
     return [regexp {^(BUF|INV|HB)[^_]*_ASAP7} [[$inst getMaster] getName]]
 }
 
-# Scan inputs reached from a net through repeaters
+# Scan loads through repeaters
 proc scan_loads {net} {
     set found {}
     set nets [list $net]
@@ -274,7 +271,7 @@ proc scan_loads {net} {
     return $found
 }
 
-# Flop data inputs reached from a net through repeaters
+# Flop data loads through repeaters
 proc functional_loads {net} {
     set found {}
     set nets [list $net]
@@ -328,7 +325,7 @@ proc reaches_port {net port} {
     return 0
 }
 
-# Port that drives a net through repeaters
+# Driving port through repeaters
 proc source_port {net} {
     for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
         foreach bterm [$net getBTerms] {
@@ -348,7 +345,7 @@ proc source_port {net} {
     return ""
 }
 
-# Clock port behind repeaters and clock gates
+# Clock port of a flop
 proc clock_port {inst} {
     set net [[$inst findITerm CLK] getNet]
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
@@ -436,8 +433,8 @@ foreach {domain count} [dict get $target chains] {
         report [expr {$broken eq ""}] scan:chain_$chain "$length flops $broken"
         report [expr {[dict keys $clocks] eq [list $domain]}] scan:domain_$chain "clocks [dict keys $clocks], planned $domain"
 
-        # No chain may end on a flop that feeds another flop through wires
-        # and repeaters only, such as a synchronizer's first stage
+        # No chain may end on a flop that feeds another flop through
+        # repeaters only, such as a synchronizer's first stage.
         if {$last ne ""} {
             set feeds [lsearch -all -inline -not -exact [functional_loads [[$last findITerm QN] getNet]] [$last getName]]
             report [expr {![llength $feeds]}] scan:end_$chain \

@@ -8,8 +8,7 @@ out=build/ci
 rm -rf "$out"
 mkdir -p "$out"
 
-# A step passes when its command exits 0. Its output goes to a log of its
-# own, and its verdict to a file that the summary reads.
+# Logged and timed step
 step() {
     local name=$1
     shift
@@ -21,7 +20,7 @@ step() {
     fi
 }
 
-# Partition flows through global placement, side by side on their own cores
+# Partition flows to global placement
 flows() {
     step flow_bank    taskset -c 0-5  make ci-bank-gpl NUM_CORES=6 &
     step flow_reqresp taskset -c 6-11 make ci-reqresp-gpl NUM_CORES=6 &
@@ -40,7 +39,7 @@ flows() {
     step early_top      make early-top TOP_CORES=4
 }
 
-# Function checks of every level, beside the flows, on four threads in all
+# Function checks of every level
 function_checks() {
     step lock             signoff lock
     step four_state       make four-state four-state-case
@@ -54,6 +53,7 @@ flows &
 function_checks &
 wait
 
+# Summary
 passed=0
 failed=0
 for result in "$out"/*.result; do

@@ -1,31 +1,16 @@
 # ============================================================================
 # clock_tree.tcl  H-tree taps, insertion delay and skew across the levels
 # ============================================================================
-# sta -no_init -exit scripts/clock_tree.tcl with the inputs of
-# flat_session.tcl, at the slow corner with the functional SDC.
-#
-# Arrivals count from the core_clk port on the flat layout. The tap spread
-# and the skew compare midway arrivals (between the early and the late
-# one), which are the underated arrivals under the SDC's symmetric 5%
-# derates. Insertion is the late arrival, derate included.
-#
-# The taps are the cells that drive the partitions' core_clk pins, found
-# from those pins. A tap's arrival is read at the first cells inside its
-# partition, where the partition's own tree starts.
-#
-# Skew across the hierarchy is the spread of the midway arrival over the
-# core_clk clock pins of every flop and SRAM of every level, clock gates
-# left out. The specification matches the top's registers to the
-# partitions' registers as one population, and registers of any two levels
-# may launch and capture, so the spread over all of them is taken rather
-# than the launch to capture skew of timed pairs.
 
 source [file join [file dirname [info script]] flat_session.tcl]
 
+# Limits in ps
 set tap_limit       15.0
 set insertion_limit 595.0
 set skew_limit      100.0
 
+# The midway arrival, between the early and the late one, is the underated
+# arrival under the SDC's symmetric 5% derates.
 proc midway {times} {
     return [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
 }
@@ -69,8 +54,9 @@ if {![dict size $arrivals]} {
 # ----------------------------------------------------------------------------
 # H-tree taps
 # ----------------------------------------------------------------------------
-# Each partition's arrival is measured whatever drives its pin, so that a
-# partition clocked off the tree also shows in the spread.
+# A tap's arrival is read at the first cells inside its partition, where the
+# partition's own tree starts. It is measured whatever drives the pin, so
+# that a partition clocked off the tree also shows in the spread.
 set taps     {}
 set arrived  {}
 set tap_ok   1
@@ -162,6 +148,7 @@ if {[dict size $arrived] == $partition_count} {
 # ----------------------------------------------------------------------------
 # Insertion delay and skew
 # ----------------------------------------------------------------------------
+# Late arrival, derate included
 set late_worst  ""
 set late_name   ""
 set midway_times {}
@@ -195,6 +182,9 @@ foreach level [concat dtlb_top [concat {*}[dict values $::partitions]]] {
     puts $line
 }
 
+# Skew is the spread over the core_clk pins of every flop and SRAM of every
+# level rather than the skew of timed pairs, because registers of any two
+# levels may launch and capture.
 set skew [spread $midway_times]
 verdict [expr {$skew <= $skew_limit}] skew [format \
     "%.1f ps over %d register clock pins of every level (at most %.0f)" $skew [llength $midway_times] $skew_limit]

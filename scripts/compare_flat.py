@@ -1,12 +1,10 @@
 # ============================================================================
 # compare_flat.py  Worst slack of two flat timing runs compared
 # ============================================================================
-"""Compare the worst setup and hold slack of two sets of flat_timing logs.
-
-usage: compare_flat.py REFERENCE CANDIDATE SESSION ...
+"""usage: compare_flat.py REFERENCE CANDIDATE SESSION ...
 
 REFERENCE and CANDIDATE are folders that hold SESSION.log for each session
-(func_slow and so on). A figure that is missing on either side fails.
+(func_slow and so on).
 """
 
 import os

@@ -1,20 +1,18 @@
 # ============================================================================
 # congestion_picture.py  Global-route demand map of a window
 # ============================================================================
-# klayout -zz -r scripts/congestion_picture.py -rd guide=route.guide
-#         -rd report=congestion.rpt -rd png=OUT.png
-#         [-rd window="x0 y0 x1 y1"] [-rd layers="M4 M6"] [-rd size=600]
 
 import re
 
 import pya
 
+# Options from klayout -rd
 window = [float(value) for value in globals().get("window", "80 60 160 140").split()]
 layer_names = globals().get("layers", "M4 M6").split()
 size = int(globals().get("size", "600"))
 step = 1.0
 
-# Guide length per 1 um bin on the chosen layers, in um of wire
+# Guide length per bin
 x0, y0, x1, y1 = window
 columns = int((x1 - x0) / step)
 rows = int((y1 - y0) / step)
@@ -43,7 +41,7 @@ if report:
     for match in re.finditer(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", text):
         overflow.append([float(value) for value in match.groups()])
 
-# Picture: bins shaded from white to red by demand, overflow outlined black
+# Demand shades and overflow outlines
 layout = pya.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("MAP")

@@ -1,14 +1,13 @@
 # ============================================================================
-# dump_layout.tcl  Outline, cells, macros and pins of a database as text
+# dump_layout.tcl  Database outline, cells and pins as text
 # ============================================================================
-# openroad -no_init -exit scripts/dump_layout.tcl with PICTURE_ODB and
-# PICTURE_TXT set. One line per shape: kind x0 y0 x1 y1, in um.
 
 read_db $::env(PICTURE_ODB)
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 set out   [open $::env(PICTURE_TXT) w]
 
+# One line per shape (kind x0 y0 x1 y1, in um)
 proc box_line {out kind box dbu} {
     puts $out [format "%s %.3f %.3f %.3f %.3f" $kind \
         [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \

@@ -1,12 +1,10 @@
 # ============================================================================
 # extract_spef.tcl  SPEF of a routed database at one corner
 # ============================================================================
-# openroad -no_init -exit scripts/extract_spef.tcl with SPEF_ODB, SPEF_CORNER,
-# SPEF_RULES and SPEF_FILE set, one corner a session, as in the flow's final
-# report. The ASAP7 rules hold one model, so every corner takes model 0.
 
 read_db $::env(SPEF_ODB)
 
+# The ASAP7 rules hold one model, which every corner takes
 define_process_corner -ext_model_index 0 $::env(SPEF_CORNER)
 extract_parasitics -ext_model_file $::env(SPEF_RULES)
 

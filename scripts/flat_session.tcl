@@ -1,13 +1,10 @@
 # ============================================================================
 # flat_session.tcl  Flat sta session of every level with its parasitics
 # ============================================================================
-# Sourced by flat_timing.tcl and clock_tree.tcl. FLAT_CORNER is slow or
-# fast, FLAT_NETLISTS lists the netlists of every level, FLAT_SPEF gives
-# each level's SPEF by master name and FLAT_SDC is the top's SDC.
 
 set ::failures 0
 
-# One verdict line: PASS or FAIL, the item and its figures
+# One PASS or FAIL line
 proc verdict {ok item text} {
     puts [format "%-4s %-34s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $text]
     if {!$ok} {
@@ -15,7 +12,7 @@ proc verdict {ok item text} {
     }
 }
 
-# A step that cannot run ends the session with a failure
+# Failed step ends the session
 proc abort {item text} {
     verdict 0 $item $text
     puts "flat session: stopped after $::failures failures"
@@ -31,6 +28,7 @@ proc ps {seconds} {
     return [format %.1f [expr {$seconds * 1e12}]]
 }
 
+# Inputs, with FLAT_SPEF pairing each master name with its SPEF
 foreach name {FLAT_CORNER FLAT_NETLISTS FLAT_SPEF FLAT_SDC} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         abort inputs "$name is not set"
@@ -74,7 +72,7 @@ if {$status || [catch {get_cells *}]} {
     abort link "dtlb_top does not link, $missing instances without a module or cell"
 }
 
-# Partition instances by master, found from the netlist
+# Partition instances by master
 set ::partitions {}
 foreach cell [get_cells *] {
     set master [get_property $cell ref_name]
@@ -179,8 +177,7 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 # Register clock arrivals
 # ----------------------------------------------------------------------------
-# Early and late arrival of the rising core_clk edge at a leaf pin, in
-# seconds from the edge, or empty
+# Early and late core_clk arrival (s)
 proc clock_times {pin} {
     set edge   [[sta::find_clock core_clk] time rise]
     set vertex [lindex [$pin vertices] 0]
@@ -203,8 +200,7 @@ proc clock_times {pin} {
     return [list $early $late]
 }
 
-# Clock times of every rising-edge core_clk register clock pin (flops and
-# SRAMs) that has them, by pin name
+# Register clock arrivals by pin
 proc register_arrivals {} {
     sta::worst_slack_cmd max
     sta::worst_slack_cmd min
@@ -218,7 +214,7 @@ proc register_arrivals {} {
     return $found
 }
 
-# The partition instance that holds a pin, or dtlb_top
+# Partition instance of a pin
 proc owner {name} {
     dict for {master instances} $::partitions {
         foreach instance $instances {

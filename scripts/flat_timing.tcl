@@ -1,32 +1,10 @@
 # ============================================================================
 # flat_timing.tcl  Flat timing across the levels against partition budgets
 # ============================================================================
-# sta -no_init -exit scripts/flat_timing.tcl, one mode and corner a session,
-# with the inputs of flat_session.tcl, FLAT_MODE, FLAT_BUDGETS (each
-# partition's SDC of the mode, by master name) and FLAT_OUT (report folder).
-#
-# A partition's budgets count from the mean clock arrival of its own
-# registers, and its own session derates that arrival like any clock path:
-# late where it launches, early where it captures. Here the early and the
-# late mean (Le, Ll) of each partition's registers are measured flat from
-# the core_clk port, and at each partition pin the flat figures are turned
-# into the delays that the partition SDC budgets:
-#
-#   input  max   latest arrival - Ll             at most the set_input_delay -max
-#   input  min   earliest arrival - Le           at least the set_input_delay -min
-#   output max   T + Le - setup uncertainty - earliest setup required
-#                                                at most the set_output_delay -max
-#   output min   Ll + hold uncertainty - latest hold required
-#                                                at least the set_output_delay -min
-#
-# A hierarchical pin has no timing node, so each figure is read on the side
-# of the boundary that makes it pessimistic: latest arrivals and setup
-# required times inside the partition, earliest arrivals and hold required
-# times outside. That leaves the short wire between the pin and its first
-# cell on the safe side.
 
 source [file join [file dirname [info script]] flat_session.tcl]
 
+# Inputs, with FLAT_BUDGETS pairing each master name with its SDC
 foreach name {FLAT_MODE FLAT_BUDGETS FLAT_OUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         abort inputs "$name is not set"
@@ -134,8 +112,7 @@ proc budget_table {records ports} {
 # ----------------------------------------------------------------------------
 # Timing views of a pin
 # ----------------------------------------------------------------------------
-# Latest (max) or earliest (min) core_clk arrival at a leaf pin, and the
-# earliest setup or latest hold required time, in seconds
+# Worst arrival and required time (s)
 proc pin_times {pin side} {
     get_property $pin slack_$side
     set vertex [lindex [$pin vertices] 0]
@@ -161,7 +138,7 @@ proc pin_times {pin side} {
     return [list $arrival $required]
 }
 
-# Leaf pins inside and outside the partition on a partition pin's net
+# Leaf pins on each side
 proc boundary_pins {instance hier_pin} {
     set inside  {}
     set outside {}
@@ -184,7 +161,7 @@ proc boundary_pins {instance hier_pin} {
 }
 
 # ----------------------------------------------------------------------------
-# Budgets and cell derates of the mode
+# Mode budgets and cell derates
 # ----------------------------------------------------------------------------
 set budgets {}
 dict for {master path} $::env(FLAT_BUDGETS) {
@@ -261,6 +238,10 @@ foreach level [concat dtlb_top [concat {*}[dict values $::partitions]]] {
 # ----------------------------------------------------------------------------
 # Partition pins against their budgets
 # ----------------------------------------------------------------------------
+# A partition's budgets count from the mean clock arrival of its own
+# registers, which its own session derates late where it launches and early
+# where it captures. Inputs therefore count from the late mean and outputs
+# from the early mean for setup, and the other way round for hold.
 set worst {}
 set detail [open $::env(FLAT_OUT)/budgets_$session.txt w]
 puts $detail [format "%-34s %-3s %9s %9s %9s %9s %9s" pin dir max budget min budget hold]
@@ -283,6 +264,10 @@ dict for {master result} $budgets {
                 dict lappend unbudgeted $instance $port
                 continue
             }
+            # A hierarchical pin has no timing node. Latest arrivals and setup
+            # required times are read inside the partition, earliest arrivals
+            # and hold required times outside, to keep the wire to the first
+            # cell on the pessimistic side.
             lassign [boundary_pins $instance $hier_pin] inside outside
             set late ""
             set early ""
@@ -328,7 +313,7 @@ dict for {master result} $budgets {
                 $flat_max $budget_max $flat_min $budget_min \
                 [expr {$hold eq "" || $hold > 1e29 ? "-" : [format %.1f $hold]}]]
 
-            # Worst pin of the group on each side, by its margin
+            # Worst margin of the group
             set margin [expr {$budget_max - $flat_max}]
             if {![dict exists $worst $instance $group max] || $margin < [lindex [dict get $worst $instance $group max] 0]} {
                 dict set worst $instance $group max [list $margin $flat_max $budget_max]

@@ -1,9 +1,7 @@
 # ============================================================================
 # handoff_gds.py  Hand-off GDS of a level with its parts replaced
 # ============================================================================
-"""Write a level's GDS with the cells of its parts taken from their files.
-
-usage: handoff_gds.py OUT BASE [PART ...]
+"""usage: handoff_gds.py OUT BASE [PART ...]
 
 BASE is the level's GDS from the flow. Each PART is a GDS, or a LEF whose
 macros are drawn as their abstract. PLATFORM_DIR names the ASAP7 platform.
@@ -25,8 +23,8 @@ def part_options(path):
             os.path.join(os.environ["PLATFORM_DIR"], "lef", "asap7_tech_1x_201209.lef")]
         options.lefdef_config.cell_outline_layer = "BOUNDARY"
 
-    # A cell of the same name is replaced, not added to. The flow's merge
-    # adds, which repeats every standard cell once for each GDS it reads.
+    # A cell of the same name is replaced, because adding to it (as the
+    # flow's merge does) repeats every standard cell once for each GDS read.
     options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
     return options
 

@@ -1,9 +1,7 @@
 # ============================================================================
 # handoff_manifest.py  Manifest of the hand-off views
 # ============================================================================
-"""Write the hand-off manifest from the rows that make handoff leaves.
-
-usage: handoff_manifest.py OUT COMMIT LEVEL=RUN=RESULTS ... -- ROW ...
+"""usage: handoff_manifest.py OUT COMMIT LEVEL=RUN=RESULTS ... -- ROW ...
 
 Each ROW file holds one line, file|level|view|made from, for one view.
 """

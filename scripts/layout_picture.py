@@ -1,8 +1,6 @@
 # ============================================================================
 # layout_picture.py  Small PNG of a placed or routed level
 # ============================================================================
-# klayout -zz -r scripts/layout_picture.py -rd txt=SHAPES.txt -rd png=OUT.png
-#         [-rd size=600], with SHAPES.txt from scripts/dump_layout.tcl
 
 import pya
 
@@ -24,6 +22,7 @@ layers = {}
 for kind, (number, fill, frame, width) in kinds.items():
     layers[kind] = layout.layer(number, 0)
 
+# Shapes from dump_layout.tcl
 with open(txt) as shapes:
     for line in shapes:
         fields = line.split()

@@ -48,8 +48,7 @@ def bits(name, declared_range):
     return [f"{name}[{index}]" for index in range(high, low + step, step)]
 
 
-# Modules of one or more files: ports with their bits (most significant
-# first) and structural instances with their pin connections
+# Module ports and instances
 def read_modules(paths, structural):
     modules = {}
     for path in paths:
@@ -159,7 +158,7 @@ class Design:
         used = {master for module in self.modules.values() for master, _, _ in module.instances}
         return sorted(master for master in used if self.definition(master) is None)
 
-    # Every flop below a module, by hierarchical name
+    # Flops below a module
     def flops(self, module_name, path=""):
         found = []
         for master, name, _ in self.modules[module_name].instances:
@@ -169,8 +168,7 @@ class Design:
                 found.extend(self.flops(master, path + name + "/"))
         return found
 
-    # Walk back from scan_out[chain] to scan_in[chain] through repeaters,
-    # scan flops (QN to SI) and hardened partitions
+    # Chain traced back from scan_out
     def trace(self, top, chain):
         stack = []
         module = top
@@ -308,7 +306,7 @@ def main():
     report("PASS" if len(chained) == len(all_flops) else "FAIL", "coverage",
            f"{len(chained)} of {len(all_flops)} flops on a chain")
 
-    # Chains as the flow stitched them
+    # Stitched chains
     stitched = {}
     for entry in arguments.stitched:
         path, first, prefix = (entry.split(",") + [""])[:3]

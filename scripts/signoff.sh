@@ -8,8 +8,7 @@ out=build/signoff_all
 rm -rf "$out"
 mkdir -p "$out"
 
-# A step passes when its command exits 0, and a sign-off step only on
-# SIGNOFF PASS. Each step logs to a file of its own.
+# Logged and timed step
 step() {
     local name=$1
     shift
@@ -26,6 +25,7 @@ verdict() {
         "build/signoff/$1/report.json" 2>/dev/null || echo MISSING
 }
 
+# A level passes only on SIGNOFF PASS
 signoff_level() {
     local level=$1
     signoff run "signoff/$level.toml" -j 4 --out "build/signoff/$level" || return 1
@@ -35,8 +35,8 @@ signoff_level() {
 # ----------------------------------------------------------------------------
 # Partitions
 # ----------------------------------------------------------------------------
-# Side by side, the bank on four threads and reqresp on eight, as in the
-# recorded runs, so that every run repeats exactly
+# The bank takes four threads and reqresp eight, as in the recorded runs,
+# because the results repeat exactly only with the same thread counts.
 partition() {
     local prefix=$1
     local cores=$2

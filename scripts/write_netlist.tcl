@@ -1,9 +1,6 @@
 # ============================================================================
 # write_netlist.tcl  Verilog netlist of a level's database
 # ============================================================================
-# openroad -no_init -exit scripts/write_netlist.tcl with NETLIST_ODB and
-# NETLIST_FILE set. Masters with supply pins only (taps, fill, decaps) are
-# left out, as in the flow's own 6_final.v.
 
 if {![file exists $::env(NETLIST_ODB)]} {
     puts "write_netlist: no database '$::env(NETLIST_ODB)'"
@@ -11,6 +8,8 @@ if {![file exists $::env(NETLIST_ODB)]} {
 }
 read_db $::env(NETLIST_ODB)
 
+# Masters with supply pins only (taps, fill, decaps) are left out, as in the
+# flow's 6_final.v.
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
