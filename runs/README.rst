@@ -31,6 +31,9 @@ F2    flat, all      final           -249.1    -44,001   -8.5      \-         \-
 T4a   dtlb_top       global route    -103.8    n/r       -124.0    5,014      \-    n/r            t4_top_corner.rst
 T4b   dtlb_top       detailed route  -10.2     n/r       -2.6      0          423   n/r            t4_top_corner.rst
 T4c   dtlb_top       detailed route  -3.8      n/r       n/r       0          n/r   n/r            t4_top_corner.rst
+R5    dtlb_bank      global route    +18.0     0         +10.0     0          \-    2,821          r5_partitions_margin.rst
+T5    dtlb_top       final report    +0.6      0         -17.4     0          0     851            t5_top_keep_out.rst
+T6    dtlb_top       final report    -6.2      -19.6     -1.6      0          0     828            t5_top_keep_out.rst
 ===== ============== =============== ========= ========= ========= ========== ===== ============== =========================
 
 Hold is the worst of SS and FF. In P1 and T1 it is read before clock tree
@@ -52,7 +55,9 @@ extracted parasitics. T4a to T4c are the top on the views of R2 and R4
 with the corner keep-out, and T4b and T4c with the route views of the
 partitions. Their slack and hold are read at global routing, and n/r marks
 a figure that was not recorded. T4b's detailed route was stopped at 423
-violations and T4c's was lost with its machine before it ended.
+violations and T4c's was lost with its machine before it ended. T5 and
+T6 are the top on the partitions' clock tree views of run R5, with the
+flow's final report on extracted parasitics.
 
 A repair stage on the bank's routed database (setup -10.3 ps and two slew
 pins in the flow's timing) was tried in the same session: the detailed

@@ -1,10 +1,10 @@
 .. ============================================================================
-.. t5_top_keep_out.rst  Run T5, top with hard keep-out and plain port buffers
+.. t5_top_keep_out.rst  Runs T5 and T6, hard keep-out and hold share
 .. ============================================================================
 
-====================================================
-Run T5: top with hard keep-out and plain port buffers
-====================================================
+=============================================================
+Runs T5 and T6: top with hard keep-out and plain port buffers
+=============================================================
 
 1 What was run
 ==============
@@ -127,10 +127,8 @@ period with its own scan_en budget. The partitions' final views replace
 the clock tree views in the top's sign-off, and their clock to output and
 latency differ, so these figures are not sign-off figures.
 
-.. image:: pictures/dtlb_top_route.png
-   :width: 60%
-
-The picture shows the routed top of T5 with the H-tree (purple and pink):
+The routed top of T5 looked as the picture of section 5 shows for T6, with
+the H-tree in purple and pink:
 the spine at the corner holds only the tree's heads, and the top's cells
 stand along the west and south edges, in the spine west of the corner, in
 the channel between reqresp and bank 2 and in the strip beside bank 1.
@@ -141,11 +139,53 @@ the channel between reqresp and bank 2 and in the strip beside bank 1.
 M4 and M6 demand at the corner at global routing, as in run T4, with no
 overflowed gcell.
 
-5 Open
+5 Run T6: scan links grouped by clock gate
+==========================================
+
+The hold buffers of T5 were traced along each scan link to the flop that
+launches it. Of the 392 links that needed padding, 337 joined flops under
+different clock gates, most of them between the refill and miss entries
+of the L2 interface, which stand side by side along the south edge and
+were stitched in the order of their places. The gates' branches arrive up
+to 40 ps apart. The stitcher now keeps each gate's flops together within a
+strip (SCAN_GROUP_BY_GATE, set for the top only), and T6 repeated T5 with
+that alone.
+
+========================================= =========== ===========
+Figure                                    T5          T6
+========================================= =========== ===========
+Hold-padded scan links (of 987)           392         188
+of them across clock gates                337         138
+Hold buffers (share of cell area)         748 (8.97%) 508 (6.26%)
+Setup WNS after the tree (ps)             +0.2        +0.7
+Setup WNS at global routing (ps)          -1.2        -22.7
+Overflow                                  0           0
+Detailed routing (minutes, violations)    28, 0       30, 0
+Final setup WNS at SS (ps)                +0.6        -6.2
+Final setup TNS at SS (ps)                0           -19.6
+Final hold WNS, SS and FF (ps)            -13.5,      +17.6,
+                                          -17.4       -1.6
+H-tree tap spread at SS, final (ps)       14.0        14.4
+Skew across the hierarchy at SS (ps)      36.9        32.5
+========================================= =========== ===========
+
+T6's setup misses are the L2 interface's miss_vpn registers (-6.2 ps at
+miss_vpn[28]), fed by reqresp's miss\_ outputs, and its hold misses are
+two scan links into the maintenance unit's response registers (-1.6 ps at
+FF). Neither was repaired after the tree, because the top's repair runs
+only there and in an ECO on the routed database.
+
+.. image:: pictures/dtlb_top_route.png
+   :width: 60%
+
+The picture shows the routed top of T6 in the same colours.
+
+6 Open
 ======
 
 - The channel between reqresp and bank 2 and the strip beside bank 1 hold
   top cells (R13).
-- The hold-buffer share is 8.97% against 8%, half of it on the top's own
-  scan links.
+- 138 scan links still cross clock gates at the ends of strips.
+- The setup and hold misses of T6 (-6.2 and -1.6 ps) wait for the top's
+  ECO on the partitions' final views.
 - Sign-off of the top waits for the partitions' final views.
