@@ -13,46 +13,49 @@ request/response partition dtlb_reqresp.
 
 ![dtlb_top routed](runs/pictures/dtlb_top_route.png)
 
-The picture shows the routed top of run T3b with its global routes: the
-four banks (blue) and reqresp (green) around the inner corner of the L, the
-top's own cells (orange) and the core_clk H-tree (purple and pink) from the
-port on the south edge to the five partition taps. The notch for the
-neighbouring tag array is the empty quarter at the top right.
+The picture shows the routed top of run T6: the four banks (blue) and
+reqresp (green) around the inner corner of the L, the top's own cells
+(orange) and the core_clk H-tree (purple and pink) from the port on the
+south edge to the five partition taps. The notch for the neighbouring tag
+array is the empty quarter at the top right.
 
 **Status: not signed off.** The RTL is frozen (doc/spec.rst, section 11).
-Every level is routed to GDS and has a full sign-off report: the bank (run
-R2), reqresp (R4) and the top on the routed partitions' views (T3b). The
-bank passes every check but IR drop (0.524% against 0.5%), slew on two pins
-at FF and output setup (-1.7 ps on one port). reqresp passes every check
-but setup (-104.6 ps at SS) and slew. The top passes every check but
-setup (-46.1 ps on the partition views), slew and capacitance, two router
-spacing violations at the notch edge and its VSS drop (2.95% against
-2.5%). It is held by congestion at the inner corner of the L, which
-detours its buses and the H-tree. Every open item is listed with its
-figure in `signoff/pending`.
+The last full sign-off reports are those of the bank (run R2), reqresp (R4)
+and the top on the routed partitions' views (T3b), and their misses are
+listed with their figures in `signoff/pending`. Since then the congestion
+at the top's inner corner has been removed: the top reads the partitions'
+abstracts without their M5 obstruction, which the global router had taken
+for a transition layer and halved M6 over every partition (run T4). The
+top now routes with no overflow and no router violation, its tap spread is
+14.4 ps at SS and its hold buffers are 6.26% of its cell area (run T6).
+T5 and T6 were timed on the partitions' clock tree views, because the
+partitions of run R5, which repeat their earlier figures exactly, were still
+routing. The top waits for their final views, a timing ECO on its routed
+database (make top-eco) and a new sign-off.
 
 ## Targets and results
 
 The following table compares the specification's targets with the measured
 results. Each figure names the run that made it (runs/README.rst). Figures
-of R2, R4, T3b and F2 rest on extracted parasitics; the SRAM figures rest on
+of R2, R4, T3b and F2 rest on extracted parasitics, those of T6 on
+extracted parasitics and the partitions' clock tree views; the SRAM figures rest on
 its typical-only view and are estimates.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| core_clk period at SS | 1,067 ps | bank -1.7 ps on one output in sign-off; reqresp -104.6 ps in sign-off; top -153.0 ps in the flow's final report on the partition views; flat -249.1 ps (top maintenance registers to bank 3) | R2, R4, T3b, F2 |
+| core_clk period at SS | 1,067 ps | bank -1.7 ps on one output in sign-off; reqresp -104.6 ps in sign-off; top -6.2 ps in the flow's final report on the partitions' clock tree views (T6), -46.1 ps in sign-off (T3b); flat -249.1 ps before the corner was cleared (F2) | R2, R4, T6, T3b, F2 |
 | Flat timing, SS and FF, both modes | clean | func SS setup -249.1 ps, func FF hold -8.5 ps and shift FF hold -9.3 ps (top input ports into reqresp); every inter-partition path meets hold at both corners | F2 |
 | Lookup latency | at most 6 cycles | 6 cycles (bench, workload run) | B2 |
 | Throughput, conflict-free | 6 translations per cycle | 6.0 (bench, workload run) | B2 |
-| Mutants caught | 85% of the all-modules draw | top 29 of 30, bank 30 of 30, reqresp 30 of 30 after the miss queue tests (24 of 30 before) | T3b, R2, R4 |
+| Mutants caught | 85% of the all-modules draw | top 29 of 30, bank 30 of 30 (control draw 20 of 20 after the global page sweep), reqresp 30 of 30 | B2 |
 | Coverage | 90% of lines and branches | 100% at every level | B2 |
 | Bank cells (estimate) | about 21,000 | 14,650 synthesized, 16,237 routed (ENTRIES 32) | R2 |
 | reqresp cells (estimate) | about 19,000 | 27,268 synthesized, 31,979 routed | R4 |
-| Top's own cells (estimate) | about 9,000 | 3,904 synthesized, 6,104 routed | T3b |
+| Top's own cells (estimate) | about 9,000 | 3,904 synthesized (T3b), 5,828 routed (T6) | T3b, T6 |
 | Start utilization | bank 54%, reqresp 50% | 55.3%, 54.3% placed | R2, R3 |
 | SLVT share | at most 28% of cells | bank 17.3%, reqresp 14.0%, top 6.6% (routed) | R2, R4, T3b |
-| Hold buffers | under 8% of cell area | bank 1.70%, reqresp 1.87%, top 10.22% (routed) | R2, R4, T3b |
-| H-tree tap spread | at most 15 ps at SS | 37.6 ps flat on extracted parasitics (2.5 ps after the tree, before routing detours) | F2, T3b |
+| Hold buffers | under 8% of cell area | bank 1.67% at global routing, reqresp 3.43% after the tree (it now pads its request inputs), top 6.26% (routed on clock tree views) | R5, T6 |
+| H-tree tap spread | at most 15 ps at SS | 14.4 ps in the routed top's final report on extracted parasitics (T6); 37.6 ps flat before the corner was cleared (F2) | T6, F2 |
 | Insertion | at most 595 ps | 485.7 ps | F2 |
 | Skew across the hierarchy | at most 100 ps | 76.5 ps | F2 |
 | Static IR drop | 2.5% top, 0.5% per partition | top VDD 2.19%, VSS 2.95% (fail); bank 0.524% (fail); reqresp 0.433% | T3b, R2, R4 |
@@ -69,12 +72,13 @@ reset simulation, cell shares and utilization), each seen failing on its
 case in tests/cases; `make signoff`; a routed database, a GDS and a full
 sign-off report at every level.
 
-Open, each with its figure in `signoff/pending`: congestion at the top's
-inner corner, which detours the buses to banks 2 and 3, the resp\_ ports
-and the H-tree (tap spread, top setup and slew); reqresp's setup after
-routing; the top's hold-buffer share, set by input ports budgeted at a
-minimum of 0 ps; the bank's IR drop, slew and one output. The design is
-not signed off.
+Open, each with its figure in `signoff/pending`: sign-off of every level
+on the partitions of run R5, whose routing had not finished; reqresp's
+setup, where repair at global routing holds at -8.7 ps on the replay
+buffer to lookup\_ paths; the top's setup and hold misses of T6 (-6.2 and
+-1.6 ps), which wait for its ECO on the final views; the bank's IR drop,
+slew and one output of run R2, which R5's grid strap and repair margins
+address. The design is not signed off.
 
 ## Layout of the repository
 
