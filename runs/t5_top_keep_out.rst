@@ -180,12 +180,48 @@ only there and in an ECO on the routed database.
 
 The picture shows the routed top of T6 in the same colours.
 
-6 Open
+6 Timing ECO on the routed top
+==============================
+
+make top-eco runs flow/scripts/eco.tcl on a copy of T6's final database in
+the eco variant, with its extracted parasitics read for each corner. It
+repairs slew, setup with a 5 ps margin and hold with a 5 ps margin, keeps
+every earlier cell locked while the new ones are legalized, and takes the
+wires off only the nets whose pins changed before the incremental global
+and detailed routes. The variant then gets the flow's own final report.
+
+The first ECO fixed the slew of a clock gate's enable wire with two
+HB1xp67 delay cells, which the top frees for hold repair, and its final
+report missed setup by 15.6 ps at u_maintenance.u_response_gate. The delay
+cells are now barred until the setup repair is done.
+
+========================================= =========== =========== ===========
+Figure (final report)                     T6          First ECO   ECO
+========================================= =========== =========== ===========
+Setup WNS at SS (ps)                      -6.2        -15.6       +6.4
+Setup TNS at SS (ps)                      -19.6       -15.6       0
+Hold WNS at FF (ps)                       -1.6        +5.0        +5.0
+Nets routed again                         \-          54          54
+Other nets whose wires changed            \-          14          10
+Detailed routing (minutes, violations)    30, 0       19, 0       18, 0
+Hold buffers (share of cell area)         6.26%       6.38%       6.38%
+========================================= =========== =========== ===========
+
+The detailed router visits every region in every pass, whatever few nets
+changed, because the database keeps every net's route guides, so an ECO's
+route takes about 60% of a full one. It rerouted only the 54 changed nets
+and 10 of their neighbours. A trial that cleared the guides of the
+unchanged nets did not gain: its first pass had reached 721 violations at
+80%, against 190 in all with the guides kept, and it was stopped. This
+answers the bank's earlier repair stage, whose route took as long as a
+full one: the time is the regions' count, not a reroute of every net.
+
+7 Open
 ======
 
 - The channel between reqresp and bank 2 and the strip beside bank 1 hold
   top cells (R13).
 - 138 scan links still cross clock gates at the ends of strips.
-- The setup and hold misses of T6 (-6.2 and -1.6 ps) wait for the top's
-  ECO on the partitions' final views.
+- The top's ECO runs again on the partitions' final views before its
+  sign-off.
 - Sign-off of the top waits for the partitions' final views.

@@ -1,0 +1,150 @@
+# ============================================================================
+# eco.tcl  Timing ECO on a routed database
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set ::clock_tree_built 1
+load_design 5_route.odb 5_route.sdc
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Extracted parasitics, read once for each corner
+foreach corner [sta::scenes] {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
+}
+
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+# ----------------------------------------------------------------------------
+# Net signatures
+# ----------------------------------------------------------------------------
+# A net loses its wires when any of its pins belongs to a new, resized or
+# moved cell. Every other net keeps its routing.
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+                          [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return [lsort $pins]
+}
+
+proc wire_signature {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    return [list [$wire length] [$wire count]]
+}
+
+proc signal_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+set pins_before  [dict create]
+set wires_before [dict create]
+foreach net [signal_nets] {
+    dict set pins_before  [$net getName] [net_signature $net]
+    dict set wires_before [$net getName] [wire_signature $net]
+}
+set old_masters [dict create]
+foreach inst [$block getInsts] {
+    dict set old_masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+remove_fillers
+global_route -start_incremental
+
+set margins {}
+foreach {name flag} {SLEW_MARGIN -slew_margin CAP_MARGIN -cap_margin} {
+    if {[info exists ::env($name)]} {
+        lappend margins $flag $::env($name)
+    }
+}
+# The HB delay cells are buffers to the resizer. The top frees them for
+# hold, and its first ECO put two HB1xp67 on a gate's enable wire to mend
+# its slew, which cost 45 ps of setup. They serve hold repair only.
+set delay_cells [get_lib_cells -quiet */HB*]
+set_dont_use $delay_cells
+repair_design {*}$margins
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+unset_dont_use $delay_cells
+if {[info exists ::env(DONT_USE_CELLS)]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Cells that were there before stay put while the new ones are legalized
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $old_masters $name] && [dict get $old_masters $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+report_worst_slack -max
+report_worst_slack -min
+
+set changed {}
+foreach net [signal_nets] {
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_signature $net]} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        lappend changed $name
+    }
+}
+puts "ECO: [llength $changed] nets to route again"
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------------
+set violations 0
+if {[llength $changed]} {
+    set start [clock seconds]
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+    set violations [detailed_route_num_drvs]
+    puts "ECO: detailed routing took [expr {[clock seconds] - $start}] s"
+}
+puts "ECO: $violations detailed routing violations"
+
+# Nets whose wires the router changed beyond those it was given
+set rewired 0
+foreach net [signal_nets] {
+    set name [$net getName]
+    if {[dict exists $wires_before $name] && $name ni $changed
+        && [dict get $wires_before $name] ne [wire_signature $net]} {
+        incr rewired
+    }
+}
+puts "ECO: $rewired untouched nets have new wires"
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+if {$violations > 0} {
+    error "ECO routing left $violations violations"
+}
