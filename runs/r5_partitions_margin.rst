@@ -43,13 +43,13 @@ its margin at global routing, on the worst 30% of endpoints.
 The following table gives both partitions after the tree (placement
 parasitics, SS unless noted).
 
-=========================================== ============ ============ ============ ============
-Figure                                      Bank R2      Bank R5      reqresp R4   reqresp R5
-=========================================== ============ ============ ============ ============
-Setup WNS (ps)                              +2.8         +19.2        +1.5         +1.5
-Hold WNS at FF before repair (ps)           -12.1        -12.1        -25.6        -55.6
+=========================================== ============ ============ ============= =============
+Figure                                      Bank R2      Bank R5      reqresp R4    reqresp R5
+=========================================== ============ ============ ============= =============
+Setup WNS (ps)                              +2.8         +19.2        +1.5          +1.5
+Hold WNS at FF before repair (ps)           -12.1        -12.1        -25.6         -55.6
 Hold buffers (share of cell area)           497 (1.29%)  502 (1.30%)  1,194 (1.87%) 2,230 (3.43%)
-=========================================== ============ ============ ============ ============
+=========================================== ============ ============ ============= =============
 
 reqresp's hold buffers grew by 1,036, the padding that the top's request
 ports had taken (run T3b: 411 buffers on the req\_ ports and 476 on their
@@ -58,13 +58,14 @@ input buffers).
 3 Global routing
 ================
 
-=========================================== ============ ============ ============ ============
-Figure at global routing (SS)               Bank R2      Bank R5      reqresp R3   reqresp R5
-=========================================== ============ ============ ============ ============
-Setup WNS (ps)                              -0.8         +18.0        -60.7
-Hold WNS at FF (ps)                         +10.0        +10.0        +1.8
-Hold buffers (share of cell area)           657 (1.70%)  645 (1.67%)  1,194 (1.87%)
-=========================================== ============ ============ ============ ============
+=========================================== ============ ============ ============= =============
+Figure at global routing (SS)               Bank R2      Bank R5      reqresp R3    reqresp R5
+=========================================== ============ ============ ============= =============
+Setup WNS (ps)                              -0.8         +18.0        -60.7         -31.9
+Setup TNS (ps)                              \-           0            -16,978       -2,139
+Hold WNS at FF (ps)                         +10.0        +10.0        +1.8          -1.1
+Hold buffers (share of cell area)           657 (1.70%)  645 (1.67%)  1,194 (1.87%) 2,561 (3.91%)
+=========================================== ============ ============ ============= =============
 
 reqresp's repair at global routing works on the worst 30% of its 1,506
 endpoints that miss the 40 ps margin (451 endpoints). It took the worst
@@ -81,4 +82,19 @@ endpoints' negative slack fell slowly:
 
 The first attempt was stopped at move 320 after an hour. The second was
 given -max_iterations 250 (GRT_REPAIR_MAX_ITERATIONS), which did not
-bound the move count that the log shows: it went on past 250.
+bound the move count that the log shows: it went on past 250. It ended
+after 112 minutes and did not keep its best state:
+
+.. code-block:: text
+
+   final |  Resized 662 | Inserted 99 | WNS -23.257 | EnTNS -1024.2 | u_replay_buffer.pending[5]
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   Took 6711 seconds: repair_timing -setup_margin 40 -hold_margin 10 -repair_tns 30 -max_iterations 250 -verbose
+
+With the hold repair that followed, the global route ends at -31.9 ps
+(TNS -2.1 ns). The worst endpoints are those that the specification's
+section 5 takes through the replay buffer in one cycle: the pending and
+head_entry registers and the lookup\_ slot registers behind them. Repair
+moves the miss from one of them to the next, which points to the RTL
+change of the replay decision rather than to more repair. reqresp's
+detailed route had not finished when this record was written.
