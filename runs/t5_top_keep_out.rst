@@ -224,4 +224,9 @@ full one: the time is the regions' count, not a reroute of every net.
 - 138 scan links still cross clock gates at the ends of strips.
 - The top's ECO runs again on the partitions' final views before its
   sign-off.
+- At FF the top's registers arrive about 90 ps before the partitions'
+  registers, so the flow's skew across the hierarchy is 107.4 ps there
+  (T6), against 32.5 ps at SS, where the specification sets its 100 ps
+  limit. The partitions' views of the clock tree stage carry their own FF
+  latency, so this is read again on the final views.
 - Sign-off of the top waits for the partitions' final views.
