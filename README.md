@@ -54,7 +54,7 @@ its typical-only view and are estimates.
 | Top's own cells (estimate) | about 9,000 | 3,904 synthesized (T3b), 5,828 routed (T6) | T3b, T6 |
 | Start utilization | bank 54%, reqresp 50% | 55.3%, 54.3% placed | R2, R3 |
 | SLVT share | at most 28% of cells | bank 17.3%, reqresp 14.0%, top 6.6% (routed) | R2, R4, T3b |
-| Hold buffers | under 8% of cell area | bank 1.67% at global routing, reqresp 3.43% after the tree (it now pads its request inputs), top 6.26% (routed on clock tree views) | R5, T6 |
+| Hold buffers | under 8% of cell area | bank 1.67% and reqresp 3.91% at global routing (reqresp now pads its request inputs), top 6.26% routed on clock tree views, 6.38% after its ECO | R5, T6 |
 | H-tree tap spread | at most 15 ps at SS | 14.4 ps in the routed top's final report on extracted parasitics (T6); 37.6 ps flat before the corner was cleared (F2) | T6, F2 |
 | Insertion | at most 595 ps | 485.7 ps | F2 |
 | Skew across the hierarchy | at most 100 ps | 76.5 ps | F2 |
@@ -74,9 +74,9 @@ sign-off report at every level.
 
 Open, each with its figure in `signoff/pending`: sign-off of every level
 on the partitions of run R5, whose routing had not finished; reqresp's
-setup, where repair at global routing holds at -8.7 ps on the replay
-buffer to lookup\_ paths; the top's setup and hold misses of T6 (-6.2 and
--1.6 ps), which wait for its ECO on the final views; the bank's IR drop,
+setup, where repair at global routing ends at -31.9 ps on the replay
+buffer's one-cycle paths and an RTL change of the replay decision is due; the top's sign-off on the final views after its ECO (make top-eco,
+which took T6 from -6.2 to +6.4 ps of setup); the bank's IR drop,
 slew and one output of run R2, which R5's grid strap and repair margins
 address. The design is not signed off.
 
