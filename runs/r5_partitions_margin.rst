@@ -98,3 +98,27 @@ head_entry registers and the lookup\_ slot registers behind them. Repair
 moves the miss from one of them to the next, which points to the RTL
 change of the replay decision rather than to more repair. reqresp's
 detailed route had not finished when this record was written.
+
+4 Detailed routing
+==================
+
+The bank's detailed route had not finished when this record was written.
+Its passes so far, on 4 threads beside reqresp's global route, the top's
+runs and CI, are given in the following table. The later passes work on a
+few tiles at a time and use about one thread.
+
+===== ========== ============== ==============
+Pass  Violations Elapsed (min)  CPU (min)
+===== ========== ============== ==============
+0     7,761      42             156
+1     1,479      65             235
+2     1,109      57             211
+3     80         33             125
+4     15         35             43
+5     11         19             19
+===== ========== ============== ==============
+
+reqresp's detailed route started at the end of its global route and had
+not finished either. Neither partition has a final database, views or a
+sign-off run from R5 yet.
+
