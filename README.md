@@ -75,8 +75,10 @@ sign-off report at every level.
 Open, each with its figure in `signoff/pending`: sign-off of every level
 on the partitions of run R5, whose routing had not finished; reqresp's
 setup, where repair at global routing ends at -31.9 ps on the replay
-buffer's one-cycle paths and an RTL change of the replay decision is due; the top's sign-off on the final views after its ECO (make top-eco,
-which took T6 from -6.2 to +6.4 ps of setup); the bank's IR drop,
+buffer's one-cycle paths and an RTL change of the replay decision is
+due; the top's sign-off on the final views after its ECO (make top-eco,
+which took T6 from -6.2 to +6.4 ps of setup, and which `make signoff`
+does not run yet); the bank's IR drop,
 slew and one output of run R2, which R5's grid strap and repair margins
 address. The design is not signed off.
 
