@@ -102,7 +102,8 @@ detailed route had not finished when this record was written.
 4 Detailed routing
 ==================
 
-The bank's detailed route had not finished when this record was written.
+The bank's detailed route had not finished when this record was written,
+and was in its seventh pass (stubborn tiles) with 11 violations.
 Its passes so far, on 4 threads beside reqresp's global route, the top's
 runs and CI, are given in the following table. The later passes work on a
 few tiles at a time and use about one thread.
@@ -116,6 +117,7 @@ Pass  Violations Elapsed (min)  CPU (min)
 3     80         33             125
 4     15         35             43
 5     11         19             19
+6     11         14             14
 ===== ========== ============== ==============
 
 reqresp's detailed route started at the end of its global route and had
