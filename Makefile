@@ -52,8 +52,9 @@ early-top: top-synth
 # Own checks: SLVT and hold-buffer shares, start utilization
 # ----------------------------------------------------------------------------
 # Each level is read at its latest stage: final, else placed. The top's
-# final results are those of its timing ECO.
-FINAL_VARIANT_dtlb_top = eco
+# final results of the top and of reqresp are those of their timing ECOs.
+FINAL_VARIANT_dtlb_top     = eco
+FINAL_VARIANT_dtlb_reqresp = eco
 FINAL_RESULTS = $(BUILD)/flow/$(1)/results/asap7/$(1)/$(or $(FINAL_VARIANT_$(1)),base)
 FLOW_LATEST   = $(firstword $(wildcard $(call FINAL_RESULTS,$(1))/6_final.odb) $(call FLOW_PLACED,$(1)))
 

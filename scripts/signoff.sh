@@ -37,18 +37,22 @@ signoff_level() {
 # ----------------------------------------------------------------------------
 # The bank takes six threads and reqresp eight, as in the recorded runs,
 # because the results repeat exactly only with the same thread counts.
+# reqresp's timing ECO runs on its routed database before its views are
+# written.
 partition() {
     local prefix=$1
     local cores=$2
+    shift 2
     make "$prefix-place" NUM_CORES=$cores &&
         make "$prefix-cts" NUM_CORES=$cores &&
         make "$prefix-route" NUM_CORES=$cores &&
         make "$prefix-final" NUM_CORES=$cores &&
+        for extra in "$@"; do make "$prefix-$extra" NUM_CORES=$cores || return 1; done &&
         make "$prefix-views" NUM_CORES=$cores
 }
 
 step flow_bank    partition bank 6 &
-step flow_reqresp partition reqresp 8 &
+step flow_reqresp partition reqresp 8 eco &
 wait
 
 # ----------------------------------------------------------------------------

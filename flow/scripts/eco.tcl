@@ -2,6 +2,7 @@
 # eco.tcl  Timing ECO on a routed database
 # ============================================================================
 
+set eco_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
 load_design 5_route.odb 5_route.sdc
@@ -22,13 +23,22 @@ report_check_types -max_slew -max_capacitance -violators
 # Net signatures
 # ----------------------------------------------------------------------------
 # A net loses its wires when any of its pins belongs to a new, resized or
-# moved cell. Every other net keeps its routing.
+# moved cell. Every other net keeps its routing. A cell swapped to another
+# threshold voltage of the same size keeps its layout (the swap stage below
+# checks the pin shapes), so the signature names the master without its
+# threshold-voltage suffix.
+proc footprint_name {master_name} {
+    regsub {_ASAP7_75t_(L|R|SL|SRAM)$} $master_name {} base
+    return $base
+}
+
 proc net_signature {net} {
     set pins {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
-                          [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+                          [footprint_name [[$inst getMaster] getName]] \
+                          [$inst getLocation] [$inst getOrient]]
     }
     return [lsort $pins]
 }
@@ -65,6 +75,15 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# Threshold-voltage swaps and hold-buffer removal, where the level asks for
+# them. They run ahead of the incremental global route, which stops on a
+# removed buffer (GRT-0703: no segment connects to the pin position); the
+# nets that they join are routed again like every changed net.
+if {[info exists ::env(ECO_SWAP_ROUNDS)]} {
+    source $eco_dir/eco_swap.tcl
+    eco_swap_rounds $::env(ECO_SWAP_ROUNDS) $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
+}
+
 remove_fillers
 global_route -start_incremental
 
@@ -80,18 +99,33 @@ foreach {name flag} {SLEW_MARGIN -slew_margin CAP_MARGIN -cap_margin} {
 set delay_cells [get_lib_cells -quiet */HB*]
 set_dont_use $delay_cells
 repair_design {*}$margins
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+# The resizer's own setup repair, unless the level bounds it to a number of
+# passes or leaves it out (ECO_SETUP_PASSES = 0), with the level's extra
+# flags (ECO_SETUP_FLAGS)
+set setup_passes {}
+if {[info exists ::env(ECO_SETUP_PASSES)]} {
+    set setup_passes [list -max_passes $::env(ECO_SETUP_PASSES)]
+}
+set setup_flags {}
+if {[info exists ::env(ECO_SETUP_FLAGS)]} {
+    set setup_flags $::env(ECO_SETUP_FLAGS)
+}
+if {$setup_passes ne {-max_passes 0}} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 {*}$setup_passes {*}$setup_flags
+}
 unset_dont_use $delay_cells
 if {[info exists ::env(DONT_USE_CELLS)]} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
-# Cells that were there before stay put while the new ones are legalized
+# Cells that were there before, of the same size, stay put while the new and
+# resized ones are legalized
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $old_masters $name] && [dict get $old_masters $name] eq [[$inst getMaster] getName]
+    if {[dict exists $old_masters $name]
+        && [footprint_name [dict get $old_masters $name]] eq [footprint_name [[$inst getMaster] getName]]
         && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
