@@ -5,6 +5,11 @@
 include = "signoff/dtlb_reqresp.limits.toml"
 design  = "designs/dtlb_reqresp.json"
 
+# The constraint audit of reqresp's final database took about 50 minutes
+# alone (run R6) and had not finished after the 60-minute time-out on a
+# loaded machine (run R7), so every tool's time-out is tripled.
+patience = 3
+
 [files]
 synth = "build/flow/dtlb_reqresp/results/asap7/dtlb_reqresp/base/1_2_yosys.v"
 odb   = "build/flow/dtlb_reqresp/results/asap7/dtlb_reqresp/eco/6_final.odb"
