@@ -20,10 +20,11 @@ specified in the interface specification (doc/interface.rst), and sizes and
 budgets are derived in the design specification (doc/spec.rst).
 
 Coordinates are in um from the lower-left corner of the bounding box, with
-the block in R0. Every figure names the run that made it (runs/README.rst),
-which is R2 for the bank, R4 for reqresp, T3b for the top and F2 for flat
-timing across the levels. The design is not signed off yet, and section 9
-lists the open items.
+the block in R0. Every figure names the run that made it (runs/README.rst):
+mostly R6 for the bank, R7 for reqresp, T3b and T9 for the top and F3 for
+flat timing across the levels, and older runs where a figure has not been
+measured again. The design is not signed off yet, and section 9 lists the
+open items.
 
 2 Outline and placement
 =======================
@@ -178,7 +179,12 @@ R4.
 The flow has changed since these runs in ways that alter the views. The
 bank's grid has one more M5 strap pair across its SRAM column, reqresp
 pads request hold itself (section 4.2), and both partitions now repair
-setup with a margin (bank 20 ps, reqresp 40 ps).
+setup with a margin (bank 20 ps, reqresp 40 ps). reqresp's final database
+is now that of its post-route timing ECO (``make reqresp-eco``, variant
+eco), and ``make reqresp-views`` writes its views from it. Run T9 placed
+and routed the top on the bank's final views of R6 and on reqresp's views
+after the ECO's first round, and its own ECO read the final views of R6 and
+R7.
 
 3.3 Top views
 -------------
@@ -298,22 +304,31 @@ across the hierarchy. The following table gives the latest results.
 ================================== ============================================================ =========
 Check                              Result                                                       Run
 ================================== ============================================================ =========
-Bank sign-off, setup and hold      Output setup -1.7 ps on result_ppn[49], hold +3.6 ps          R2
-reqresp sign-off, setup and hold   Setup -104.6 ps at SS (result_hit[1] to the miss queue),     R4
-                                   output setup -16.1 ps on lookup_asid[21], hold +1.0 ps
-Top sign-off on the views          Setup -46.1 ps at SS (maint_ppn[22] to bank 3), hold +3.3 ps  T3b
-Flat, func SS                      Setup -249.1 ps, TNS -44,001 ps, hold +15.6 ps               F2
-Flat, func FF                      Setup +24.0 ps, hold -8.5 ps (top inputs into req\_)         F2
-Flat, shift SS and FF              Hold +11.8 ps at SS, -9.3 ps at FF (top inputs into req\_)    F2
-lookup\_ into the banks            At most 336 ps against 600 ps                                F2
-result\_ into reqresp              At most 169 ps against 450 ps                                F2
-maint\_ into banks 2 and 3         858 and 967 ps against 600 ps                                F2
-resp\_ out of the block            785 ps against 373 ps                                        F2
-Inter-partition hold at FF         Worst +1.3 ps (bank 1 entry\_), every path passes            F2
+Bank sign-off, setup and hold      Setup +17.9 ps at SS, hold +7.0 ps at FF, signed off         R6
+reqresp sign-off, setup and hold   Every register path passes; output setup -2.1 ps on seven    R7
+                                   lookup\_ ports (lookup_vpn[138]); hold +5.9 ps at FF
+Top sign-off on the views          Setup -46.1 ps at SS (maint_ppn[22] to bank 3), hold +3.3 ps T3b
+Top, flow's report after its ECO   Setup -35.9 ps at SS (req\_ ports into reqresp),             T9
+                                   hold +4.0 ps at FF
+Flat, func SS                      Setup -30.8 ps, TNS -362 ps (req\_ ports into reqresp),      F3
+                                   hold +6.0 ps
+Flat, func FF                      Setup +152.4 ps, hold -15.6 ps (reqresp's miss\_ outputs     F3
+                                   into the top's miss entries)
+Flat, shift SS and FF              Setup passes; hold +10.0 ps at SS, -10.8 ps at FF            F3
+                                   (scan_in[0] into the top's first chain flop)
+req\_ into reqresp                 At most 627.5 ps against 587 ps                              F3
+resp\_ out of reqresp              476.1 ps against 373 ps                                      F3
+miss\_ out of reqresp, minimum     -44.9 ps against 0 ps                                        F3
+Scan inputs of the partitions      Up to 625.4 ps against 600 ps (banks), 615.2 against 500     F3
+                                   (reqresp)
 ================================== ============================================================ =========
 
-The budgets that fail cross the congested inner corner, where the buses to
-banks 2 and 3, the resp\_ wires and the H-tree all pass (run T3).
+The inner corner no longer limits any path (F2 had -249.1 ps across it).
+The failing budgets lie between the top and reqresp: the top's registers
+are clocked about 34 ps after reqresp's (mean 418.9 against 384.8 ps at SS,
+F3), and reqresp takes the top's req\_ and resp\_ budgets unchanged, so
+the top's own input and output paths and this clock offset are not
+budgeted on either side. Fixing it changes both levels' constraints.
 
 5 Clocks
 ========
@@ -376,15 +391,15 @@ specification.
 ============================= ============= =========================================== =======
 Figure                        Limit         Measured                                    Run
 ============================= ============= =========================================== =======
-Spread of the partition pins  15 ps         37.6 ps at SS (2.5 ps at the taps after the F2, T3b
-                                            tree, before routing detours)
-Insertion to any register     595 ps        485.7 ps at a bank 2 register               F2
-Skew across the hierarchy     100 ps        76.5 ps over 15,951 registers               F2
-Latency below a partition pin 250 +/- 20 ps 231.8 to 234.9 ps                           F2
+Spread of the partition pins  15 ps         8.4 ps at SS (134.7 to 143.1 ps)            F3
+Insertion to any register     595 ps        462.1 ps at a top miss-entry register       F3
+Skew across the hierarchy     100 ps        68.6 ps over 15,951 registers               F3
+Latency below a partition pin 250 +/- 20 ps 243.3 to 245.6 ps (mean)                    F3
 ============================= ============= =========================================== =======
 
-Bank 2's branch is the slowest, 37.6 ps behind bank 0's, because its route
-detours around the congested inner corner.
+F3 is flat on the final databases of T9, R6 and R7. In F2, before the inner
+corner was cleared, bank 2's branch was 37.6 ps behind bank 0's. The
+figures in the text above this table are those of T3b and F2.
 
 5.3 Rebuilding the tree
 -----------------------
@@ -499,7 +514,7 @@ Level        Share  VDD drop                                 VSS drop           
 ============ ====== ======================================== ======================================== =====
 dtlb_top     2.5%   2.19% (15.3 mV) over u_bank2             2.95% (20.7 mV) over u_bank1, fail       T3b
 dtlb_bank    0.5%   0.443% (3.10 mV) at a clock buffer       0.416% (2.91 mV) at a clock buffer       R6
-dtlb_reqresp 0.5%   0.374% (2.62 mV)                         0.433% (3.03 mV)                         R4
+dtlb_reqresp 0.5%   0.41% (2.85 mV)                          0.41% (2.85 mV)                          R7
 ============ ====== ======================================== ======================================== =====
 
 Added up, VDD drops 2.63% and VSS 3.37% at a bank, against the 3% of the
@@ -549,8 +564,14 @@ test enable, and both clocks run at 10 ns. Chain 1 is shifted by
 fabric_clk and every other chain by core_clk. ``make scan-shift-top``
 (scripts/scan_shift.py) traces every chain back from its scan_out in the
 routed top with the partitions' netlists in place and simulates the shift.
-It passed on all twelve chains with no bit wrong (F2), as did
-``make scan-shift-reqresp`` on reqresp's two chains.
+It passed on all twelve chains with no bit wrong on the final databases
+of T9, R6 and R7, as did ``make scan-shift-reqresp`` on reqresp's two
+chains. The stitching of the top and of reqresp follows each placement:
+on T9 the top's chain 0 runs from u_maintenance.log_count[7] to
+u_maintenance.response_vmid[6] and chain 1 from
+u_cdc_bridge.u_core_ready_sync.first_stage to u_ahb_slave.entry_vmid[4],
+and on R7 reqresp's chains end at u_miss_queue.marker_asid[11] and
+u_response_crossbar.resp_hit[5]. The table gives the chains of T3b and R4.
 
 8 Resets
 ========
@@ -592,32 +613,32 @@ has a routed database, a GDS and a full sign-off report, and the items in
 the following table are open. signoff/pending holds the current list with
 its figures.
 
-=========================== =================================================================== =======
-Item                        Figure                                                              Run
-=========================== =================================================================== =======
-reqresp setup               -104.6 ps at SS on 1,222 of 8,696 endpoints behind the unregistered R4
-                            result\_ inputs, and output setup -16.1 ps on lookup_asid[21]
-reqresp slew                85 pins over 0.32 ns at SS and 95 at FF, worst 0.452 ns             R4
-Top setup                   -46.1 ps on the views and -249.1 ps flat, maint_ppn[22] to bank 3   T3b, F2
-Top slew and capacitance    115 pins over 0.32 ns (worst 0.992 ns at the resp\_ output          T3b
+=========================== ================================================================== ========
+Item                        Figure                                                             Run
+=========================== ================================================================== ========
+reqresp output setup        -2.1 ps on seven lookup\_ ports in sign-off; every register path   R7
+                            passes, and so does slew
+Top setup                   -46.1 ps on the views in the last sign-off (T3b); -35.9 ps in the  T3b, T9,
+                            flow's report after T9's ECO and -30.8 ps flat, both on the req\_  F3
+                            ports into reqresp
+Top slew and capacitance    115 pins over 0.32 ns (worst 0.992 ns at the resp\_ output         T3b
                             buffers), 26 pins over 92.16 fF (worst 119.6 fF)
-Top routing                 2 spacing violations between resp\_ wires and the notch             T3b
+Top routing                 2 spacing violations between resp\_ wires and the notch            T3b
                             obstruction on M2 and M4 at the notch's west edge
-Top IR drop                 VSS 2.95% against 2.5%                                              T3b
-Flat timing                 Hold -8.5 ps (func FF) and -9.3 ps (shift FF) into reqresp's req\_  F2
-                            pins, maint\_ into bank 3 at 967 ps and resp\_ at 785 ps against
-                            their budgets
-H-tree spread               37.6 ps against 15 ps at SS                                         F2
-Top hold buffers            10.22% of the top's cell area against 8%                            T3b
-Shift budgets               reqresp's req\_ and resp\_ budgets (587 and 373 ps) differ from     F2
-                            the top's 4,000 ps, and the partitions' scan\_ budgets are
+Top IR drop                 VSS 2.95% against 2.5%                                             T3b
+Flat timing                 Hold -15.6 ps (func FF, reqresp's miss\_ outputs into the top) and F3
+                            -10.8 ps (shift FF, scan_in[0]); req\_ and resp\_ over their
+                            budgets (627.5 against 587 ps, 476.1 against 373 ps)
+Top hold buffers            10.22% of the top's cell area against 8% in its last sign-off;     T3b, T9
+                            5.87% after T9's ECO
+Shift budgets               Every shift budget passes except reqresp's miss\_ minimum at FF    F3
+                            (-2.3 ps against 0 ps); F2 had the partitions' scan\_ budgets      F2
                             exceeded by up to 155 ps
-Top abstract over the notch dtlb_top.lef obstructs the notch on every layer (section 3.3)       T3b
-reqresp shift SDC           req\_ minimum 0 ps against -30 ps in func (section 4.2)             \-
-=========================== =================================================================== =======
+Top abstract over the notch dtlb_top.lef obstructs the notch on every layer (section 3.3)      T3b
+reqresp shift SDC           req\_ minimum 0 ps against -30 ps in func (section 4.2)            \-
+=========================== ================================================================== ========
 
-Most of the top's items come from congestion at the inner corner of the L,
-which detours the buses to banks 2 and 3, the resp\_ wires and the H-tree
-(run T3). The flow changes of section 3.2 aim at reqresp's setup after
-routing, the top's hold buffers and the bank's IR drop, and no run has
-confirmed them yet.
+The top's items of T3b came from congestion at the inner corner of the L,
+which runs T5 to T9 no longer show. The open timing items of T9 and F3
+lie between the top and reqresp, whose budgets do not take in the top's
+own port paths and the clock offset between the levels (section 4.3).

@@ -37,6 +37,12 @@ T6    dtlb_top       final report    -6.2      -19.6     -1.6      0          0 
 R6    dtlb_bank      GDS, sign-off   +17.9     0         +7.0      0          0     2,818          r6_reqresp_replay_clock.rst
 R6    dtlb_reqresp   final report    -49.4     -4,661    +5.9      0          0     4,603          r6_reqresp_replay_clock.rst
 T7    dtlb_top       final report    -6.8      -10.3     -2.2      0          0     831            r6_reqresp_replay_clock.rst
+T8    dtlb_top       final report    -89.9     -5,352    -5.4      0          0     828            r7_reqresp_eco.rst
+R7a   dtlb_reqresp   final report    -23.9     -901      +5.9      \-         0     4,602          r7_reqresp_eco.rst
+R7    dtlb_reqresp   final report    -0.1      -0.1      +5.9      \-         0     4,604          r7_reqresp_eco.rst
+T9    dtlb_top       final report    -34.9     -4,280    -9.9      0          0     828            r7_reqresp_eco.rst
+T9    dtlb_top       ECO, report     -35.9     -3,505    +4.0      \-         0     843            r7_reqresp_eco.rst
+F3    flat, all      final           -30.8     -362      -15.6     \-         \-    \-             r7_reqresp_eco.rst
 ===== ============== =============== ========= ========= ========= ========== ===== ============== =========================
 
 Hold is the worst of SS and FF. In P1 and T1 it is read before clock tree
@@ -62,7 +68,14 @@ violations and T4c's was lost with its machine before it ended. T5 and
 T6 are the top on the partitions' clock tree views of run R5, with the
 flow's final report on extracted parasitics. R6's bank figures are its
 sign-off's. T7 is the top on the bank's final views of R6 and reqresp's
-clock tree views of R6.
+clock tree views of R6. T8 is the top on the final views of both
+partitions of R6, before reqresp's ECO. R7a and R7 are the two rounds of
+reqresp's timing ECO on its routed database (variants eco1 and eco), each
+read in the flow's final report after its changed nets were routed again;
+an ECO has no global route of its own. T9 is the top on R7a's views; its
+second row is the flow's final report after make top-eco with the final
+views of R6 and R7. F3 timed every level flat on the final databases of
+R6, R7 and T9 after its ECO.
 
 A repair stage on the bank's routed database (setup -10.3 ps and two slew
 pins in the flow's timing) was tried in the same session: the detailed
