@@ -28,7 +28,10 @@ only the changed nets again. Its second round took reqresp from -49.4 ps
 (TNS -4.66 ns) to -0.1 ps (TNS -0.1 ps) in the flow's final report. Its
 sign-off passes every register path, slew, hold, IR drop, DRC, LVS and the
 function checks, and misses output setup by 2.1 ps on seven lookup\_ ports;
-a third ECO round with a 10 ps margin is part of the flow and not run yet.
+its constraint audit (exceptions, clocks, constrained, sdc) timed out after
+60 minutes on a loaded machine and gave no result, so the tools' time-outs
+are now tripled for reqresp. A third ECO round with a 10 ps margin is part
+of the flow and not run yet.
 The top routes with no overflow and no router violation on the bank's
 final views and reqresp's views after its first ECO round (run T9), and
 after its own ECO on the final views of both partitions reads -35.9 ps
