@@ -36,15 +36,20 @@ set outside [at_mean_arrival core_clk]
 # ----------------------------------------------------------------------------
 # Requests from the load-store unit
 # ----------------------------------------------------------------------------
-# req_ and resp_ run straight to the top's ports next to this partition, so
-# they take the top's maximum port budgets unchanged. The minimum is the
-# top's 0 ps less what the top adds on the way: its capture clock runs
-# through the H-tree (135 ps at SS, late-derated 5%) before this pin, which
-# this level's clock does not see, and the top keeps plain wires on these
-# ports. Hold is padded here, at the S0 registers that capture the request,
-# and not in the top. Run T3b needed 30 to 50 ps per bit at the top; -30 ps
-# here with the 10 ps hold margin covers that.
-set_input_delay  {*}$outside -max 587 [get_ports {req_valid* req_va* req_asid* req_vmid* req_user*}]
+# req_ and resp_ run straight between this partition and the top's ports
+# beside it. The request maximum is the top's 587 ps plus what the top adds
+# before this pin, its port buffer and wire: flat timing measured up to
+# 627.5 ps at this pin (run F3), so the maximum is 630 ps. The top's own
+# sign-off counts its port budgets from its registers' mean arrival, which
+# run T9 clocked 36 ps after this level's; the top's local tree now aims at
+# this level's arrival (run T10), so that both views agree.
+# The minimum is the top's 0 ps less what the top adds on the way: its
+# capture clock runs through the H-tree (135 ps at SS, late-derated 5%)
+# before this pin, which this level's clock does not see, and the top keeps
+# plain wires on these ports. Hold is padded here, at the S0 registers that
+# capture the request, and not in the top. Run T3b needed 30 to 50 ps per
+# bit at the top; -30 ps here with the 10 ps hold margin covers that.
+set_input_delay  {*}$outside -max 630 [get_ports {req_valid* req_va* req_asid* req_vmid* req_user*}]
 set_input_delay  {*}$outside -min -30 [get_ports {req_valid* req_va* req_asid* req_vmid* req_user*}]
 set_output_delay {*}$outside -max 587 [get_ports req_ready*]
 set_output_delay {*}$outside -min 0   [get_ports req_ready*]
@@ -52,7 +57,9 @@ set_output_delay {*}$outside -min 0   [get_ports req_ready*]
 # ----------------------------------------------------------------------------
 # Responses to the load-store unit
 # ----------------------------------------------------------------------------
-set_output_delay {*}$outside -max 373 [get_ports resp_*]
+# The top's 373 ps, plus its route from these pins to its resp_ ports and
+# their output buffers, which took the budget to 476.1 ps in run F3
+set_output_delay {*}$outside -max 500 [get_ports resp_*]
 set_output_delay {*}$outside -min 0   [get_ports resp_*]
 
 # ----------------------------------------------------------------------------
@@ -78,8 +85,12 @@ set_input_delay {*}$outside -min 30  [get_ports result_*]
 # Flop to flop through the top's maintenance and L2 interface logic.
 set_output_delay {*}$outside -max 500 [get_ports {miss_valid* miss_vpn* miss_asid* miss_vmid*}]
 set_output_delay {*}$outside -min 0   [get_ports {miss_valid* miss_vpn* miss_asid* miss_vmid*}]
-set_input_delay  {*}$outside -max 500 [get_ports {miss_credit* refill_* reserve_valid* reserve_op* reserve_bank*}]
-set_input_delay  {*}$outside -min 30  [get_ports {miss_credit* refill_* reserve_valid* reserve_op* reserve_bank*}]
+set_input_delay  {*}$outside -max 500 [get_ports {miss_credit* refill_*}]
+set_input_delay  {*}$outside -min 30  [get_ports {miss_credit* refill_*}]
+# The reservations come from the top's maintenance registers, clocked 36 ps
+# after this level's, across the top (605.9 ps in run F3)
+set_input_delay  {*}$outside -max 650 [get_ports {reserve_valid* reserve_op* reserve_bank*}]
+set_input_delay  {*}$outside -min 30  [get_ports {reserve_valid* reserve_op* reserve_bank*}]
 set_output_delay {*}$outside -max 500 [get_ports {reserve_ack* reserve_dropped*}]
 set_output_delay {*}$outside -min 0   [get_ports {reserve_ack* reserve_dropped*}]
 
@@ -88,8 +99,11 @@ set_output_delay {*}$outside -min 0   [get_ports {reserve_ack* reserve_dropped*}
 # ----------------------------------------------------------------------------
 # core_rst_n comes from the top's reset synchronizer and is registered on
 # arrival. The scan ports join the top's scan ports and the other levels'
-# chains.
-set_input_delay  {*}$outside -max 500 [get_ports {core_rst_n scan_en scan_in*}]
-set_input_delay  {*}$outside -min 30  [get_ports {core_rst_n scan_en scan_in*}]
+# chains. scan_in comes from the top's own chains and ports, whose registers
+# are clocked 36 ps after this level's (615.2 ps in run F3).
+set_input_delay  {*}$outside -max 500 [get_ports {core_rst_n scan_en}]
+set_input_delay  {*}$outside -min 30  [get_ports {core_rst_n scan_en}]
+set_input_delay  {*}$outside -max 650 [get_ports scan_in*]
+set_input_delay  {*}$outside -min 30  [get_ports scan_in*]
 set_output_delay {*}$outside -max 500 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0   [get_ports scan_out*]

@@ -6,9 +6,10 @@ include = "signoff/dtlb_reqresp.limits.toml"
 design  = "designs/dtlb_reqresp.json"
 
 # The constraint audit of reqresp's final database took about 50 minutes
-# alone (run R6) and had not finished after the 60-minute time-out on a
-# loaded machine (run R7), so every tool's time-out is tripled.
-patience = 3
+# alone (run R6). In run R7, on a loaded machine, it had not finished when
+# the time-out of three times the default (60 minutes) ran out, so every
+# tool's time-out is now six times the default.
+patience = 6
 
 [files]
 synth = "build/flow/dtlb_reqresp/results/asap7/dtlb_reqresp/base/1_2_yosys.v"

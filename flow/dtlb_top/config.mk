@@ -106,11 +106,13 @@ export POST_RESIZE_TCL         = $(TOP_FLOW_DIR)/post_resize.tcl
 # pre_cts.tcl builds the core_clk H-tree and hands the tree builder only the
 # local net of the top's registers, fabric_clk and the gated nets below
 # them. post_cts.tcl pads the local tree to the partitions' pin arrival plus
-# their own tree latency, then repairs timing.
+# their own tree latency, less what routing adds to the local tree, then
+# repairs timing.
 export HTREE_BUFFER           = BUFx12f_ASAP7_75t_L
 export HTREE_PAD_BUFFER       = BUFx4_ASAP7_75t_L
 export HTREE_BALANCE_BUFFER   = BUFx2_ASAP7_75t_L
 export TOP_PARTITION_LATENCY ?= 250
+export TOP_LOCAL_ROUTE_ALLOWANCE ?= 25
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -15,6 +15,25 @@ foreach corner [sta::scenes] {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
 }
 
+# A partition's Liberty view has one clock-to-output arc per pin, taken
+# from the pin's latest path, which the top then derates early for hold.
+# At FF it comes out later than the earliest path: 214.3 ps in the view
+# against 196.4 ps flat on reqresp's miss_vpn[12] (runs T9 and F3), so the
+# top's hold repair saw 18 ps that flat timing did not. ECO_VIEW_EARLY_DERATE
+# replaces the early derate on the partitions' arcs (0.87 for that pin).
+if {[info exists ::env(ECO_VIEW_EARLY_DERATE)]} {
+    set views {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend views [$inst getName]
+        }
+    }
+    if {[llength $views]} {
+        set_timing_derate -early -cell_delay $::env(ECO_VIEW_EARLY_DERATE) [get_cells $views]
+        puts "ECO: early derate $::env(ECO_VIEW_EARLY_DERATE) on the views of [join $views {, }]"
+    }
+}
+
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
