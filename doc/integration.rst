@@ -267,22 +267,34 @@ dtlb_bank    core_rst_n, scan_en, scan_in                      in   600      30
 dtlb_bank    result\_                                          out  885      0        To reqresp's crossbar
 dtlb_bank    entry\_                                           out  885      0        To the top
 dtlb_bank    scan_out                                          out  885      0
-dtlb_reqresp req\_ (not req_ready)                             in   587      -30      Hold padded at S0
+dtlb_reqresp req\_ (not req_ready)                             in   587      -30      Hold padded at S0; open
 dtlb_reqresp req_ready                                         out  587      0
-dtlb_reqresp resp\_                                            out  373      0
+dtlb_reqresp resp\_                                            out  500      0
 dtlb_reqresp lookup\_                                          out  835      0        To bank 3
 dtlb_reqresp result\_                                          in   450      30       Not registered
 dtlb_reqresp miss\_ (not miss_credit), reserve_ack,             out  500      0
              reserve_dropped
-dtlb_reqresp miss_credit, refill\_, reserve_valid, reserve_op,  in   500      30
-             reserve_bank
-dtlb_reqresp core_rst_n, scan_en, scan_in                      in   500      30
+dtlb_reqresp miss_credit, refill\_                              in   500      30
+dtlb_reqresp reserve_valid, reserve_op, reserve_bank           in   650      30       From the top's registers
+dtlb_reqresp core_rst_n, scan_en                               in   500      30
+dtlb_reqresp scan_in                                           in   650      30       From the top's chains
 dtlb_reqresp scan_out                                          out  500      0
 ============ ================================================= ==== ======== ======== ==========================
 
 reqresp's req\_ minimum takes in the top's capture clock through the
 H-tree, so that hold is padded at reqresp's S0 registers and the top keeps
 plain wires on those ports. R4 was built with the earlier minimum of 0 ps.
+The maxima of reqresp's resp\_, reserve\_ inputs and scan_in take in the
+top's own path to or from the pin: its port buffers and wires, and the
+top's registers where they launch. Up to run R7 they were the top's port
+budget (373 ps) or the 500 ps between levels, which flat timing exceeded
+by up to 103 ps (run F3). They are set from F3's flat figures (476.1,
+605.9 and 615.2 ps), and reqresp's paths have 138 ps or more of room under
+them. The req\_ maximum needs the same change, to about 630 ps (627.5 ps
+flat in F3), and is still the top's 587 ps: reqresp's same-page compare
+from req\_ to its S0 flags has only a few ps of room, and the ECO round
+that repaired it to 650 ps (run R8a) left a router ECO that had not
+converged after seven iterations. It is listed as open.
 In the shift SDCs (dtlb_bank_shift.sdc and dtlb_reqresp_shift.sdc) core_clk
 runs at 10,000 ps, scan_en and scan_in have a maximum of 4,000 ps and a
 minimum of 30 ps, scan_out a maximum of 4,000 ps, and the functional ports

@@ -338,9 +338,14 @@ reqresp's short branch is padded. Each partition builds its own tree below
 its pin. The top's own core_clk registers hang on a local tree from the trunk
 whose arrival is matched to the partitions' registers. The tree builder does
 not balance the subtrees behind the top's clock gates against the ungated
-registers, so each group is first delayed at its root to the latest group,
-and the local tree is then padded as a whole. fabric_clk has an ordinary
-tree in the top only.
+registers, so each group is first delayed at its root, and the local tree
+is then padded as a whole. Both aim at the partitions' register arrival
+(their pin plus 250 ps) less 25 ps, by which the routed local tree comes
+out later than the estimate at the tree stage (run T9). A group that is
+already later keeps its arrival. Up to T9 each group was delayed to the
+latest one, which left the top's registers 34 ps after the partitions'
+once routed, and every path between the top and a partition paid for it.
+fabric_clk has an ordinary tree in the top only.
 
 The following table gives the insertion budget from the core_clk pin at SS.
 
@@ -419,6 +424,16 @@ delays are taken at the farthest bank (bank 3) and its min delays at the
 nearest one, and reqresp's result\_ inputs likewise. The constraint files in
 constraints/ hold the numbers, and flat timing across both levels with
 extracted parasitics confirms them at SS and FF in both modes.
+
+reqresp's req\_ and resp\_ pins face the top's ports across a short run of
+the top's wiring, with the top's port buffers on it. Their maxima are the
+top's port budgets plus that run: 500 ps for resp\_ (373 ps, and up to
+103 ps), as flat timing measured it in run F3, and about 630 ps for req\_
+(587 ps, and up to 40 ps), which is not yet taken: reqresp's req\_ budget
+is still 587 ps (see the integration notes). reserve\_ and scan_in come
+from the top's own registers across the top and get 650 ps. This needs the
+top's registers to be clocked with the partitions' registers, because the
+top counts its port budgets from their mean arrival (section 8).
 
 10.3 Shift budgets
 ------------------
