@@ -43,6 +43,9 @@ R7    dtlb_reqresp   final report    -0.1      -0.1      +5.9      \-         0 
 T9    dtlb_top       final report    -34.9     -4,280    -9.9      0          0     828            r7_reqresp_eco.rst
 T9    dtlb_top       ECO, report     -35.9     -3,505    +4.0      \-         0     843            r7_reqresp_eco.rst
 F3    flat, all      final           -30.8     -362      -15.6     \-         \-    \-             r7_reqresp_eco.rst
+R8a   dtlb_reqresp   ECO route       -16.9     n/r       n/r       \-         2,297 n/r            r8_budgets_top_tree.rst
+R8    dtlb_reqresp   final report    +3.9      0         +5.8      \-         0     4,604          r8_budgets_top_tree.rst
+T10   dtlb_top       final report    -5.9      -9.0      -29.0     0          0     n/r            r8_budgets_top_tree.rst
 ===== ============== =============== ========= ========= ========= ========== ===== ============== =========================
 
 Hold is the worst of SS and FF. In P1 and T1 it is read before clock tree
@@ -75,7 +78,13 @@ read in the flow's final report after its changed nets were routed again;
 an ECO has no global route of its own. T9 is the top on R7a's views; its
 second row is the flow's final report after make top-eco with the final
 views of R6 and R7. F3 timed every level flat on the final databases of
-R6, R7 and T9 after its ECO.
+R6, R7 and T9 after its ECO. R8a and R8 are third ECO rounds of reqresp
+on R7's database, R8a with a 650 ps request budget and R8 with 587 ps. R8a's
+slack is its resizer's estimate before routing, and its router was stopped
+at 2,297 violations. T10 is the top from T9's placement with the new
+local clock tree on R7's views; its hold figure is one scan link at SS
+(-12.3 ps at FF). Their databases were lost with the machine that ran them,
+before the sign-off of R8 and the ECO of T10 ended.
 
 A repair stage on the bank's routed database (setup -10.3 ps and two slew
 pins in the flow's timing) was tried in the same session: the detailed
