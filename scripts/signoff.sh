@@ -5,8 +5,10 @@
 set -uo pipefail
 
 out=build/signoff_all
+stamps=build/stamps
 rm -rf "$out"
-mkdir -p "$out"
+mkdir -p "$out" "$stamps"
+git rev-parse HEAD >"$out/commit" 2>/dev/null || echo "no commit" >"$out/commit"
 
 # Logged and timed step
 step() {
@@ -25,11 +27,62 @@ verdict() {
         "build/signoff/$1/report.json" 2>/dev/null || echo MISSING
 }
 
-# A level passes only on SIGNOFF PASS
+# ----------------------------------------------------------------------------
+# Stage stamps
+# ----------------------------------------------------------------------------
+# A full build takes longer than the build folder is sure to be kept, so
+# each stage that ends writes the content key of its level's inputs
+# (scripts/stage_key.sh) to its stamp. A stage whose stamp holds the current
+# key is kept. The first stage without one runs, and so does every stage
+# after it. A level that starts from its first stage starts from an empty
+# folder, because the flow's own make judges its first stages by file dates.
+#
+# $1 level, $2 make prefix, $3 thread setting, then the stages in order
+level_flow() {
+    local level=$1
+    local prefix=$2
+    local threads=$3
+    shift 3
+    local key
+    key=$(scripts/stage_key.sh "$level") || return 1
+    echo "$level: key $key"
+    local rerun=0
+    local first=1
+    local name
+    for name in "$@"; do
+        local stamp=$stamps/$level.$name
+        if [ "$rerun" = 0 ] && [ "$(cat "$stamp" 2>/dev/null)" = "$key" ]; then
+            echo "$level $name: kept from an earlier build"
+            first=0
+            continue
+        fi
+        if [ "$rerun" = 0 ] && [ "$first" = 1 ]; then
+            make "$prefix-clean" || return 1
+        fi
+        rerun=1
+        rm -f "$stamp"
+        echo "$level $name: started $(date -u +%FT%TZ)"
+        make "$prefix-$name" "$threads" || return 1
+        echo "$key" >"$stamp"
+        echo "$level $name: ended $(date -u +%FT%TZ)"
+    done
+}
+
+# A level passes only on SIGNOFF PASS. A pass is kept while the inputs of
+# the level and of its sign-off are unchanged.
 signoff_level() {
     local level=$1
-    signoff run "signoff/$level.toml" -j 4 --out "build/signoff/$level" || return 1
-    [ "$(verdict "$level")" = PASS ]
+    local key
+    key=$(scripts/stage_key.sh "signoff:$level") || return 1
+    local stamp=$stamps/signoff.$level
+    if [ "$(cat "$stamp" 2>/dev/null)" = "$key" ] && [ "$(verdict "$level")" = PASS ]; then
+        echo "$level: SIGNOFF PASS kept from an earlier run"
+        return 0
+    fi
+    rm -f "$stamp"
+    signoff run "signoff/$level.toml" -j 4 --out "build/signoff/$level"
+    [ "$(verdict "$level")" = PASS ] || return 1
+    echo "$key" >"$stamp"
 }
 
 # ----------------------------------------------------------------------------
@@ -37,40 +90,24 @@ signoff_level() {
 # ----------------------------------------------------------------------------
 # The bank takes six threads and reqresp eight, as in the recorded runs,
 # because the results repeat exactly only with the same thread counts.
-# reqresp's timing ECO runs on its routed database before its views are
-# written.
-partition() {
-    local prefix=$1
-    local cores=$2
-    shift 2
-    make "$prefix-place" NUM_CORES=$cores &&
-        make "$prefix-cts" NUM_CORES=$cores &&
-        make "$prefix-route" NUM_CORES=$cores &&
-        make "$prefix-final" NUM_CORES=$cores &&
-        for extra in "$@"; do make "$prefix-$extra" NUM_CORES=$cores || return 1; done &&
-        make "$prefix-views" NUM_CORES=$cores
-}
-
-step flow_bank    partition bank 6 &
-step flow_reqresp partition reqresp 8 eco &
+# reqresp's three timing ECO rounds run on its routed database before its
+# views are written.
+step flow_bank level_flow dtlb_bank bank NUM_CORES=6 place cts route final views &
+step flow_reqresp level_flow dtlb_reqresp reqresp NUM_CORES=8 \
+    place cts route final eco1 eco2 eco3 views &
 wait
 
 # ----------------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------------
-top() {
-    make top-place TOP_CORES=4 &&
-        make top-cts TOP_CORES=4 &&
-        make top-route TOP_CORES=4 &&
-        make top-final TOP_CORES=4 &&
-        make top-eco TOP_CORES=4 &&
-        make top-handoff-views TOP_CORES=4
-}
-
-step flow_top top
+if grep -q passed "$out/flow_bank.result" && grep -q passed "$out/flow_reqresp.result"; then
+    step flow_top level_flow dtlb_top top TOP_CORES=4 place cts route final eco handoff-views
+else
+    echo "FAILED 0 s (a partition's flow failed)" >"$out/flow_top.result"
+fi
 
 # ----------------------------------------------------------------------------
-# Sign-off and own checks
+# Sign-off and project checks
 # ----------------------------------------------------------------------------
 step signoff_bank    signoff_level dtlb_bank &
 step signoff_reqresp signoff_level dtlb_reqresp &
