@@ -1,91 +1,96 @@
 .. ============================================================================
-.. design_review.rst  Review findings against the plan and their cover
+.. design_review.rst  Design review findings and their coverage
 .. ============================================================================
 
-=========================
-Timbales-DTLB plan review
-=========================
+===========================
+Timbales-DTLB design review
+===========================
 
 1 Findings
 ==========
 
-The plan was reviewed before design work by reviewers who had no part in it
-and worked only from the requirements and the plan. A second set of cases
-was raised later by reading the plan. Each finding below was worked through
-against the design as specified in doc/interface.rst. The following table
-gives each failing case, its severity, the fix, and the testbench run
-(tb/dtlb_tb.sv, +test=NAME) or flow run that covers it.
+The specification was reviewed before design work, from the requirements
+and the specification alone, and a second set of cases was raised from the
+specification later. Each finding was checked against the design as given in
+the interface specification. The following table gives each failing case,
+its severity, the fix, and the testbench run (tb/dtlb_tb.sv, +test=NAME) or
+flow run that covers it.
 
 ==== ======================================================================================= ======== ======================================================================================= ==============================================
 #    Failing case                                                                            Severity Fix, or reason for none                                                                 Covered by
 ==== ======================================================================================= ======== ======================================================================================= ==============================================
-R1   Registered req_ready leaves batches past the ready decision. Six requests in S0 and six  high     Each port's req_ready falls as soon as the port has a waiting request or its S0          test=conflict (back-to-back 2 MB refills under
-     accepted next cycle all lose to back-to-back 2 MB refills, overflowing an 8-entry                 request lost, computed from the cycle's own arbitration. A port can then hold at most     six-wide traffic, no port over two waiting
-     buffer.                                                                                           two waiting requests, and the buffer has two entries per port (twelve).                 requests); pipeline model
-R2   Two requests of one port issue in one cycle: six pages on bank 0 from all ports, then    high     At most one issue per port per cycle, always the port's oldest. A merged lookup counts   test=order (the case as stated, one response per
-     new requests on ports 4 and 5 to banks 1 and 2, so two results meet at one port.                  once for each of its ports.                                                              port per cycle); pipeline model
-R3   A load on port 0 and a store on port 4 to one read-only page merge into one lookup      high     The bank returns attributes only. The fault is computed for each port in S5 from the     test=merge
+R1   Registered req_ready leaves batches past the ready decision. Six requests in S0 and six  high     Each port's req_ready falls as soon as the port has a waiting request or its S0        test=conflict (back-to-back 2 MB refills under
+     accepted next cycle all lose to back-to-back 2 MB refills, overflowing an 8-entry                 request lost, computed from the cycle's own arbitration. A port can then hold at most  six-wide traffic, no port over two waiting
+     buffer.                                                                                           two waiting requests, and the buffer has two entries per port (twelve).                requests); pipeline model
+R2   Two requests of one port issue in one cycle: six pages on bank 0 from all ports, then    high     At most one issue per port per cycle, always the port's oldest. A merged lookup counts test=order (the case as stated, one response per
+     new requests on ports 4 and 5 to banks 1 and 2, so two results meet at one port.                  once for each of its ports.                                                            port per cycle); pipeline model
+R3   A load on port 0 and a store on port 4 to one read-only page merge into one lookup      high     The bank returns attributes only. The fault is computed for each port in S5 from the    test=merge
      and share one fault.                                                                              attributes, the port's access type and its req_user.
 R4   Lookups of P in S3 just before its refill is written miss after the write and start a   medium   Misses that meet the refill being installed, or one written while they were in flight,  test=walks (one walk per page, no page held twice,
-     second walk; four 4 KB pages of one 2 MB page leave four copies in every bank.                    are dropped. A refill first looks up its own page and overwrites a match.                checked by entry reads); pipeline model
-R5   After one conflict on port 2, its later requests queue behind the replayed one and are  medium   req_ready[p] is low while port p has a waiting request, so the port stalls once and      test=order
+     second walk; four 4 KB pages of one 2 MB page leave four copies in every bank.                    are dropped. A refill first looks up its own page and overwrites a match.              checked by entry reads); pipeline model
+R5   After one conflict on port 2, its later requests queue behind the replayed one and are  medium   req_ready[p] is low while port p has a waiting request, so the port stalls once and     test=order
      answered at t+7 for good.                                                                         then returns to six cycles.
-R6   A fabric reset during an entry read, then an invalidation: the old read's acknowledge    high     The core half starts only on a rising request seen with its acknowledge low, and         test=ahb (fabric reset during an entry read, then an
-     completes the invalidation, which never runs.                                                     finishes an abandoned command without acknowledging.                                     invalidation in the first cycle after it); message model
-R7   A walk for P started before an invalidation by VA returns after it and installs the     high     An invalidation marks every sent miss stale and removes unsent ones. A refill is         test=stale; message model
+R6   A fabric reset during an entry read, then an invalidation: the old read's acknowledge    high     The core half starts only on a rising request seen with its acknowledge low, and       test=ahb (fabric reset during an entry read, then an
+     completes the invalidation, which never runs.                                                     finishes an abandoned command without acknowledging.                                   invalidation in the first cycle after it); message model
+R7   A walk for P started before an invalidation by VA returns after it and installs the     high     An invalidation marks every sent miss stale and removes unsent ones. A refill is        test=stale; message model
      old PPN.                                                                                          installed only when a sent, non-stale miss of the same VPN, ASID and VMID is queued.
-R8   A refill one cycle after its reservation writes the single-port SRAMs while a lookup    medium   A reserved marker travels down the slot and the bank performs the held operation when    test=traffic (refills and invalidations under full
-     is in S3.                                                                                         the marker reaches S3.                                                                   traffic, every PPN checked); pipeline model
+R8   A refill one cycle after its reservation writes the single-port SRAMs while a lookup    medium   A reserved marker travels down the slot and the bank performs the held operation when   test=traffic (refills and invalidations under full
+     is in S3.                                                                                         the marker reaches S3.                                                                 traffic, every PPN checked); pipeline model
 R9   Banks 2 and 3 do not fit under the spine with H of 200 um.                              high     H/2 at least 114 um, so H is about 228 um.                                              Floorplan script of the top and the CI floorplan
-                                                                                                                                                                                                check
+                                                                                                                                                                                              check
 R10  One bank budget taken at the farthest bank hides hold at the near banks by about 35 ps  medium   Bank max delays at bank 3 and min delays at the nearest bank, and reqresp's result\_    Flat timing at FF, hold on every bank's lookup\_ and
-     on some 134 lookup\_ bits.                                                                        inputs alike.                                                                            reqresp's result\_ inputs
-R11  A register on reqresp's result\_ inputs adds a seventh cycle.                            medium   The result\_ inputs feed the crossbar directly, and all other partition inputs are       test=workload (FIGURE lookup_latency_cycles 6); flat
-                                                                                                       registered.                                                                              timing of the bank 3 result path
-R12  Adding 3.5 mW to the Liberty's 2.5 mW counts each SRAM at 6 mW, and a 1% partition      medium   1.0 mW is added to each SRAM, the IR limit is split 2.5% top and 0.5% each partition,    signoff ir at each level; bump pitch in doc/spec.rst
-     share leaves the top only 2%.                                                                     and the bump pitch is stated.                                                            section 9
-C1   VPNs 0x200 and 0x201 lie in one 2 MB page and both walks are sent. The first refill is  high     A covering refill removes only unsent misses. A sent miss keeps its entry, with its      test=stale (the case as stated)
+     on some 134 lookup\_ bits.                                                                        inputs alike.                                                                          reqresp's result\_ inputs
+R11  A register on reqresp's result\_ inputs adds a seventh cycle.                            medium   The result\_ inputs feed the crossbar directly, and all other partition inputs are     test=workload (FIGURE lookup_latency_cycles 6); flat
+                                                                                                       registered.                                                                            timing of the bank 3 result path
+R12  Adding 3.5 mW to the Liberty's 2.5 mW counts each SRAM at 6 mW, and a 1% partition      medium   1.0 mW is added to each SRAM, the IR limit is split 2.5% top and 0.5% each partition,   signoff ir at each level, bump pitch in
+     share leaves the top only 2%.                                                                     and the bump pitch is stated.                                                          section 9 of the specification
+C1   VPNs 0x200 and 0x201 lie in one 2 MB page and both walks are sent. The first refill is  high     A covering refill removes only unsent misses. A sent miss keeps its entry, with its     test=stale (the case as stated)
      2 MB and clears the queue entry of 0x201. An invalidation then finds nothing to mark,             stale mark, until its own refill returns, and refill_vpn must repeat miss_vpn.
      and 0x201's refill installs the old PPN.
 C2   Six requests per cycle to different pages of bank 0 with a 4 KB refill taking both      high     Held by the R1 rule: in cycle 0 all six S0 requests lose, so req_ready falls for cycle  test=conflict (the case as stated, no port over two
-     slots. With ready computed from the buffer's free entries only, batch C is accepted               1 on every port and C is never accepted. The buffer needs no more than twelve entries.   waiting requests); pipeline model
+     slots. With ready computed from the buffer's free entries only, batch C is accepted               1 on every port and C is never accepted. The buffer needs no more than twelve entries. waiting requests); pipeline model
      in cycle 1 and overflows a 12-entry buffer.
-C3   The slave stays in reset two cycles after fabric_rst_n rises while ahb_hreadyout is     high     ahb_hreadyout is low while the internal fabric reset is active, and the address phase    test=reset (a write in the first cycle after
-     high, so a write in the first cycle after reset completes with OKAY and is lost.                  is captured also during reset, so the transfer waits and is then performed.              fabric_rst_n rises)
-C4   A tag bit flips so that an entry matches another page. The parity error is only         high     A parity error on the matched entry forces resp_hit low and raises a normal miss, and    test=parity
+C3   The slave stays in reset two cycles after fabric_rst_n rises while ahb_hreadyout is     high     ahb_hreadyout is low while the internal fabric reset is active, and the address phase   test=reset (a write in the first cycle after
+     high, so a write in the first cycle after reset completes with OKAY and is lost.                  is captured also during reset, so the transfer waits and is then performed.            fabric_rst_n rises)
+C4   A tag bit flips so that an entry matches another page. The parity error is only         high     A parity error on the matched entry forces resp_hit low and raises a normal miss, and   test=parity
      logged, and the wrong PPN is returned as a hit.                                                   is logged. The refill that follows overwrites the entry through its own-tag lookup.
 ==== ======================================================================================= ======== ======================================================================================= ==============================================
 
-The reviewers found these points sound: six stages give exactly t+6; copying
-2 MB and 1 GB entries into every bank matches the VPN[1:0] hash; two SRAM
-copies give two reads per bank per cycle; installing no-access refills
-prevents a repeat loop; scan flops without reset force synchronous resets;
-the pin counts fit the edges at two-track spacing; the clock insertion sum
-(about 478 ps) and skew (about 55 ps) meet 595 and 100 ps; the SLVT and hold
-buffer shares are plausible; the S3 match is tight but feasible in LVT.
+The review found the following points sound:
+
+- Six stages give exactly t+6.
+- Copying 2 MB and 1 GB entries into every bank matches the VPN[1:0] hash.
+- Two SRAM copies give two reads per bank per cycle.
+- Installing no-access refills prevents a repeat loop.
+- Scan flops without reset force synchronous resets.
+- The pin counts fit the edges at two-track spacing.
+- The clock insertion sum (about 478 ps) and skew (about 55 ps) meet 595 and
+  100 ps.
+- The SLVT and hold buffer shares are plausible.
+- The S3 match is tight but feasible in LVT.
 
 2 Inner corner and far banks
 ============================
 
-The floorplan of the L with the bus plan of section 7.4 of the specification
-was reviewed in the same way when it was written. The review worked from the
-requirements, the specification, the port widths of doc/interface.rst, and the
-picture and M4 and M6 demand map of the globally routed top of run T4b. Each
-cut line of the corner was recounted from the port widths, and section numbers
-below are those of the specification. The following table gives the failing
-cases.
+The floorplan of the L and the bus plan of section 7.4 of the specification
+were reviewed in the same way when they were written. The review used the
+requirements, the specification, the port widths of the interface
+specification, and the picture and the M4 and M6 demand map of the globally
+routed top of run T4b. Each cut line of the corner was recounted from the
+port widths. Section numbers below are those of the specification. The
+following table gives the failing cases.
 
 ==== ======================================================================================= ======== ======================================================================================= ==============================================
 #    Failing case                                                                            Severity Fix, or reason for none                                                                 Covered by
 ==== ======================================================================================= ======== ======================================================================================= ==============================================
 R13  Run T4b places top cells in the spine on both sides of the corner (x 87 to 115 um, and  medium   Hard placement blockages over the three areas, created after the H-tree script has      Run T5: the spine is hard (11 cells left, the
      x 118 to 146 um under the port 4 and 5 pins) and in the channel between reqresp and              placed and fixed its own cells, because the heads and bank 2's tap (about x 144 um)     H-tree's and the local tree's). The channel
-     bank 2 (x 112 to 120 um, y 1 to 105 um), which section 7.4 keeps free, and along the             stand inside them. The resp\_ outputs need no top cells there. Their wires are under     stays soft (86 cells) and the strip open (220
+     bank 2 (x 112 to 120 um, y 1 to 105 um), which section 7.4 keeps free, and along the             stand inside them. The resp\_ outputs need no top cells there. Their wires are under    stays soft (86 cells) and the strip open (220
      port 0 to 3 pins in the strip beside bank 1 (x 113 to 115 um, y 117 to 154 um), which            150 um, and an unrepeated 152 um wire on M2 from a BUFx4 stays under the 320 ps slew    cells): hard, both stopped the detailed placer
      no blockage covers. The soft blockage did not keep them out, and the strip's count of            limit (250 ps).                                                                         (DPL-0036). Open for those two areas
      79% assumes it empty.
-R14  A bank's maint\_ inputs are 118 wires (2 + 2 + 36 + 16 + 8 + 2 + 36 + 10 + 5 + 1), not  low      The table of section 7.4 must be corrected. The ratios stay far below the supply, so    Run T4b global route (no overflow)
-     117. The cut lines leave out the scan_in, scan_out, scan_en and core_rst_n wires of              the plan stands.
+R14  A bank's maint\_ inputs are 118 wires (2 + 2 + 36 + 16 + 8 + 2 + 36 + 10 + 5 + 1), not  low      The table of section 7.4 is corrected. The ratios stay far below the supply, so the     Run T4b global route (no overflow)
+     117. The cut lines leave out the scan_in, scan_out, scan_en and core_rst_n wires of              bus plan stands.
      banks 2 and 3 (10 to 12), and count an H-tree net as two tracks, although a
      double-width, double-spaced net on the 0.064 um pitch blocks its own track and one on
      each side. The line at x = 170 um lies over bank 2, which ends at 172.5 um. Recounted,
