@@ -17,7 +17,7 @@ It runs on core_clk at 937.5 MHz (1,067 ps), the LPDDR5X-7500 command clock,
 in ASAP7 at the slow corner (SS, 0.63 V, 100 C). An AHB-Lite slave on
 fabric_clk (250 MHz, asynchronous) reads entries, injects and logs tag
 parity errors and starts invalidations. Ports, registers and ordering rules
-are specified in the interface specification (doc/interface.rst).
+are given in the interface specification.
 
 The design is a two-level hierarchy. The following table gives the levels
 and their planned sizes.
@@ -47,7 +47,7 @@ Stage Level     Work done in the cycle that ends at the stage's flops
 S0    reqresp   Request ports registered next to the west edge (587 ps input budget)
 S1    reqresp   Bank hash of VPN[1:0], merge, choice of two slots per bank, replay writes
 S2    bank      Transport from the reqresp slot flops to the bank input flops
-S3    bank      Tag match, multi-hit priority select, SRAM address; maintenance writes
+S3    bank      Tag match, multi-hit priority select, SRAM address, maintenance writes
 S4    bank      SRAM read, hit, tag parity check, bank result flops
 S5    reqresp   Transport back, response crossbar, permission check, output flops
 ===== ========= ===================================================================
@@ -66,7 +66,7 @@ queue for the L2 TLB.
 3 Units
 =======
 
-Each module is in a file of its own. SRAMs, clock gates and synchronizers are
+Each module is in a separate file. SRAMs, clock gates and synchronizers are
 used only through the wrappers dtlb_sram, dtlb_clock_gate and dtlb_sync. The
 following table lists the units.
 
@@ -99,10 +99,10 @@ index in one cycle, and the bank serves no lookup in that cycle. Because only
 a typical view exists, every SRAM timing and power figure is an estimate and
 carries a 10% derate in timing.
 
-The kit's simulation model of the macro ORs write data into the old word. The
-project simulates the macro with its own model (tb/fakeram_32x46.sv), in which
-a write replaces the word and read data are unknown after a cycle without a
-read, so no result may depend on them.
+The kit's simulation model of the macro ORs write data into the old word.
+The macro is therefore simulated with a project model (tb/fakeram_32x46.sv),
+in which a write replaces the word. Read data are unknown after a cycle
+without a read, so no result may depend on them.
 
 5 Operation
 ===========
@@ -135,9 +135,10 @@ in the cache pipeline is compared with an arriving refill and marked.
 -------------------
 
 The replay, ordering and duplicate-miss rules, and the bridge handshake with
-each reset, are checked by two Murphi models in model/ (make model). What they
-hold, what they leave out and what they found is in model/README.rst. Their
-findings settled four rules of this specification:
+each reset, are checked by two Murphi models in model/ (make model). Their
+scope, their omissions and their findings are described in the document
+Timbales-DTLB protocol models. The findings settled four rules of this
+specification:
 
 - The L2 TLB is reset with the core and sends no refill for a miss taken
   before the reset, because a core reset clears the stale marks.
@@ -204,18 +205,18 @@ partitions are arranged around the inner corner of the L as drawn below.
      0 +---------------------+----------+----------+
        0                    W/2                    W
 
-reqresp sits in the south-west quarter against the spine, and its
-north-east corner is the inner corner, where both notch edges begin. The
-strip west of it, between reqresp and the west edge, carries the request
-ports to reqresp's west pins with their input buffers. Banks 0 and 1 hang
-above the spine mirrored (MX) and banks 2 and 3 stand below it (R0), so the
-signal and clock pins of every bank lie on the edge that faces the spine.
-The lookup, result and maintenance buses run along the spine and over the
-banks on M6 and M7. The bus to the farthest bank (bank 3, about 170 um from
-reqresp) runs straight along the spine. Result ports leave within about 40 um of the inner corner
-on both notch edges, ports 0 to 3 on the notch's west edge and ports 4 and 5
-on its south edge. The L2 TLB and AHB-Lite pins are on the south edge below
-reqresp, next to the top's own logic.
+reqresp is placed in the south-west quarter against the spine, with its
+north-east corner at the inner corner, where both notch edges begin. The
+strip between reqresp and the west edge carries the request ports to the
+west pins of reqresp with their input buffers. Banks 0 and 1 are placed
+above the spine mirrored (MX) and banks 2 and 3 below it (R0), so the signal
+and clock pins of every bank lie on the edge that faces the spine. The
+lookup, result and maintenance buses run along the spine and over the banks
+on M6 and M7. The bus to the farthest bank (bank 3, about 170 um from
+reqresp) runs straight along the spine. Result ports leave within about
+40 um of the inner corner on both notch edges, ports 0 to 3 on the west edge
+of the notch and ports 4 and 5 on its south edge. The L2 TLB and AHB-Lite
+pins are on the south edge below reqresp, next to the top logic.
 
 7.2 Sizes
 ---------
@@ -276,10 +277,10 @@ H-tree              7 nets  port on the south edge, up the channel M6/M7, double
                             the five taps
 =================== ======= ====================================== ===============
 
-The supply of each layer is counted as the global router sees it: its
-tracks (M2 0.039 um, M3 0.036 um, M4 and M5 0.048 um, M6 and M7 0.064 um)
-less the reserve that the top leaves (25% on M2 and M3, 15% on M4 and M5,
-5% on M6 and M7). That gives 19, 21, 18, 18, 15 and 15 tracks per um on M2
+The supply of each layer is counted as the global router sees it. It is the
+layer's tracks (M2 0.039 um, M3 0.036 um, M4 and M5 0.048 um, M6 and M7
+0.064 um) less the reserve that the top leaves (25% on M2 and M3, 15% on M4
+and M5, 5% on M6 and M7). That gives 19, 21, 18, 18, 15 and 15 tracks per um on M2
 to M7. Over a partition the grid's via stacks from M8 down to the M5 supply
 straps stand every 5.4 um on the rows of the M8 straps and interrupt about
 8% of the M6 tracks, which leaves 13.6 per um. An H-tree net at double
@@ -314,7 +315,7 @@ The ratios alone do not show that a line routes. The first line needed
 905 tracks against 1,293 (70%) while the router halved M6 over bank 2, and
 global routing then overflowed at the corner (run T3b). The margin is
 therefore taken from each global and detailed route of the top, and run T4b
-showed no overflow at global routing. The top's own cells are kept out of
+showed no overflow at global routing. Top cells are kept out of
 the spine within 30 um of the corner and out of the channel between reqresp
 and bank 2 (a soft placement blockage), so that these tracks are not taken
 by local wiring.
@@ -367,14 +368,14 @@ padded to it.
 
 The top carries the power mesh on M8 and M9, fed from bumps given to sign-off
 as power sources, and drops through via stacks to each partition's M5 power
-pins and to the top's own rails. The bumps stand on a 28 um grid over the
+pins and to the top's rails. The bumps stand on a 28 um grid over the
 whole L, VDD and VSS alternating as on a chessboard, so that each rail's
 bumps are 40 um apart on the diagonal. The L holds 24 bumps of each rail,
 and each 16 um pad spans two M9 straps of its own net.
 
 The static IR drop limit of 3% is shared between the levels, because their
 drops add. The top is given 2.5% and each partition 0.5%. A partition fed over
-its own M5 pins drops far less than the mesh above it. Each SRAM counts at
+its M5 pins drops far less than the mesh above it. Each SRAM counts at
 the specified 3.5 mW (an estimate). Its Liberty view gives about 2.5 mW at
 937.5 MHz with the clock running every cycle, so 1.0 mW is added to each
 instance.
@@ -427,13 +428,14 @@ extracted parasitics confirms them at SS and FF in both modes.
 
 reqresp's req\_ and resp\_ pins face the top's ports across a short run of
 the top's wiring, with the top's port buffers on it. Their maxima are the
-top's port budgets plus that run: 500 ps for resp\_ (373 ps, and up to
-103 ps), as flat timing measured it in run F3, and about 630 ps for req\_
-(587 ps, and up to 40 ps), which is not yet taken: reqresp's req\_ budget
-is still 587 ps (see the integration notes). reserve\_ and scan_in come
-from the top's own registers across the top and get 650 ps. This needs the
-top's registers to be clocked with the partitions' registers, because the
-top counts its port budgets from their mean arrival (section 8).
+top's port budgets plus that run, as flat timing measured it in run F3.
+That gives 500 ps for resp\_ (373 ps, and up to 103 ps) and about 630 ps
+for req\_ (587 ps, and up to 40 ps). The req\_ budget of reqresp has not
+been raised to that value and stays at 587 ps, as the integration notes
+describe. reserve\_ and scan_in come from the top's registers across the
+top and get 650 ps. This needs the top's registers to be clocked with the
+partitions' registers, because the top counts its port budgets from their
+mean arrival (section 8).
 
 10.3 Shift budgets
 ------------------
@@ -444,7 +446,7 @@ world outside each top port 4,000 ps in both directions, with a minimum of
 0 ps. The top's route gets 500 ps on every path, which covers the largest
 share that the top took in run F2 (427 ps on reqresp's resp\_ outputs,
 which are detoured around the inner corner). Between two levels, which
-includes the top's own registers at the maint\_, entry\_, core_rst_n,
+includes the top's registers at the maint\_, entry\_, core_rst_n,
 miss\_, refill\_ and reserve\_ pins, the sender and the receiver share the
 rest evenly. The following table gives the split and the maximum delay that
 follows for the partition pin.
@@ -527,12 +529,12 @@ dtlb_top own   9,000        3,904        865 (placed, T1)      AHB-Lite, bridge,
 ============== ============ ============ ===================== =======================
 
 A bank of 24, 28 and 32 entries gave about 10,800, 12,300 and 14,000 cells in
-the bank's own synthesis trials, so 32 entries, the largest that the
-architects accept, brings the bank nearest its estimate. The bank stays about
-30% under the estimate, and the top's own logic under half of it. Neither is
+trial syntheses of the bank alone, so 32 entries, the largest value that
+section 1 allows, brings the bank nearest its estimate. The bank stays about
+30% under the estimate, and the top logic under half of it. Neither is
 padded, because the estimates were made before the design and every cell
-serves the function. reqresp is about 40% over its estimate, mostly in the response
-crossbar and the replay entries with their hold multiplexers.
+serves the function. reqresp is about 40% over its estimate, mostly in the
+response crossbar and the replay entries with their hold multiplexers.
 
 11.2 Die outline
 ----------------
@@ -544,9 +546,9 @@ from the partition masters.
 * A bank holds 2,490 um2 of cells and 136 um2 of SRAM. At 54% and an aspect
   of 2.04 its core is about 49.5 by 101.0 um, and with 1.0 um core margins
   the bank is drawn 51.512 by 103.004 um.
-* reqresp holds 4,009 um2 of cells after scan insertion (run R6; 4,067 um2
-  before the replay entries lost their clock gates). At 50% its core is
-  8,018 um2. It is drawn square, 91.170 um on a side with its margins,
+* reqresp holds 4,009 um2 of cells after scan insertion (run R6), against
+  4,067 um2 before the replay entries lost their clock gates. At 50% its
+  core is 8,018 um2. It is drawn square, 91.170 um on a side with its margins,
   because its crossbars run mostly east to west. In a 117 by 69 um outline
   the horizontal layers M2 and M4 were 97% and 91% used at placement, and
   global routing overflowed (run R2).
@@ -569,11 +571,15 @@ all within the 12 um of section 7.
 
 The reference model (tb/dtlb_reference_model.sv) and the self-checking
 top-level testbench are written from the interface specification. The runs
-of the testbench are described in the testbench document (doc/testbench.rst).
+of the testbench are described in the testbench document.
 The sustained conflict-free workload prints FIGURE translations_per_cycle and
 FIGURE lookup_latency_cycles and gives the activity for power.
 
 Sign-off is the installed signoff command, configured in signoff/ for each
-level. The project's own scripts measure what it does not: flat timing across
-levels, H-tree tap spread and insertion, skew across the hierarchy, hold
-buffer area, SLVT share, utilization, and scan shift through every chain.
+level. Project scripts measure what sign-off does not:
+
+- flat timing across levels,
+- H-tree tap spread and insertion,
+- skew across the hierarchy,
+- hold buffer area, SLVT share and utilization,
+- scan shift through every chain.
