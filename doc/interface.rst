@@ -18,9 +18,8 @@ missed page is sent to the L2 TLB, which answers with a refill. An AHB-Lite
 slave on fabric_clk reads entries, injects and logs tag parity errors and
 starts invalidations.
 
-Everything that is visible at the ports of dtlb_top and at the ports of its
-two partition types is specified here, fully enough to verify from. Cycle
-numbers count core_clk rising edges, and a signal "in cycle t" is the value
+The behaviour at the ports of dtlb_top and at the ports of its two partition
+types is specified here. Cycle numbers count core_clk rising edges, and a signal "in cycle t" is the value
 sampled at the end of cycle t.
 
 2 Top-level ports
@@ -385,7 +384,7 @@ Offset Name          Type  Core Fields
 0x18   INV_ID        RW    no   [15:0] ASID, [23:16] VMID
 0x1C   INV_CMD       WO    yes  [1:0] kind (section 4.4), starts an invalidation
 0x20   ENTRY_SEL     RW    no   [4:0] entry index, [9:8] bank
-0x24   ENTRY_CMD     WO    yes  [0] inject parity error; any write reads the entry
+0x24   ENTRY_CMD     WO    yes  [0] inject parity error, any write reads the entry
 0x30   ENTRY_TAG_LO  RO    no   [31:0] VPN[31:0]
 0x34   ENTRY_TAG_HI  RO    no   [3:0] VPN[35:32], [5:4] size, [6] G, [7] valid, [8] parity
 0x38   ENTRY_ID      RO    no   [15:0] ASID, [23:16] VMID
@@ -408,8 +407,8 @@ response.
 A register that is not marked core completes with one wait state. A WO
 register that is read needs no core domain and returns 0 also while the core
 domain is in reset. A core register completes when the core domain has
-performed the command, typically within 8 fabric_clk cycles. An ERROR response takes two cycles, as AHB-Lite
-requires. ahb_hrdata is valid in the cycle in which ahb_hreadyout is high
+performed the command, typically within 8 fabric_clk cycles. An ERROR
+response takes two cycles, as AHB-Lite requires. ahb_hrdata is valid in the cycle in which ahb_hreadyout is high
 for a read.
 
 6.3 Invalidation and entry read
@@ -456,16 +455,16 @@ address or resource.
 ============================================ ==================================================================
 Case                                         Outcome
 ============================================ ==================================================================
-Two ports to one page in one cycle           Merged into one lookup; both answered in the same cycle, each with its own fault
-Three pages in one bank in one cycle         Two are served (replayed ones first, then lower port); the third port is replayed in a later cycle
-A lookup and a refill of the same page       A lookup that reaches S3 after the write hits; one before it misses and its miss is dropped
-A refill and an invalidation                 Performed in the order taken; a refill taken after the invalidation is dropped when its miss was sent before it
-An entry read and a refill of that entry     Performed in the order taken; the read returns the entry before or after the write accordingly
-A miss and an arriving refill                The miss is dropped if the accepted refill covers it; the core retries and hits after the write
-Two misses to one page                       One walk; the later miss is dropped while the first is queued
+Two ports to one page in one cycle           Merged into one lookup and answered in the same cycle, each port with its own fault
+Three pages in one bank in one cycle         Two are served (replayed ones first, then lower port), and the third port is replayed in a later cycle
+A lookup and a refill of the same page       A lookup that reaches S3 after the write hits. One before it misses, and its miss is dropped
+A refill and an invalidation                 Performed in the order taken. A refill taken after the invalidation is dropped when its miss was sent before it
+An entry read and a refill of that entry     Performed in the order taken, so the read returns the entry before or after the write accordingly
+A miss and an arriving refill                The miss is dropped if the accepted refill covers it, and the core retries and hits after the write
+Two misses to one page                       One walk, because the later miss is dropped while the first is queued
 A refill for a page that is already held     The bank overwrites the matching entry, so no page is held twice
-A core reset alone                           Core state cleared; no req or refill transfer accepted until reset ends; AHB core commands end with ERROR
-A fabric reset alone                         AHB-Lite waits until reset ends; a core command in flight completes and its result is dropped
+A core reset alone                           Core state cleared, no req or refill transfer accepted until reset ends, and AHB core commands end with ERROR
+A fabric reset alone                         AHB-Lite waits until reset ends, and a core command in flight completes with its result dropped
 ============================================ ==================================================================
 
 9 Partition ports
