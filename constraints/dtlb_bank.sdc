@@ -1,6 +1,7 @@
 # ============================================================================
 # dtlb_bank.sdc  Bank partition constraints, functional mode
 # ============================================================================
+
 # Times in ps, capacitances in fF.
 
 source /opt/signoff/sdc.tcl

@@ -1,6 +1,7 @@
 # ============================================================================
 # dtlb_bank_shift.sdc  Bank partition constraints, scan shift mode
 # ============================================================================
+
 # Times in ps, capacitances in fF.
 
 source /opt/signoff/sdc.tcl

@@ -1,6 +1,7 @@
 # ============================================================================
 # dtlb_reqresp.sdc  Request/response partition constraints, functional mode
 # ============================================================================
+
 # Times in ps, capacitances in fF.
 
 source /opt/signoff/sdc.tcl
@@ -36,23 +37,23 @@ set outside [at_mean_arrival core_clk]
 # ----------------------------------------------------------------------------
 # Requests from the load-store unit
 # ----------------------------------------------------------------------------
-# req_ and resp_ run straight between this partition and the top's ports
-# beside it. The top adds its port buffer and wire before this pin, and
-# flat timing measured up to 627.5 ps here (run F3), so the request maximum
-# should be about 630 ps. It stays at the top's 587 ps for now: this
-# partition's same-page compare from req_ to S0 has only a few ps of room,
-# and the ECO round that repaired it to 650 ps (run R8a) resized 1,203
-# cells, whose 437 nets the router had not legalized after seven
-# iterations. The miss is listed as open. The top's own sign-off counts its
-# port budgets from its registers' mean arrival, which run T9 clocked 36 ps
-# after this level's; the top's local tree now aims at this level's arrival
-# (run T10), so that both views agree.
-# The minimum is the top's 0 ps less what the top adds on the way: its
+# The request maximum stays at the top's 587 ps. req_ and resp_ run
+# straight between this partition and the top's ports beside it, and the
+# top adds its port buffer and wire before this pin. Flat timing measured up
+# to 627.5 ps here (run F3), so the maximum should be about 630 ps, but the
+# same-page compare from req_ to S0 has only a few ps of room. The ECO round
+# that repaired it to 650 ps (run R8a) resized 1,203 cells, whose 437 nets
+# the router had not legalized after seven iterations. That miss remains
+# open. The top's sign-off counts its port budgets from its registers' mean
+# arrival, which run T9 clocked 36 ps after this level's. The top's local
+# tree now aims at this level's arrival (run T10), so that both views agree.
+#
+# The minimum is the top's 0 ps less what the top adds on the way. The top's
 # capture clock runs through the H-tree (135 ps at SS, late-derated 5%)
 # before this pin, which this level's clock does not see, and the top keeps
 # plain wires on these ports. Hold is padded here, at the S0 registers that
 # capture the request, and not in the top. Run T3b needed 30 to 50 ps per
-# bit at the top; -30 ps here with the 10 ps hold margin covers that.
+# bit at the top, which -30 ps here with the 10 ps hold margin covers.
 set_input_delay  {*}$outside -max 587 [get_ports {req_valid* req_va* req_asid* req_vmid* req_user*}]
 set_input_delay  {*}$outside -min -30 [get_ports {req_valid* req_va* req_asid* req_vmid* req_user*}]
 set_output_delay {*}$outside -max 587 [get_ports req_ready*]
@@ -77,8 +78,8 @@ set_output_delay {*}$outside -min 0   [get_ports lookup_*]
 # ----------------------------------------------------------------------------
 # Results from the banks
 # ----------------------------------------------------------------------------
-# Not registered here: they feed the response crossbar in the same cycle.
-# Sender 150 ps and transport 300 ps from the far bank. The min is the
+# Not registered here, because they feed the response crossbar in the same
+# cycle. Sender 150 ps and transport 300 ps from the far bank. The min is the
 # nearest bank's.
 set_input_delay {*}$outside -max 450 [get_ports result_*]
 set_input_delay {*}$outside -min 30  [get_ports result_*]

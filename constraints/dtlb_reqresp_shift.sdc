@@ -1,6 +1,7 @@
 # ============================================================================
 # dtlb_reqresp_shift.sdc  Request/response partition constraints, scan shift
 # ============================================================================
+
 # Times in ps, capacitances in fF.
 
 source /opt/signoff/sdc.tcl

@@ -1,6 +1,7 @@
 # ============================================================================
 # dtlb_top.sdc  Top-level constraints, functional mode
 # ============================================================================
+
 # Times in ps, capacitances in fF.
 
 source /opt/signoff/sdc.tcl

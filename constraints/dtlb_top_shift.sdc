@@ -1,6 +1,7 @@
 # ============================================================================
 # dtlb_top_shift.sdc  Top-level constraints, scan shift mode
 # ============================================================================
+
 # Times in ps, capacitances in fF.
 
 source /opt/signoff/sdc.tcl
