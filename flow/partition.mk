@@ -55,24 +55,23 @@ export PLACE_DENSITY_LB_ADDON  = 0.20
 # Clock tree
 # ----------------------------------------------------------------------------
 # Timing is repaired in POST_CTS_TCL once the port delays follow the tree.
-# SDC_FILE is unset by then, so the path is passed under a name of its own.
+# SDC_FILE is unset by then, so the path is passed as PARTITION_SDC.
 export PARTITION_SDC           = $(SDC_FILE)
 export PRE_CTS_TCL             = $(FLOW_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL            = $(FLOW_SCRIPTS)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING  = 1
 export HOLD_SLACK_MARGIN       = 10
-# The tree builder puts its own spacing rule on the root net of every
-# subtree. The bank's detailed route of run R5 stayed at 11 violations from
-# its fifth pass, nine of them in the tag array on two such nets and on a
-# signal net between them, so the partitions build their trees without the
-# rule, as the top does.
+# Trees are built without the tree builder's spacing rule, as at the top.
+# The builder puts the rule on the root net of every subtree, and the bank's
+# detailed route of run R5 stayed at 11 violations from its fifth pass, nine
+# of them in the tag array on two such nets and on a signal net between them.
 export CTS_ARGS                = -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
-# Repair with margin. Run R2 lost 12 ps of bank setup from the global route
-# to the routed database, run R4 lost 40 ps of reqresp setup, and the bank's
-# routed database left two pins 1% over the FF slew limit. Each level sets
-# SETUP_SLACK_MARGIN to its own step (ps); slew and capacitance are repaired
-# 10% below their limits.
+# Slew and capacitance are repaired 10% below their limits, because the
+# bank's routed database left two pins 1% over the FF slew limit. Each level
+# sets its own SETUP_SLACK_MARGIN (ps), because setup fell from the global
+# route to the routed database by 12 ps on the bank in run R2 and by 40 ps on
+# reqresp in run R4.
 export SLEW_MARGIN             = 10
 export CAP_MARGIN              = 10
 

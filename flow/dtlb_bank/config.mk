@@ -36,5 +36,5 @@ export GDS_ALLOW_EMPTY         = fakeram_32x46
 # Repair margin
 # ----------------------------------------------------------------------------
 # Setup is repaired 20 ps beyond zero after the tree and at global
-# routing: routed setup fell 12 ps below the global route in run R2.
+# routing, because routed setup fell 12 ps below the global route in run R2.
 export SETUP_SLACK_MARGIN      = 20

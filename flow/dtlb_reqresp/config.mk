@@ -19,24 +19,24 @@ export SDC_FILE                = $(PROJECT_ROOT)/constraints/dtlb_reqresp.sdc
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Drawn about 90 um square. The crossbars between the request side, the bank
-# slots and the response side run mostly east-west: in a 117 x 69 um outline
-# the horizontal layers M2 and M4 were 97% and 91% used at placement and
-# overflowed, with M5 at 35%. Square, they are 69% and 50%.
+# Drawn about 90 um square, because the crossbars between the request side,
+# the bank slots and the response side run mostly east-west. In a 117 x 69 um
+# outline the horizontal layers M2 and M4 were 97% and 91% used at placement
+# and overflowed, with M5 at 35%. Square, they are 69% and 50%.
 export CORE_UTILIZATION        = 50
 export CORE_ASPECT_RATIO       = 1.0
 
 # ----------------------------------------------------------------------------
 # Repair margin
 # ----------------------------------------------------------------------------
-# Setup is repaired 40 ps beyond zero at global routing: routed setup fell
-# 40 ps below the global route in run R4. After the tree the margin is 0,
-# because 40 ps there took over 50 minutes for a third of the 1,094
-# endpoints, and global routing repairs the worst 30% of endpoints.
+# Setup is repaired 40 ps beyond zero at global routing, because routed
+# setup fell 40 ps below the global route in run R4. After the tree the
+# margin is 0, because 40 ps there took over 50 minutes for a third of the
+# 1,094 endpoints. Global routing repairs the worst 30% of endpoints.
 export SETUP_SLACK_MARGIN      = 40
 export CTS_SETUP_MARGIN        = 0
 export TNS_END_PERCENT         = 30
-# The global-route repair stops after 250 moves. Run R5's stayed at
+# The global-route repair stops after 250 moves. In run R5 it stayed at
 # -11.3 ps on lookup_vpn[117] from its 150th move on, while each further ten
 # took up to 20 minutes and gained under 1% of the TNS.
 export GRT_REPAIR_MAX_ITERATIONS = 250

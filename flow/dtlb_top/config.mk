@@ -12,18 +12,18 @@ export PLATFORM        = asap7
 # ----------------------------------------------------------------------------
 # Partition views
 # ----------------------------------------------------------------------------
-# LEF and one Liberty file per corner, written by generate_abstract in each
-# partition's own build, one corner per session.
+# LEF and one Liberty file per corner, written by generate_abstract in the
+# build of each partition, one corner per session.
 BANK_VIEWS    ?= $(REPO_DIR)/build/flow/dtlb_bank/results/asap7/dtlb_bank/base
 REQRESP_VIEWS ?= $(REPO_DIR)/build/flow/dtlb_reqresp/results/asap7/dtlb_reqresp/base
 
-# The global router halves the capacity of M6 over any M5 obstruction of a
-# macro, to leave room for the fat vias where M6 meets M5. Over the
-# partitions no via lands, and the halving cut the top's M6 supply from
-# 1.11 to 0.67 million tracks. The top therefore reads the partitions'
-# abstracts without their M5 obstruction (route views, made by make
-# top-views) and blocks M5 over them with obstructions of its own
-# (partition_obstructions.tcl), which the router does not halve above.
+# The top reads the partition abstracts without their M5 obstruction (route
+# views, made by make top-views) and blocks M5 over them itself
+# (partition_obstructions.tcl). The global router halves the capacity of M6
+# over any M5 obstruction of a macro, to leave room for the fat vias where
+# M6 meets M5, but does not halve it above the top's own obstructions. Over
+# the partitions no via lands, and the halving cut the top's M6 supply from
+# 1.11 to 0.67 million tracks.
 ROUTE_VIEWS    = $(REPO_DIR)/build/flow/dtlb_top/route_views
 PARTITION_LEFS = $(ROUTE_VIEWS)/dtlb_bank.lef $(ROUTE_VIEWS)/dtlb_reqresp.lef
 PARTITION_SLOW_LIBS = $(BANK_VIEWS)/dtlb_bank_slow.lib $(REQRESP_VIEWS)/dtlb_reqresp_slow.lib
@@ -95,8 +95,9 @@ export HOLD_SLACK_MARGIN       = 10
 export SCAN_CHAINS             = core_clk 1 fabric_clk 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_GROUP_BY_GATE      = 1
-# With the HB delay cells free, buffer_ports took HB3xp67 for 943 of the
-# 959 port buffers, about 60 ps on every req_, refill_ and resp_ port
+# Port buffers are BUFx2. With the HB delay cells free, buffer_ports took
+# HB3xp67 for 943 of the 959 port buffers, about 60 ps on every req_,
+# refill_ and resp_ port.
 export BUFFER_PORTS_ARGS       = -buffer_cell BUFx2_ASAP7_75t_L
 export POST_RESIZE_TCL         = $(TOP_FLOW_DIR)/post_resize.tcl
 
@@ -133,8 +134,8 @@ export PRE_GLOBAL_ROUTE_TCL   = $(TOP_FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(TOP_FLOW_DIR)/post_global_route.tcl
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose
 
-# Timing is repaired after the tree only: pre_global_route.tcl relies on
-# the global route stage changing no net.
+# Timing is repaired after the tree only, because pre_global_route.tcl
+# relies on the global route stage changing no net.
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Detailed routing stops after 30 passes. Violations left at the inner
@@ -153,9 +154,9 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export PRE_FINAL_REPORT_TCL   = $(TOP_FLOW_DIR)/pre_final_report.tcl
 export POST_FINAL_REPORT_TCL  = $(TOP_FLOW_DIR)/post_final_report.tcl
 
-# The partitions' GDS come from their own final databases, reqresp's after
-# its timing ECO. The SRAM inside them has no layout in the platform and
-# stays an empty cell.
+# The partition GDS come from their final databases, reqresp's after its
+# timing ECO. The SRAM inside them has no layout in the platform and stays
+# an empty cell.
 REQRESP_FINAL ?= $(REPO_DIR)/build/flow/dtlb_reqresp/results/asap7/dtlb_reqresp/eco
 PARTITION_GDS ?= $(BANK_VIEWS)/6_final.gds $(REQRESP_FINAL)/6_final.gds
 export ADDITIONAL_GDS  = $(PARTITION_GDS)
