@@ -30,7 +30,7 @@ signoff:
 	bash scripts/signoff.sh
 
 # ----------------------------------------------------------------------------
-# Early sign-off: constraints and taps before routing
+# Early sign-off of constraints and taps, before routing
 # ----------------------------------------------------------------------------
 # The partitions are judged on their placed databases (globally placed in
 # CI), the top on its synthesized netlist.
@@ -49,10 +49,11 @@ early-top: top-synth
 .PHONY: early-bank early-reqresp early-top
 
 # ----------------------------------------------------------------------------
-# Own checks: SLVT and hold-buffer shares, start utilization
+# SLVT and hold-buffer shares, start utilization
 # ----------------------------------------------------------------------------
-# Each level is read at its latest stage: final, else placed. The top's
-# final results of the top and of reqresp are those of their timing ECOs.
+# Each level is read at its latest stage, final if there is one, else
+# placed. The final results of the top and of reqresp are those of their
+# timing ECOs.
 FINAL_VARIANT_dtlb_top     = eco
 FINAL_VARIANT_dtlb_reqresp = eco
 FINAL_RESULTS = $(BUILD)/flow/$(1)/results/asap7/$(1)/$(or $(FINAL_VARIANT_$(1)),base)

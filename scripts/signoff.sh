@@ -70,7 +70,7 @@ top() {
 step flow_top top
 
 # ----------------------------------------------------------------------------
-# Sign-off and own checks
+# Sign-off and project checks
 # ----------------------------------------------------------------------------
 step signoff_bank    signoff_level dtlb_bank &
 step signoff_reqresp signoff_level dtlb_reqresp &
