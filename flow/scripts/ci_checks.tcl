@@ -1,14 +1,15 @@
 # ============================================================================
 # ci_checks.tcl  Constraint, macro and supply checks on a placed level
 # ============================================================================
-# Run in the flow's environment with CHECK_ODB, CHECK_SDC and CHECK_MODE
-# (func or shift). The SDC is read as sign-off reads it, with scan_en held by
-# its mode.
 
+# Flow environment and database
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CHECK_ODB)
+
+# The SDC is read as sign-off reads it, with scan_en held by CHECK_MODE
+# (func or shift)
 unset -nocomplain ::env(SCAN_EN_FREE)
 
 set failures 0
@@ -30,10 +31,10 @@ report [expr {!$unmatched}] sdc:matched "$unmatched objects not found in [file t
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# OpenSTA passes no clock edge through a clock gate whose enable is held at
-# 1, so in shift mode the registers behind the gates show as unconstrained,
-# where sign-off times them. A generated clock on each gate output made the
-# check hang, so shift mode leaves out the unconstrained endpoints alone.
+# Shift mode leaves out the unconstrained endpoints alone. OpenSTA passes no
+# clock edge through a clock gate whose enable is held at 1, so in shift mode
+# the registers behind the gates show as unconstrained, although sign-off
+# times them. A generated clock on each gate output made the check hang.
 set checks {-no_input_delay -no_output_delay -multiple_clock -no_clock -loops -generated_clocks}
 if {$::env(CHECK_MODE) ne "shift"} {
     lappend checks -unconstrained_endpoints

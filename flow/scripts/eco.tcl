@@ -96,7 +96,7 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Threshold-voltage swaps and hold-buffer removal, where the level asks for
 # them. They run ahead of the incremental global route, which stops on a
-# removed buffer (GRT-0703: no segment connects to the pin position); the
+# removed buffer (GRT-0703, no segment connects to the pin position). The
 # nets that they join are routed again like every changed net.
 if {[info exists ::env(ECO_SWAP_ROUNDS)]} {
     source $eco_dir/eco_swap.tcl

@@ -1,25 +1,12 @@
 # ============================================================================
 # eco_swap.tcl  Setup repair by threshold-voltage swaps and hold-buffer removal
 # ============================================================================
-# Sourced by eco.tcl on a routed database with its extracted parasitics.
-# Each round takes the worst path to every endpoint that misses setup by the
-# margin and, along it:
-#   - removes one hold buffer whose output keeps at least 15 ps more hold
-#     slack than the hold margin, since the hold repair after the clock tree
-#     left such buffers on request inputs that now need their delay for setup;
-#   - swaps LVT cells to their SLVT twins, largest stage delay first, until
-#     the estimated gain (a fifth of each stage's delay) covers the miss one
-#     and a half times. A cell is swapped only where its output keeps 5 ps
-#     more hold slack than the hold margin, and only when both masters have
-#     the same size and pin shapes, so that its wires stay as routed.
-# A launching flop is swapped like any other stage, under the same hold
-# check at its output. Clock-tree cells, clock gates, latches and hold
-# buffers are never swapped.
-# Slack and delays are read in ps, the SDC's unit.
 
 set eco_twin_ok [dict create]
 
-# The SLVT twin of an LVT master with identical geometry, else ""
+# The SLVT twin of an LVT master with identical geometry, else "". Both
+# masters must have the same size and pin shapes, so that the swapped cell's
+# wires stay as routed.
 proc eco_slvt_twin {master} {
     global eco_twin_ok
     set name [$master getName]
@@ -58,6 +45,7 @@ proc eco_arrival {pin} {
     return [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
 }
 
+# Clock-tree cells, clock gates, latches and hold buffers stay as they are
 proc eco_is_swappable {inst_name master_name} {
     if {[regexp {^(hold[0-9]+|clkbuf|clkload|clock_|clk)} $inst_name]} {
         return 0
@@ -83,6 +71,9 @@ proc eco_remove_buffer {name} {
     return [expr {$before - $after}]
 }
 
+# Runs on the routed database with its extracted parasitics. Each round
+# works along the worst path to every endpoint within the setup margin.
+# Slack and delays are read in ps, the SDC's unit.
 proc eco_swap_rounds {rounds setup_margin hold_margin} {
     set block [ord::get_db_block]
     set swapped_total 0
@@ -121,8 +112,11 @@ proc eco_swap_rounds {rounds setup_margin hold_margin} {
                 }
                 set previous $pin
             }
-            # One hold buffer with hold slack to spare, unless the level
-            # leaves the buffers in place (ECO_UNBUFFER = 0)
+            # One hold buffer whose output keeps at least 15 ps more hold
+            # slack than the hold margin, unless the level leaves the
+            # buffers in place (ECO_UNBUFFER = 0). The hold repair after the
+            # tree left such buffers on request inputs that now need their
+            # delay for setup.
             foreach stage [expr {$unbuffer_on ? $stages : {}}] {
                 lassign $stage inst_name pin delay
                 if {[regexp {^hold[0-9]+$} $inst_name]
@@ -132,7 +126,11 @@ proc eco_swap_rounds {rounds setup_margin hold_margin} {
                     break
                 }
             }
-            # LVT cells, largest delay first
+            # LVT cells to their SLVT twins, largest stage delay first, until
+            # the estimated gain (a fifth of each stage's delay) covers the
+            # miss one and a half times. A cell is swapped only where its
+            # output keeps 5 ps more hold slack than the hold margin. A
+            # launching flop is swapped like any other stage.
             set gain 0.0
             foreach stage [lsort -real -decreasing -index 2 $stages] {
                 if {$gain >= 1.5 * $deficit} {

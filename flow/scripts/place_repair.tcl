@@ -1,6 +1,7 @@
 # ============================================================================
 # place_repair.tcl  Setup repair after placement buffering
 # ============================================================================
+
 # The stock place stage only buffers. Setup is repaired here, before the
 # detailed placer legalizes, so that the placed database shows the slack
 # that the tree and routing start from.

@@ -1,6 +1,7 @@
 # ============================================================================
 # scan_replace.tcl  Replace every flop by its scan twin
 # ============================================================================
+
 # Runs before the floorplan is sized, so that the core area covers the larger
 # scan flops. Each DFFHQN or DFFLQN becomes the SDFH or SDFL of the same drive
 # and threshold voltage, with D, CLK and QN on their old nets. SE and SI

@@ -1,9 +1,6 @@
 # ============================================================================
 # scan_stitch.tcl  Stitch scan chains by placed location
 # ============================================================================
-# SCAN_CHAINS lists the chains by clock domain as pairs of clock port and
-# chain count (for example "core_clk 2"), numbered in that order onto
-# scan_in[i] and scan_out[i].
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -47,7 +44,7 @@ proc input_net {inst pin} {
 }
 
 # First clock gate above a flop, or none. A level that sets
-# SCAN_GROUP_BY_GATE keeps each gate's flops together within a strip: in
+# SCAN_GROUP_BY_GATE keeps each gate's flops together within a strip. In
 # run T5, 337 of the top's 392 hold-padded scan links joined flops under
 # different gates, whose branches arrive up to 40 ps apart.
 proc clock_gate {inst} {
@@ -166,6 +163,9 @@ foreach flop $flops {
     lappend units($domain,$edge) $unit
 }
 
+# SCAN_CHAINS lists the chains by clock domain as pairs of clock port and
+# chain count (for example "core_clk 2"), numbered in that order onto
+# scan_in[i] and scan_out[i].
 set wanted {}
 foreach {domain count} $::env(SCAN_CHAINS) {
     dict set wanted $domain $count

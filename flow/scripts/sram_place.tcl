@@ -1,6 +1,7 @@
 # ============================================================================
 # sram_place.tcl  Stack the bank SRAMs against the core edge
 # ============================================================================
+
 # The SRAMs stand one above the other, flush with the east core edge and
 # below the north one, so that they sit next to the spine edge with the index
 # logic and the result flops. In R0 their pins, all on the west side on M4,

@@ -1,9 +1,9 @@
 # ============================================================================
 # write_views.tcl  Timing view and abstract LEF of a partition
 # ============================================================================
-# One corner per session: with several corners loaded, the fast view would
-# take the slow clock-to-output and hide hold misses at the top.
 
+# One corner per session, because with several corners loaded the fast view
+# would take the slow clock-to-output and hide hold misses at the top.
 set corner $::env(VIEW_CORNER)
 set tag    [dict get {slow SS typ TT fast FF} $corner]
 set libs   $::env(PLATFORM_DIR)/lib/NLDM
