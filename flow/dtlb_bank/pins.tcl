@@ -1,6 +1,7 @@
 # ============================================================================
 # pins.tcl  Bank pins on the spine edge
 # ============================================================================
+
 # The spine edge is the north edge in R0. Banks 2 and 3 stand below the spine
 # in R0 and banks 0 and 1 above it in MX, so in every copy these pins face
 # the spine. The pins stop short of the SRAM stack and its keep-out.

@@ -1,10 +1,11 @@
 # ============================================================================
 # pins.tcl  Request/response partition pins by edge
 # ============================================================================
+
 # Requests enter on the west edge, and the bank buses leave on the north edge
 # into the spine. Responses leave on the east edge, which ends at the inner
 # corner of the L. Misses, refills, reservations, reset and scan face the
-# top's own logic on the south edge.
+# top logic on the south edge.
 
 source $::env(FLOW_SCRIPTS)/edge_pins.tcl
 

@@ -4,12 +4,13 @@
 
 # Bumps stand on a 28 um grid over the whole L, VDD and VSS alternating as
 # on a chessboard, so that each rail's bumps are 40 um apart on the
-# diagonal. Run T3b had each rail on a 40 um square array with VSS offset
-# by 20 um in x and y, and the L held 27 VDD and only 19 VSS bumps (VSS
-# drop 2.95%): the offset array lost a row and a column at the far edges.
-# On the chessboard the notch takes equal shares of both rails. Sign-off
-# takes each bump as the points where the straps of its net cross under its
-# 16 um pad, since one point per bump overstates the drop in the thin M9.
+# diagonal and the notch takes equal shares of both rails. Run T3b had each
+# rail on a 40 um square array with VSS offset by 20 um in x and y. The
+# offset array lost a row and a column at the far edges, and the L held
+# 27 VDD and only 19 VSS bumps (VSS drop 2.95%).
+# Sign-off takes each bump as the points where the straps of its net cross
+# under its 16 um pad, because one point per bump overstates the drop in
+# the thin M9.
 set block  [ord::get_db_block]
 set pitch  28.0
 set pad    16.0
@@ -50,9 +51,9 @@ proc bump_sites {x0 y0 pitch half} {
 
 # The first VDD bump sits 2 um east of a VDD strap. VSS straps lie 4 um
 # beside VDD straps on an 8 um pitch, and the grid steps 28 um, so every
-# pad then spans two whole straps of its own net. Of the origins within one pitch, the one
-# that gives the rail with fewer bumps the most is taken, then the one with
-# equal counts, then the one with most bumps.
+# pad then spans two whole straps of its own net. Of the origins within one
+# pitch, the one that gives the rail with fewer bumps the most is taken,
+# then the one with equal counts, then the one with most bumps.
 proc score_above {score best} {
     foreach value $score other $best {
         if {$value != $other} {

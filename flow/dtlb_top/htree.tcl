@@ -6,7 +6,7 @@
 # heads in the spine. Each head drives one branch through a mid buffer to
 # the tap beside its partition's core_clk pin, and every branch has the same
 # Manhattan length. Short branches reach that length by a detour through
-# their mid buffer. A sixth head feeds the top's own registers.
+# their mid buffer. A sixth head feeds the top's registers.
 set block [ord::get_db_block]
 
 set master [[ord::get_db] findMaster $::env(HTREE_BUFFER)]
@@ -182,7 +182,7 @@ dict for {name tap} $taps {
     [lindex [dict get $partitions $name] 0] connect $net
 }
 
-# The top's own sinks, flops and clock gates, go on the local head
+# Top sinks (flops and clock gates) go on the local head
 set local [htree_net htree_local]
 [output_of [dict get $heads local]] connect $local
 set moved 0
@@ -254,8 +254,8 @@ global_connect
 # ----------------------------------------------------------------------------
 # Wires and protection
 # ----------------------------------------------------------------------------
-# Width stays at the minimum: the deck bars M6 and M7 wires of an even
-# multiple of it (M6.W.3, M7.W.3). Spacing is doubled, except on nets that
+# Width stays at the minimum, because the deck bars M6 and M7 wires of an
+# even multiple of it (M6.W.3, M7.W.3). Spacing is doubled, except on nets that
 # reach into the inner corner, which holds the branch heads too. The buses
 # to banks 2 and 3 and the notch's result ports fill it, and the global
 # router dropped the rule there anyway (GRT-0273), one net after each round

@@ -2,16 +2,16 @@
 # keep_out.tcl  Placement keep-out at the inner corner
 # ============================================================================
 
-# In run T3b the top's own logic filled the channel between reqresp and
-# bank 2 and the spine at the inner corner (1,700 cells), where every bus
-# to banks 2 and 3, the resp_ wires and the H-tree trunk must pass, and
-# global routing overflowed there. Global placement now leaves the corner
-# empty. The blockages are soft here, because the tap cells come later and
-# the tapper ignores them. keep_out_hard.tcl turns them into hard row
-# segments around the fixed cells after placement buffering and again after
-# the H-tree. Fences for the top's blocks stopped global placement
-# (GPL-0304, its region density came out negative), so the blocks follow
-# their pins.
+# Global placement leaves the inner corner empty. In run T3b the top logic
+# filled the channel between reqresp and bank 2 and the spine at the inner
+# corner (1,700 cells), where every bus to banks 2 and 3, the resp_ wires
+# and the H-tree trunk must pass, and global routing overflowed there.
+# The blockages are soft here, because the tap cells come later and the
+# tapper ignores them. keep_out_hard.tcl turns them into hard row segments
+# around the fixed cells after placement buffering and again after the
+# H-tree. The top's blocks follow their pins without fences, because fences
+# stopped global placement (GPL-0304, its region density came out
+# negative).
 set block [ord::get_db_block]
 
 set half_width   [dict get $::floorplan half_width]
@@ -28,9 +28,9 @@ proc box_dbu {x1 y1 x2 y2} {
 # Corner keep-out
 # ----------------------------------------------------------------------------
 # The spine within 30 um of the corner and the channel up to it. The strip
-# between bank 1 and the notch stays open: the output buffers of the resp_
-# pins of ports 0 to 3 stand there, and the nearest legal site outside it
-# lies beyond the detailed placer's reach (DPL-0034 on 63 of them).
+# between bank 1 and the notch stays open, because the output buffers of the
+# resp_ pins of ports 0 to 3 stand there, and the nearest legal site outside
+# it lies beyond the detailed placer's reach (DPL-0034 on 63 of them).
 set corner_west [expr {$half_width - 30.0}]
 set keep_outs [list \
     [box_dbu $corner_west $spine_bottom [expr {$half_width + 12.0}] $half_height] \

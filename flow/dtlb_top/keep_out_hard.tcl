@@ -2,15 +2,16 @@
 # keep_out_hard.tcl  Hard row segments over the corner keep-outs
 # ============================================================================
 
-# The soft blockages of keep_out.tcl keep global placement out, but the
-# detailed placer ignores them, so repair buffers and legalized cells still
-# landed in the corner (run T4b: the spine on both sides of the corner, the
-# reqresp to bank 2 channel and the strip beside bank 1). A hard blockage
-# over a tap cell or an H-tree buffer fails the placement check (DPL-0033),
-# so each row inside the spine's keep-out gets hard segments between its
-# fixed cells. The channel between reqresp and bank 2 stays soft: it is a
-# dead end 92 um long, and a repair buffer over reqresp then had no legal
-# site within the detailed placer's reach (DPL-0036 on wire2057).
+# Each row inside the spine's keep-out gets hard segments between its fixed
+# cells. The soft blockages of keep_out.tcl keep global placement out, but
+# the detailed placer ignores them, and in run T4b repair buffers and
+# legalized cells still landed in the spine on both sides of the corner, in
+# the channel from reqresp to bank 2 and in the strip beside bank 1. A hard
+# blockage over a tap cell or an H-tree buffer fails the placement check
+# (DPL-0033), so the segments stop at the fixed cells.
+# The channel between reqresp and bank 2 stays soft, because it is a dead
+# end 92 um long, and a repair buffer over reqresp then had no legal site
+# within the detailed placer's reach (DPL-0036 on wire2057).
 
 proc keep_out_clear {} {
     set block [ord::get_db_block]

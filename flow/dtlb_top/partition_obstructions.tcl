@@ -3,10 +3,10 @@
 # ============================================================================
 
 # The top reads the partitions' route views, which carry no M5 obstruction
-# (config.mk), so M5 is blocked here instead: over each partition's outline
-# except its M5 supply pins, where the grid's vias land, and a window
-# around each M5 signal pin. Runs before the grid, which cuts the top's own
-# M5 straps at these obstructions.
+# (config.mk), so M5 is blocked here instead. The obstructions cover each
+# partition's outline except its M5 supply pins, where the grid's vias land,
+# and a window around each M5 signal pin. This runs before the grid, which
+# cuts the top's M5 straps at these obstructions.
 # The router takes an obstruction for wide metal, which M5 must clear by
 # 0.072 um (run T4b left 421 spacing violations at 0.048 um). A window
 # leaves that and one pitch more on each side of a signal pin.

@@ -12,11 +12,12 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ----------------------------------------------------------------------------
-# Mesh and the top's own rails
+# Mesh and top rails
 # ----------------------------------------------------------------------------
 # M9 and M8 straps repeat every 8 um for each net, VSS 4 um from VDD, so
-# that every 16 um pad of the 28 um bump grid spans two straps of its net. The top's rows reach the mesh over
-# narrow M5 straps, and M6 and M7 carry only the via stacks between them.
+# that every 16 um pad of the 28 um bump grid spans two straps of its net.
+# The top's rows reach the mesh over narrow M5 straps, and M6 and M7 carry
+# only the via stacks between them.
 # A stack as tall as the 1.6 um M8 strap draws M6 above the deck's 640 nm
 # width limit (M6.W.2) and takes every M6 track under the strap, so each
 # stack holds three rows of cuts.

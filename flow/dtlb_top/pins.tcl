@@ -186,7 +186,7 @@ puts "pins: notch south [llength $ports] ports on [llength $slots] slots"
 # ----------------------------------------------------------------------------
 # L2 TLB, AHB-Lite, clocks, resets and scan on the south edge
 # ----------------------------------------------------------------------------
-# The groups are spread below reqresp and the top's own logic, west to east.
+# The groups are spread below reqresp and the top logic, west to east.
 # core_clk sits alone next to x = W/2, at the foot of the channel that
 # takes the clock trunk up to the spine.
 set ordered {}

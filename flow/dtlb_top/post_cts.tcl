@@ -85,14 +85,14 @@ foreach pin [all_registers -clock_pins -clock core_clk] {
     dict set groups $name [list $root [concat [lindex [dict get $groups $name] 1] [list [get_full_name $pin]]]]
 }
 
-# The target is the partitions' register arrival: their pin plus
-# TOP_PARTITION_LATENCY, less TOP_LOCAL_ROUTE_ALLOWANCE, by which the routed
-# local tree comes out later than this stage's estimate (run T9: 393.9 ps
-# estimated here, 418.9 ps routed, against 384.8 ps for reqresp's
-# registers). Groups are delayed up to the latest group or to the target,
-# whichever is earlier; a group that is already later than the target
-# keeps its arrival. Balancing every group to the latest one (up to T9) put
-# the top's registers 34 ps after the partitions' once routed.
+# The target is the partitions' register arrival (their pin plus
+# TOP_PARTITION_LATENCY) less TOP_LOCAL_ROUTE_ALLOWANCE, by which the
+# routed local tree comes out later than this stage's estimate. Run T9 gave
+# 393.9 ps estimated here and 418.9 ps routed, against 384.8 ps for
+# reqresp's registers. Groups are delayed up to the latest group or to the
+# target, whichever is earlier, and a group that is already later than the
+# target keeps its arrival. Balancing every group to the latest one, as up
+# to T9, put the top's registers 34 ps after the partitions' once routed.
 # A buffer's delay is taken as 15 ps until the first one is measured.
 lassign [slow_means] partition_pin latency
 set target [expr {$partition_pin + $::env(TOP_PARTITION_LATENCY) - $::env(TOP_LOCAL_ROUTE_ALLOWANCE)}]
@@ -129,7 +129,7 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Local tree padding
 # ----------------------------------------------------------------------------
-# The top's own registers arrive with the partitions' registers, taken at
+# The top's registers arrive with the partitions' registers, taken at
 # their pin plus TOP_PARTITION_LATENCY less the routing allowance. Buffers
 # are added behind the local head until the mean is within half a buffer of
 # that. The head is dont_touch, so each buffer goes in ahead of the net's
