@@ -4,6 +4,7 @@
 
 set slvt_limit_pct   28.0
 set hold_limit_pct   8.0
+
 # A partition may exceed its starting utilization by up to 8 points (taps,
 # repair buffers) and fall short of it by 1, as in check_floorplan.tcl.
 set start_pct        {dtlb_bank 54 dtlb_reqresp 50}

@@ -9,8 +9,8 @@ set tap_limit       15.0
 set insertion_limit 595.0
 set skew_limit      100.0
 
-# The midway arrival, between the early and the late one, is the underated
-# arrival under the SDC's symmetric 5% derates.
+# The midway arrival, between the early and the late one, is the arrival
+# without derate under the SDC's symmetric 5% derates.
 proc midway {times} {
     return [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
 }

@@ -238,7 +238,7 @@ foreach level [concat dtlb_top [concat {*}[dict values $::partitions]]] {
 # ----------------------------------------------------------------------------
 # Partition pins against their budgets
 # ----------------------------------------------------------------------------
-# A partition's budgets count from the mean clock arrival of its own
+# A partition's budgets count from the mean clock arrival of its
 # registers, which its own session derates late where it launches and early
 # where it captures. Inputs therefore count from the late mean and outputs
 # from the early mean for setup, and the other way round for hold.
