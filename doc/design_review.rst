@@ -96,12 +96,12 @@ R14  A bank's maint\_ inputs are 118 wires (2 + 2 + 36 + 16 + 8 + 2 + 36 + 10 + 
      each side. The line at x = 170 um lies over bank 2, which ends at 172.5 um. Recounted,
      x = W/2 needs about 905 of 1,993 tracks (45%), and the channel between banks 2 and 3
      (x = 174.8 um) about 463 (23%).
-R15  Section 7.4 takes a cut line under 80% of its supply as routable, but run T3b           low      The margin must be shown by each top run's global and detailed route, not by the ratio. Run T4b global route; detailed route of the
-     overflowed at the corner with its first line at 901 of 1,293 tracks (70%). The strip             The strip's count must add the H-tree branches and the M7 over bank 1, which the table  top (open)
+R15  Section 7.4 takes a cut line under 80% of its supply as routable, but run T3b           low      The margin must be shown by each top run's global and detailed route, not by the ratio. Runs T5 to T10, global and detailed
+     overflowed at the corner with its first line at 901 of 1,293 tracks (70%). The strip             The strip's count must add the H-tree branches and the M7 over bank 1, which the table  routes with no overflow or violation
      beside bank 1 stands at 79% (196 of 248), and the H-tree branches to banks 0 and 1               names but does not add.
      climb along its west side (x about 110 and 112 um in T4b) without being counted.
-R16  Section 7.2 puts reqresp's request pins on its west edge on M3 and M5. Both are         low      The 450 request pins fit on M4 alone at two-track spacing along the 92.2 um edge of     open
-     vertical layers, so a req\_ wire that arrives from the west cannot enter such a pin on           section 11.2 (about 960 places), so the text must name M4, or M2 and M4.
+R16  Section 7.2 puts reqresp's request pins on its west edge on M3 and M5. Both are         low      The 450 request pins fit on M4 alone at two-track spacing along the 92.2 um edge of     Section 7.2 names M4 and M2. Runs T5 to
+     vertical layers, so a req\_ wire that arrives from the west cannot enter such a pin on           section 11.2 (about 960 places), so the text must name M4, or M2 and M4.                T10 route with no violation
      its own layer.
 ==== ======================================================================================= ======== ======================================================================================= ==============================================
 

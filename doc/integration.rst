@@ -647,7 +647,6 @@ Shift budgets               Every shift budget passes except reqresp's miss\_ mi
                             (-2.3 ps against 0 ps); F2 had the partitions' scan\_ budgets      F2
                             exceeded by up to 155 ps
 Top abstract over the notch dtlb_top.lef obstructs the notch on every layer (section 3.3)      T3b
-reqresp shift SDC           req\_ minimum 0 ps against -30 ps in func (section 4.2)            \-
 =========================== ================================================================== ========
 
 The top's items of T3b came from congestion at the inner corner of the L,
