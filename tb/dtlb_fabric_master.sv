@@ -93,6 +93,16 @@ module dtlb_fabric_master
     int          bus_okay_waits;
     int          bus_release_age;
 
+    // A core command must end with ERROR when the core domain was in reset
+    // from its address phase to its end. The interface gives its wait states
+    // only as typical, so they are measured and not judged.
+    bit          bus_core_in_reset;
+    int          command_waits_max;
+
+    function automatic bit core_domain_in_reset();
+        return dtlb_tb.u_scoreboard.low_run > dtlb_tb.u_scoreboard.RESET_SHOWN;
+    endfunction
+
     function automatic bit carries_command(logic [7:0] address, bit write, logic [2:0] size);
         if (size != 3'd2) begin
             return 1'b0;
@@ -110,6 +120,7 @@ module dtlb_fabric_master
     initial begin
         bus_active = 1'b0;
         bus_release_age = 0;
+        command_waits_max = 0;
     end
 
     always @(posedge fabric_clk) begin
@@ -123,6 +134,7 @@ module dtlb_fabric_master
 
             // data phase
             if (bus_active) begin
+                bus_core_in_reset &= core_domain_in_reset();
                 if (!ahb_hreadyout && ahb_hresp) begin
                     if (bus_error_first) begin
                         fail($sformatf("ERROR response to the %s holds HREADY low in its second cycle", bus_text()));
@@ -147,6 +159,12 @@ module dtlb_fabric_master
                         fail($sformatf("%s completes after %0d wait states (one expected, section 6.2)",
                                        bus_text(), bus_okay_waits));
                     end
+                    if (!ahb_hresp && bus_command && bus_core_in_reset) begin
+                        fail($sformatf("%s completes OKAY while the core domain is in reset (section 5)", bus_text()));
+                    end
+                    if (!ahb_hresp && bus_command && bus_okay_waits > command_waits_max) begin
+                        command_waits_max = bus_okay_waits;
+                    end
                     bus_active = 1'b0;
                 end
             end
@@ -160,6 +178,7 @@ module dtlb_fabric_master
                 bus_settling = bus_release_age < 4;
                 bus_error_first = 1'b0;
                 bus_okay_waits = 0;
+                bus_core_in_reset = core_domain_in_reset();
             end
         end
     end

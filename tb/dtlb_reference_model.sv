@@ -1227,8 +1227,7 @@ package dtlb_reference_model;
                 end
                 mask = compare_mask(v.size);
                 parity = tag_parity(image.vpn, image.asid, image.vmid, image.size, image.global);
-                if (((image.vpn ^ v.key.vpn) & mask) != 0) continue;
-                if ((image.vpn & ~mask) != (v.key.vpn & ~mask) && (image.vpn & ~mask) != 0) continue;
+                if (image.vpn != v.key.vpn) continue;
                 if (image.asid != v.key.asid || image.vmid != v.key.vmid) continue;
                 if (image.size != v.size || image.global != v.global) continue;
                 if (((image.ppn ^ v.ppn) & mask) != 0) continue;
@@ -1251,9 +1250,9 @@ package dtlb_reference_model;
         endfunction
 
         // A read of an entry that must hold a 2 MB or 1 GB page, judged
-        // against that single version. The interface leaves the bits below
-        // the page size of the VPN and PPN open, so they may read as
-        // written or as 0.
+        // against that single version. The entry holds the refill's whole
+        // VPN. The refill's PPN bits below the page size are ignored, so they
+        // may read as written or as 0.
         function automatic string check_large_entry(operation op, page_key_t key, entry_image_t image);
             int          b;
             int          i;
@@ -1307,7 +1306,7 @@ package dtlb_reference_model;
             if (((image.vpn ^ v.key.vpn) & mask) != 0) begin
                 wrong = {wrong, $sformatf(" masked vpn %09h (expected %09h)", image.vpn & mask, v.key.vpn & mask)};
             end
-            if ((image.vpn & ~mask) != 0 && (image.vpn & ~mask) != (v.key.vpn & ~mask)) begin
+            if ((image.vpn & ~mask) != (v.key.vpn & ~mask)) begin
                 wrong = {wrong, $sformatf(" vpn low bits %05h (written %05h)", image.vpn & ~mask, v.key.vpn & ~mask)};
             end
             if (image.asid != v.key.asid || image.vmid != v.key.vmid) begin

@@ -89,6 +89,9 @@ module dtlb_scoreboard
     int            fall_age;
     int            pulse_length;
 
+    // From the sixth edge after a fall until the edge that leaves reset
+    bit            reset_shown;
+
     // Outputs are judged only once the first core reset has acted
     bit            reset_seen;
     bit            miss_holding;
@@ -141,6 +144,7 @@ module dtlb_scoreboard
         high_run = 0;
         fall_age = 0;
         pulse_length = 0;
+        reset_shown = 1'b0;
         reset_seen = 1'b0;
         awaiting_ready = 1'b0;
         ready_cycle = -1;
@@ -358,7 +362,23 @@ module dtlb_scoreboard
 
     function automatic void core_cycle(longint c);
         response_t answered[$];
-        if (low_run >= RESET_SHOWN) begin
+
+        // core reset shown at the outputs, for pulses of any length
+        if (fall_age == RESET_SHOWN) begin
+            reset_shown = 1'b1;
+            if (req_ready != 0 || refill_ready || resp_valid != 0 || miss_valid) begin
+                fail($sformatf("core domain not in reset on the sixth edge after core_rst_n falls (low for %0d cycles, section 2.1): req_ready %b refill_ready %b resp_valid %b miss_valid %b",
+                               pulse_length, req_ready, refill_ready, resp_valid, miss_valid));
+            end
+        end else if (reset_shown && (resp_valid != 0 || miss_valid)) begin
+            fail($sformatf("resp_valid %b miss_valid %b before the core domain leaves reset, %0d edges after core_rst_n rises",
+                           resp_valid, miss_valid, high_run));
+        end
+        if (reset_shown && high_run >= 1 && (req_ready != 0 || refill_ready || high_run > RESET_SHOWN)) begin
+            reset_shown = 1'b0;
+        end
+
+        if (low_run > RESET_SHOWN) begin
             if (req_ready != 0 || refill_ready || resp_valid != 0 || miss_valid) begin
                 fail($sformatf("core domain in reset but req_ready %b refill_ready %b resp_valid %b miss_valid %b",
                                req_ready, refill_ready, resp_valid, miss_valid));
@@ -484,7 +504,7 @@ module dtlb_scoreboard
                 last_result[request.key] = '{cycle: c, hit: r.hit, ppn: ppn, attr: attr};
             end
         end
-        if (low_run >= RESET_SHOWN && resp_valid != 0) begin
+        if (low_run > RESET_SHOWN && resp_valid != 0) begin
             fail("response while the core domain is in reset");
         end
 
