@@ -71,12 +71,12 @@
       "+test=merge",
       "+test=walks",
       "+test=ahb",
-      "+test=stale",
-      "+test=traffic",
+      "+test=stale,traffic",
       "+test=reset",
       "+test=parity",
-      "+test=random +seed=1",
-      "+test=cases"
+      "+test=random +seed=1 +last_seed=5",
+      "+test=cases",
+      "+test=bridge +fabric_period_ns=0.85 +fabric_phase_ns=0.37"
     ]
   },
   "spec": "doc/spec.rst",

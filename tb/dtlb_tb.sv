@@ -10,10 +10,11 @@ module dtlb_tb;
     // Clocks and resets
     // ------------------------------------------------------------------------
 
-    localparam real FABRIC_PERIOD_NS = 4.0;
-    localparam int  CYCLE_LIMIT      = 60000;
+    localparam int CYCLE_LIMIT = 60000;
 
     real    core_period_ns;
+    real    fabric_period_ns;
+    real    fabric_phase_ns;
     logic   core_clk;
     logic   fabric_clk;
     logic   core_rst_n;
@@ -29,12 +30,17 @@ module dtlb_tb;
         end
     end
 
-    // The fabric clock starts off phase with the core clock
+    // The fabric clock starts off phase with the core clock. A run may
+    // change fabric_period_ns while it runs, from the next half period on.
     initial begin
+        fabric_period_ns = 4.0;
+        fabric_phase_ns = 0.37;
+        void'($value$plusargs("fabric_period_ns=%f", fabric_period_ns));
+        void'($value$plusargs("fabric_phase_ns=%f", fabric_phase_ns));
         fabric_clk = 1'b0;
-        #(0.37ns);
+        #(fabric_phase_ns * 1ns);
         forever begin
-            #(FABRIC_PERIOD_NS / 2.0 * 1ns);
+            #(fabric_period_ns / 2.0 * 1ns);
             fabric_clk = !fabric_clk;
         end
     end

@@ -21,6 +21,7 @@ module dtlb_tests
 
     string        test;
     int unsigned  seed;
+    int unsigned  last_seed;
     operation_t   abandoned[$];
     bit           concluded;
 
@@ -204,9 +205,12 @@ module dtlb_tests
         model().end_operation(op, current_cycle);
     endtask
 
-    // holds_large: the entry must hold the 2 MB or 1 GB page large_key
+    // holds_large: the entry must hold the 2 MB or 1 GB page large_key.
+    // select 0 keeps ENTRY_SEL as it is, and immediate starts the ENTRY_CMD
+    // address phase at once (the caller is at a falling edge).
     task automatic read_entry(int bank, int index, bit inject, output entry_image_t image,
-                              input bit check = 1, input bit holds_large = 0, input page_key_t large_key = '0);
+                              input bit check = 1, input bit holds_large = 0, input page_key_t large_key = '0,
+                              input bit select = 1, input bit immediate = 0);
         operation_t  op;
         ahb_result_t result;
         logic [31:0] tag_lo;
@@ -214,9 +218,11 @@ module dtlb_tests
         logic [31:0] id;
         logic [31:0] ppn_lo;
         logic [31:0] ppn_hi;
-        dtlb_tb.u_ahb.write_register(REG_ENTRY_SEL, {22'd0, 2'(bank), 3'd0, 5'(index)});
+        if (select) begin
+            dtlb_tb.u_ahb.write_register(REG_ENTRY_SEL, {22'd0, 2'(bank), 3'd0, 5'(index)});
+        end
         op = model().begin_entry_read(bank, index, inject, current_cycle);
-        dtlb_tb.u_ahb.access(REG_ENTRY_CMD, 1'b1, {31'd0, inject}, resets_possible ? 2 : 0, result);
+        dtlb_tb.u_ahb.access(REG_ENTRY_CMD, 1'b1, {31'd0, inject}, resets_possible ? 2 : 0, result, 3'd2, immediate);
         image = '{default: 0};
         if (result.aborted) begin
             abandoned.push_back(op);
@@ -878,12 +884,12 @@ module dtlb_tests
             return;
         end
         concluded = 1'b1;
-        $display("statistics: requests %0d responses %0d hits %0d misses %0d faults %0d late %0d walks %0d refills %0d installs %0d drops %0d ahb %0d (errors %0d) max latency %0d max waiting %0d",
+        $display("statistics: requests %0d responses %0d hits %0d misses %0d faults %0d late %0d walks %0d refills %0d installs %0d drops %0d ahb %0d (errors %0d, command waits up to %0d) max latency %0d max waiting %0d",
                  dtlb_tb.u_scoreboard.accepted_requests, dtlb_tb.u_scoreboard.responses,
                  dtlb_tb.u_scoreboard.hits, dtlb_tb.u_scoreboard.misses, dtlb_tb.u_scoreboard.faults,
                  dtlb_tb.u_scoreboard.late_responses, dtlb_tb.u_scoreboard.walks,
                  dtlb_tb.u_scoreboard.refills, model().installs, model().drops,
-                 dtlb_tb.u_ahb.transfers, dtlb_tb.u_ahb.error_responses,
+                 dtlb_tb.u_ahb.transfers, dtlb_tb.u_ahb.error_responses, dtlb_tb.u_ahb.command_waits_max,
                  dtlb_tb.u_scoreboard.max_latency, dtlb_tb.u_scoreboard.max_waiting);
         $display("FIGURE cycles %0d", current_cycle);
         if (failures == 0) begin
@@ -1895,6 +1901,116 @@ module dtlb_tests
         touch(pool);
     endtask
 
+    function automatic void seed_all(int unsigned value);
+        seed = value;
+        dtlb_tb.u_lsu.seed = value * 7 + 1;
+        dtlb_tb.u_l2.seed = value * 13 + 5;
+    endfunction
+
+    // Seeds from +seed to +last_seed, one after the other, each after a
+    // reset of both domains
+    task automatic run_random_seeds();
+        int unsigned first;
+        first = seed;
+        for (int unsigned s = first; s <= last_seed; s++) begin
+            if (s != first) begin
+                drain();
+                wait_walks(400);
+                drain();
+                seed_all(s);
+                resets_possible = 1'b0;
+                reset_both();
+            end
+            $display("random seed %0d from cycle %0d", s, current_cycle);
+            run_random();
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // bridge: fabric resets inside an entry read
+    // ------------------------------------------------------------------------
+
+    // The shortest fabric reset allowed, four cycles low
+    task automatic fabric_pulse();
+        @(posedge fabric_clk);
+        #(dtlb_tb.fabric_period_ns / 4.0 * 1ns);
+        fabric_rst_n = 1'b0;
+        fabric_cycles(4);
+        @(negedge fabric_clk);
+        fabric_rst_n = 1'b1;
+    endtask
+
+    // Entry read A of one entry is cut by a fabric reset some core cycles
+    // after its address phase, and entry read B of bank 0 index 0 starts in
+    // the first cycle after that reset. B must return its own entry, also
+    // when the core half still answers A. A fabric reset ahead of A sets the
+    // command tag to 0, so that A carries the tag of B (1) when same_tag is
+    // set and the other tag when it is not.
+    task automatic bridge_case(int bank, int index, int delay, real offset_ns, bit same_tag);
+        entry_image_t image;
+        fabric_pulse();
+        fabric_cycles(3);
+        if (!same_tag) begin
+            read_entry(0, 0, 1'b0, image);
+        end
+        dtlb_tb.u_ahb.write_register(REG_ENTRY_SEL, {22'd0, 2'(bank), 3'd0, 5'(index)});
+        fork
+            begin
+                operation_t  op;
+                ahb_result_t result;
+                op = model().begin_entry_read(bank, index, 1'b0, current_cycle);
+                dtlb_tb.u_ahb.access(REG_ENTRY_CMD, 1'b1, 32'd0, 2, result);
+                if (result.aborted) begin
+                    abandoned.push_back(op);
+                end else begin
+                    close_abandoned(current_cycle);
+                    model().end_operation(op, current_cycle);
+                end
+            end
+            begin
+                wait (dtlb_tb.u_ahb.data_phase && dtlb_tb.u_ahb.current_address == REG_ENTRY_CMD);
+                cycles(delay);
+                #(offset_ns * 1ns);
+                fabric_rst_n = 1'b0;
+                fabric_cycles(4);
+                @(negedge fabric_clk);
+                fabric_rst_n = 1'b1;
+                read_entry(0, 0, 1'b0, image, 1'b1, 1'b0, '0, 1'b0, 1'b1);
+            end
+        join
+    endtask
+
+    // Resets at three or two points of each core cycle, 0 to 6 cycles after
+    // A's address phase, where the core half holds A in flight
+    task automatic bridge_sweep(bit same_tag, int points);
+        for (int delay = 0; delay <= 6; delay++) begin
+            for (int k = 0; k < points; k++) begin
+                bridge_case(2, 1, delay, 0.1 + dtlb_tb.core_period_ns * k / points, same_tag);
+            end
+        end
+    endtask
+
+    // With the same tag, the core half must drop A because it saw the request
+    // fall and rise. With the other tag at a fabric clock over seven times
+    // faster than core_clk, the core half misses the fall and answers A, and
+    // the fabric half must drop that answer and raise the request again.
+    task automatic run_bridge();
+        page_key_t pages[$];
+        real       fast_period_ns;
+        for (int b = 0; b < BANKS; b++) begin
+            pages.push_back(make_key(small_page(b, 1)));
+            pages.push_back(make_key(small_page(b, 2)));
+        end
+        touch(pages);
+        bridge_sweep(1'b1, 3);
+
+        fast_period_ns = 0.13;
+        void'($value$plusargs("fast_fabric_period_ns=%f", fast_period_ns));
+        @(posedge fabric_clk);
+        dtlb_tb.fabric_period_ns = fast_period_ns;
+        bridge_sweep(1'b0, 2);
+    endtask
+
     // ------------------------------------------------------------------------
     // cases: directed scenario files
     // ------------------------------------------------------------------------
@@ -2002,7 +2118,23 @@ module dtlb_tests
         $fclose(list);
     endtask
 
+    typedef string names_t[$];
+
+    function automatic names_t split_names(string text);
+        names_t names;
+        int     start;
+        start = 0;
+        for (int i = 0; i <= text.len(); i++) begin
+            if (i == text.len() || text.getc(i) == ",") begin
+                names.push_back(text.substr(start, i - 1));
+                start = i + 1;
+            end
+        end
+        return names;
+    endfunction
+
     initial begin
+        names_t names;
         core_rst_n = 1'b0;
         fabric_rst_n = 1'b0;
         concluded = 1'b0;
@@ -2012,28 +2144,45 @@ module dtlb_tests
             test = "workload";
         end
         void'($value$plusargs("seed=%d", seed));
-        dtlb_tb.u_lsu.seed = seed * 7 + 1;
-        dtlb_tb.u_l2.seed = seed * 13 + 5;
-        $display("run %s seed %0d core period %0.3f ns", test, seed, dtlb_tb.core_period_ns);
+        last_seed = seed;
+        void'($value$plusargs("last_seed=%d", last_seed));
+        seed_all(seed);
         reset_both();
+        $display("run %s seed %0d core period %0.3f ns fabric period %0.3f ns", test, seed,
+                 dtlb_tb.core_period_ns, dtlb_tb.fabric_period_ns);
 
         // Each run in a process of its own keeps the simulator's functions
-        // small enough to compile in reasonable time.
-        case (test)
-            "workload": fork run_workload(); join
-            "conflict": fork run_conflict(); join
-            "order":    fork run_order(); join
-            "merge":    fork run_merge(); join
-            "walks":    fork run_walks(); join
-            "ahb":      fork run_ahb(); join
-            "stale":    fork run_stale(); join
-            "traffic":  fork run_traffic(); join
-            "reset":    fork run_reset(); join
-            "parity":   fork run_parity(); join
-            "random":   fork run_random(); join
-            "cases":    fork run_cases(); join
-            default:    fail($sformatf("unknown test %s", test));
-        endcase
+        // small enough to compile in reasonable time. Runs named together,
+        // separated by commas, follow each other after a reset of both
+        // domains.
+        names = split_names(test);
+        foreach (names[n]) begin
+            if (n > 0) begin
+                drain();
+                wait_walks(400);
+                drain();
+                dtlb_tb.u_l2.clear_regions();
+                dtlb_tb.u_l2.release_all();
+                dtlb_tb.u_l2.ready_mode = dtlb_tb.u_l2.READY_ALWAYS;
+                reset_both();
+            end
+            case (names[n])
+                "workload": fork run_workload(); join
+                "conflict": fork run_conflict(); join
+                "order":    fork run_order(); join
+                "merge":    fork run_merge(); join
+                "walks":    fork run_walks(); join
+                "ahb":      fork run_ahb(); join
+                "stale":    fork run_stale(); join
+                "traffic":  fork run_traffic(); join
+                "reset":    fork run_reset(); join
+                "parity":   fork run_parity(); join
+                "random":   fork run_random_seeds(); join
+                "cases":    fork run_cases(); join
+                "bridge":   fork run_bridge(); join
+                default:    fail($sformatf("unknown test %s", names[n]));
+            endcase
+        end
         finish();
     end
 
