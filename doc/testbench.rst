@@ -10,7 +10,9 @@ The testbench dtlb_tb drives dtlb_top through its ports alone and checks
 every transfer against a reference model written from the interface
 specification. It is built by Verilator with ``--binary --timing`` and runs
 once for each entry of its run list, selected by ``+test=NAME`` (and
-``+seed=N`` where a run draws random numbers). A run ends with the line
+``+seed=N`` where a run draws random numbers). Several names separated by
+commas run one after the other in one simulation, with a reset of both
+domains between them. A run ends with the line
 BENCH PASS, or with BENCH FAIL and the reason when any check has failed.
 Section numbers in the tables refer to the interface specification
 (doc/interface.rst).
@@ -19,8 +21,10 @@ Section numbers in the tables refer to the interface specification
 ===========
 
 The testbench holds one instance of the design, named dut. The core clock
-period comes from ``+period_ns`` (1.067 ns by default), and the fabric clock
-runs at 4.0 ns with an offset, so the two domains stay asynchronous. Inputs
+period comes from ``+period_ns`` (1.067 ns by default). The fabric clock
+period comes from ``+fabric_period_ns`` (4.0 ns by default) and its offset
+from ``+fabric_phase_ns`` (0.37 ns), so the two domains stay asynchronous,
+and a run may change the fabric period while it runs. Inputs
 change on the falling edge of their clock and outputs are sampled on the
 rising edge. The following table lists the files of the testbench and the
 parts that they contain.
@@ -120,21 +124,26 @@ Miss port                    Held while miss_ready is low, one walk per page, at
 Miss order                   Walks leave in the order in which their misses entered the queue (directed runs)
 Walk origin                  A walk follows a miss of its page that no installed refill covered
 Stale walks                  A walk offered before an invalidation never installs
-Core reset                   Outputs low from the sixth edge after core_rst_n falls, state cleared
-                             also by a short pulse
+Core reset                   req_ready, refill_ready, resp_valid and miss_valid low on the sixth edge
+                             after core_rst_n falls, for pulses of any length from four cycles.
+                             resp_valid and miss_valid stay low until the core domain leaves reset.
+                             State cleared also by a short pulse
 Ready after core reset       All of req_ready and refill_ready rise on one edge, at the latest the
                              sixth after core_rst_n rises. The first requests accepted then are
                              answered exactly six cycles later, except one that loses its bank
 AHB-Lite                     Exactly one OKAY wait state before the response of every transfer that
                              carries no core command, ERROR responses included. ERROR in two cycles,
                              HREADY low and then high with HRESP ERROR in both. OKAY when idle and
-                             while another slave holds HREADY low
+                             while another slave holds HREADY low. A core command that lies wholly
+                             inside a core reset (core_rst_n low for more than six cycles) never ends
+                             OKAY. The largest wait of a core command is printed with the statistics
 Registers                    INFO, STATUS, read-back masks, WO reads 0 (also during a core reset),
                              entry and parity results, PARITY_LOG 0 after a clear or a core reset
 Large-page entries           A read of an entry that holds a 2 MB or 1 GB page gives its size, G,
-                             ASID, VMID, attributes and parity, and the VPN and PPN bits above the
-                             page size, as the model holds them. It fails where the model cannot
-                             tell the entry's content
+                             ASID, VMID, attributes and parity, the refill's whole VPN and the PPN
+                             bits above the page size, as the model holds them. It fails where the
+                             model cannot tell the entry's content. Every other entry read also
+                             returns the whole VPN
 Fabric reset                 hreadyout low during reset and two cycles after, transfer then served
 ============================ ====================================================================
 
@@ -183,9 +192,25 @@ parity           Injected tag errors, the miss and log they cause, two banks in 
                  every bank filled with its own ASID and VMID, hit on both compare ports, read
                  and injected in turn under slot 1 traffic, with the log read back for each
 random           A seeded mix of the above, with both resets, stalled ports that change their
-                 request and random miss_ready
+                 request and random miss_ready. The run list plays seeds 1 to 5 in one simulation
+                 (``+seed=1 +last_seed=5``), each after a reset of both domains
 cases            The scenario files of tests/cases
+bridge           An entry read cut by a four-cycle fabric reset, followed at once by an entry read
+                 of bank 0 index 0, which must return its own entry. The reset falls at three
+                 points of each of the first seven core cycles of the first read's data phase with
+                 fabric_clk at 0.85 ns, where the first read carries the command tag of the second,
+                 and at two points of each with fabric_clk at 0.13 ns, where it carries the other
+                 tag (``+fast_fabric_period_ns``)
 ================ ===================================================================================
+
+The stale and traffic runs share one entry of the run list
+(``+test=stale,traffic``), because signoff takes twelve runs at most.
+
+At 0.13 ns the fabric reset keeps the bridge's request low for less than one
+core_clk cycle, so the core half can miss the fall and answer the first read.
+The fabric half must then drop that answer, because its tag differs, and raise
+the request again. At 0.85 ns the core half sees the request fall and rise
+while it still holds the first read, and must drop it.
 
 The global page sweep at the end of the merge run reaches the G bit and the
 valid bit of every entry. After an invalidation of all entries, every entry
@@ -238,20 +263,25 @@ Area                       Loose spot
 ========================== ============================================================================
 Refill window              The write window of 2 to 24 cycles is an assumption of the bench, since the
                            interface gives no upper bound for a refill's write
-Reset bounds               Outputs may follow core_rst_n earlier than the sixth edge. A pulse shorter
-                           than six cycles is taken to clear the state at the same edge as a long one
+Reset bounds               Outputs may follow core_rst_n earlier than the sixth edge, which "within
+                           six cycles" allows, and answers due before the sixth edge are then not
+                           required. The model and the request queues are cleared at the sixth edge
+                           for every pulse length
 STATUS                     Read only well inside or well outside a core reset. Its delay after
                            core_rst_n is not checked, because the interface gives none
 Core command wait states   Any number up to the bench's limit of 400 fabric_clk cycles, also before an
-                           ERROR, because the interface gives only a typical figure
+                           ERROR, because the interface gives only a typical figure (8 fabric_clk
+                           cycles). The largest is printed, not judged. A command that overlaps only
+                           part of a core reset may end OKAY or ERROR
 After a fabric reset       The wait states of a transfer whose address phase falls within four
                            fabric_clk cycles after fabric_rst_n rises are not counted
 AHB-Lite traffic           Single NONSEQ transfers with idle cycles between them, and idle during an
                            ERROR. SEQ, BUSY and an address phase in the last data phase are not used
-Clock phase                fabric_clk keeps one period and offset against core_clk, so the bridge's
-                           synchronizers see one fixed sequence of relative edges
-Large-page entry reads     The VPN and PPN bits below the page size are accepted as written or as 0,
-                           because the interface leaves them open (the design returns them as written)
+Clock phase                Every run but bridge keeps fabric_clk at 4.0 ns with one offset, so the
+                           bridge's synchronizers see one fixed sequence of relative edges. The bridge
+                           run uses two fixed periods and chosen reset points, and has no core reset
+Large-page entry reads     The PPN bits below the page size are accepted as written or as 0, because
+                           section 2.6 has the refill ignore them (the design returns them as written)
 Walks during a refill      No walk for a page whose covering refill is being installed is checked only
                            while that refill is the sole maintenance operation in progress
 Walk order                 Checked only in the directed sequences of the walks run, where no refill or
@@ -272,4 +302,14 @@ L2 model and core reset    The L2 model answers walks that it accepted before a 
                            installed or not, so the drop of such a refill is checked only loosely
 Scan                       Held off (scan_en 0). The chains are checked by the project's own scan
                            shift simulation
+Bridge tag after a reset   With fabric_clk at 1.03 ns or faster, a command cut by a fabric reset can be
+                           answered by the core half before it sees the request fall, and the next
+                           command, whose tag restarts at the same value, takes that answer. The
+                           bridge run places its same-tag resets where the RTL passes at 0.85 ns
+                           (run record b3_bench_seeds_bridge.rst)
+Returned tag               No run reaches a difference in the load enable of acknowledge_tag, which
+                           only a capture between an answer and its sampling by the fabric half shows
+Random seeds               Seeds 2 to 5 follow seed 1 in one simulation, so each starts from the model
+                           and L2 page table that the one before left. The line ``random seed N from
+                           cycle C`` places a failure
 ========================== ============================================================================

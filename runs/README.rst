@@ -94,5 +94,7 @@ before it wrote a database. It was taken out again, and the bank is read
 from its R2 database.
 
 The bench and its checks have records of their own: b1_bench_mutants.rst
-(run B1) and b2_bench_coverage.rst (run B2: mutants 29 of 30 and 16 of 20,
-complete line and branch coverage at every level).
+(run B1), b2_bench_coverage.rst (run B2: mutants 29 of 30 and 16 of 20,
+complete line and branch coverage at every level) and
+b3_bench_seeds_bridge.rst (run B3: seeds 1 to 5, stricter reset and entry
+read checks, the bridge run, mutants 30 of 30 and 19 of 20).

@@ -62,7 +62,7 @@ are estimates.
 | Flat timing, SS and FF, both modes | clean | func SS setup -30.8 ps (req\_ ports into reqresp), func FF hold -15.6 ps (reqresp's miss\_ outputs into the top's miss entries), shift FF hold -10.8 ps (scan_in[0] into the top's first chain flop); shift setup passes | F3 |
 | Lookup latency | at most 6 cycles | 6 cycles (bench, workload run) | B2 |
 | Throughput, conflict-free | 6 translations per cycle | 6.0 (bench, workload run) | B2 |
-| Mutants caught | 85% of the all-modules draw | top 29 of 30, bank 30 of 30 (control draw 20 of 20 after the global page sweep), reqresp 30 of 30 | B2 |
+| Mutants caught | 85% of the all-modules draw | top 30 of 30 (control draw 19 of 20), bank 30 of 30 (control draw 20 of 20 after the global page sweep), reqresp 30 of 30 | B2, B3 |
 | Coverage | 90% of lines and branches | 100% at every level | B2 |
 | Bank cells (estimate) | about 21,000 | 14,648 synthesized, 16,197 routed (ENTRIES 32) | R6 |
 | reqresp cells (estimate) | about 19,000 | 26,160 synthesized, 31,700 final | R7 |
