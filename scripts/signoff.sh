@@ -68,8 +68,9 @@ level_flow() {
     done
 }
 
-# A level passes only on SIGNOFF PASS. A pass is kept while the inputs of
-# the level and of its sign-off are unchanged.
+# A level passes only on SIGNOFF PASS, and each run writes its figures to
+# runs/signoff.csv. A pass is kept while the inputs of the level and of its
+# sign-off are unchanged.
 signoff_level() {
     local level=$1
     local key
@@ -80,7 +81,7 @@ signoff_level() {
         return 0
     fi
     rm -f "$stamp"
-    signoff run "signoff/$level.toml" -j 4 --out "build/signoff/$level"
+    signoff run "signoff/$level.toml" -j 4 --out "build/signoff/$level" --record
     [ "$(verdict "$level")" = PASS ] || return 1
     echo "$key" >"$stamp"
 }
