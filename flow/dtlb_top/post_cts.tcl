@@ -143,7 +143,10 @@ set head [$block findInst htree_head_local]
 lassign [$head getLocation] head_x head_y
 set head_x [expr {double($head_x) / [$block getDbUnitsPerMicron]}]
 set head_y [expr {double($head_y) / [$block getDbUnitsPerMicron]}]
-set step 0.0
+# A pad is taken as 50 ps until one is measured. With no estimate, a
+# shortfall of 1.1 ps drew one BUFx4 that put the top's registers 52.3 ps
+# late (run C1, 360.0 to 412.3 ps).
+set step 50.0
 set pads 0
 while {$latency + $step / 2.0 < $target && $pads < 32} {
     set loads [get_pins -of_objects [get_nets htree_local] -filter "direction == input"]

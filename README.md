@@ -137,4 +137,4 @@ package rumur.
 | `make flat-timing`, `make clock-tree` | Flat timing of every mode and corner, and the H-tree and skew measurements, on the final databases |
 | `make handoff`, `make handoff-check` | Every level's hand-off views from its final database (abstract LEF, Liberty and SPEF at SS and FF, netlist, SDC of both modes, GDS) with a manifest in build/handoff. The check times the delivered netlists, SPEF and SDC flat and fails where a worst slack differs from flat timing on the flow's own files by more than 1 ps |
 | `make model` | Both protocol models with rumur (outside CI) |
-| `make signoff` (or `make`) | Every level from the checkout to GDS, then sign-off of every level and the own checks (hours) |
+| `make signoff` (or `make`) | Every level from the checkout to GDS, then sign-off of every level and the project's checks (about 4 hours on 15 cores). Each flow stage that ends stamps the content key of its level's inputs (scripts/stage_key.sh) in build/stamps, and a later run keeps every stage whose stamp matches, so a build that was stopped resumes at its first unfinished stage |
