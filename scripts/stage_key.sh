@@ -70,7 +70,8 @@ signoff_key() {
     {
         echo "signoff $1"
         level_key "$1"
-        stripped $(ls signoff/*.toml signoff/pending design.json rtl/*.sv tb/*.sv constraints/*.sdc | LC_ALL=C sort)
+        stripped $(ls signoff/*.toml design.json rtl/*.sv tb/*.sv constraints/*.sdc | LC_ALL=C sort)
+        grep "^$1:" signoff/pending || true
         find tests/cases -type f | LC_ALL=C sort | xargs sha256sum
         signoff --version 2>/dev/null | head -1
         if [ "$1" = dtlb_top ]; then
