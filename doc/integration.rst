@@ -620,36 +620,30 @@ fabric_clk edge on.
 9 Open items
 ============
 
-The bank is signed off (run R6). reqresp and the top are not. Every level
-has a routed database, a GDS and a full sign-off report, and the items in
-the following table are open. signoff/pending holds the current list with
-its figures.
+The bank is signed off (run C1). reqresp passes every check of its
+sign-off that ended, and the top is not signed off. Every level has a
+routed database and a GDS from run C1, and the items in the following
+table are open. signoff/pending holds the current list with its figures
+and causes.
 
 =========================== ================================================================== ========
 Item                        Figure                                                             Run
 =========================== ================================================================== ========
-reqresp output setup        -2.1 ps on seven lookup\_ ports in sign-off; every register path   R7
-                            passes, and so does slew
-Top setup                   -46.1 ps on the views in the last sign-off (T3b); -35.9 ps in the  T3b, T9,
-                            flow's report after T9's ECO and -30.8 ps flat, both on the req\_  F3
-                            ports into reqresp
-Top slew and capacitance    115 pins over 0.32 ns (worst 0.992 ns at the resp\_ output         T3b
-                            buffers), 26 pins over 92.16 fF (worst 119.6 fF)
-Top routing                 2 spacing violations between resp\_ wires and the notch            T3b
-                            obstruction on M2 and M4 at the notch's west edge
-Top IR drop                 VSS 2.95% against 2.5%                                             T3b
-Flat timing                 Hold -15.6 ps (func FF, reqresp's miss\_ outputs into the top) and F3
-                            -10.8 ps (shift FF, scan_in[0]); req\_ and resp\_ over their
-                            budgets (627.5 against 587 ps, 476.1 against 373 ps)
-Top hold buffers            10.22% of the top's cell area against 8% in its last sign-off;     T3b, T9
-                            5.87% after T9's ECO
-Shift budgets               Every shift budget passes except reqresp's miss\_ minimum at FF    F3
-                            (-2.3 ps against 0 ps); F2 had the partitions' scan\_ budgets      F2
-                            exceeded by up to 155 ps
+reqresp constraint audit    clocks, exceptions, constrained and sdc had not ended after 50     C1
+                            minutes, so reqresp has no verdict
+Top setup                   -7.2 ps on 16 endpoints from the miss_ready port (TNS -32.7 ps)    C1
+Top slew                    16 signal pins over 0.32 ns at SS (worst 0.3517 ns), and clock     C1
+                            slew at TT 115.5 ps against 60 ps on 66 of 989 clock pins
+Top abstracts               the top is laid out with the partitions' route views, which leave  C1
+                            out the M5 obstruction, and differs from their LEF on M5
+Top wells and DRC           six H-tree head buffers without a well tap; two M5.S.2 markers on  C1
+                            reqresp's north edge
+Flat timing                 setup -44.6 ps at SS from the req\_ ports into reqresp; req\_      F4
+                            budget 643.2 against 587 ps; every hold check passes
 Top abstract over the notch dtlb_top.lef obstructs the notch on every layer (section 3.3)      T3b
 =========================== ================================================================== ========
 
-The top's items of T3b came from congestion at the inner corner of the L,
-which runs T5 to T9 no longer show. The open timing items of T9 and F3
-lie between the top and reqresp, whose budgets do not take in the top's
-own port paths and the clock offset between the levels (section 4.3).
+The top's IR drop (VDD 2.16%, VSS 2.31%), hold-buffer share (6.20%) and
+clock-tree limits pass in run C1. The flat setup miss lies between the top
+and reqresp, whose request budget does not yet take in the top's own port
+path (section 4.3).
