@@ -620,8 +620,7 @@ fabric_clk edge on.
 9 Open items
 ============
 
-The bank is signed off (run C1). reqresp passes every check of its
-sign-off that ended, and the top is not signed off. Every level has a
+Both partitions are signed off (run C1), and the top is not. Every level has a
 routed database and a GDS from run C1, and the items in the following
 table are open. signoff/pending holds the current list with its figures
 and causes.
@@ -629,8 +628,6 @@ and causes.
 =========================== ================================================================== ========
 Item                        Figure                                                             Run
 =========================== ================================================================== ========
-reqresp constraint audit    clocks, exceptions, constrained and sdc had not ended after 50     C1
-                            minutes, so reqresp has no verdict
 Top setup                   -7.2 ps on 16 endpoints from the miss_ready port (TNS -32.7 ps)    C1
 Top slew                    16 signal pins over 0.32 ns at SS (worst 0.3517 ns), and clock     C1
                             slew at TT 115.5 ps against 60 ps on 66 of 989 clock pins

@@ -47,7 +47,7 @@ R8a   dtlb_reqresp   ECO route       -16.9     n/r       n/r       \-         2,
 R8    dtlb_reqresp   final report    +3.9      0         +5.8      \-         0     4,604          r8_budgets_top_tree.rst
 T10   dtlb_top       final report    -5.9      -9.0      -29.0     0          0     n/r            r8_budgets_top_tree.rst
 C1    dtlb_bank      GDS, sign-off   +17.9     0         +7.0      0          0     2,818          c1_clean_build.rst
-C1    dtlb_reqresp   GDS             +3.9      0         +5.8      0          0     4,604          c1_clean_build.rst
+C1    dtlb_reqresp   GDS, sign-off   +2.2      0         +5.3      0          0     4,604          c1_clean_build.rst
 C1a   dtlb_top       detailed route  -35.6     -3,522    -7.3      0          0     843            c1_clean_build.rst
 C1b   dtlb_top       GDS, sign-off   -7.2      -32.7     +6.9      0          0     828            c1_clean_build.rst
 F4    flat, all      final           -44.6     -554      +2.1      \-         \-    \-             c1_clean_build.rst
@@ -91,8 +91,8 @@ local clock tree on R7's views; its hold figure is one scan link at SS
 (-12.3 ps at FF). Their databases were lost with the machine that ran them,
 before the sign-off of R8 and the ECO of T10 ended.
 C1 rebuilt every level with make signoff from an empty build folder. Its
-bank and top figures are their sign-offs' (the top's after its ECO), its
-reqresp figures the flow's final report of the third ECO round. C1a's
+figures are their sign-offs' (reqresp's after its third ECO round and
+the top's after its ECO). C1a's
 slack and hold are read at global routing, where the stage was judged;
 its top registers were clocked 52 ps late by one pad, and it was stopped
 in its final report. F4 timed every level flat on C1's final databases.

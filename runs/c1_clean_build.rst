@@ -77,12 +77,19 @@ reqresp's slack no longer failed:
          fail pending/*: nothing fails under the pending row dtlb_reqresp:slack: remove the row
 
 The row was removed and reqresp's sign-off run again with ``--record``
-beside the top's. It passed every check that ended, among them slack
-(30 of 30 items), electrical, IR drop (0.41%), DRC, LVS, equivalence,
-bench, gatesim, coverage and mutants. Its constraint audit (clocks,
-exceptions, constrained and sdc, one OpenROAD session of one thread at
-each mode and corner) had not ended after 50 minutes, as in R7, so
-reqresp's sign-off has no verdict yet.
+beside the top's, and gives SIGNOFF PASS, reqresp's first:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 451 s
+   PASS  drc          3 of 3 items passed, 1092 s
+   PASS  sdc          20 of 20 items passed, 2919 s
+   figures: ... power_mw=11.452 period_ns=1.067 setup_slack_ns=0.002185 hold_slack_ns=0.005265
+   SIGNOFF PASS dtlb_reqresp: 26 passed
+
+Its constraint audit (clocks, exceptions, constrained and sdc, one
+OpenROAD session of one thread for each mode and corner) took 49 minutes,
+which the sixfold patience of its configuration allows.
 
 3 Top, first attempt (C1a)
 ==========================

@@ -17,15 +17,18 @@ dtlb_bank,wire_length_um,144154
 dtlb_reqresp,bench_cycles,2949
 dtlb_reqresp,bench_lookup_latency_cycles,6
 dtlb_reqresp,bench_translations_per_cycle,6
-dtlb_reqresp,cell_area_um2,4603.84
+dtlb_reqresp,cell_area_um2,4604.23
 dtlb_reqresp,core_area_um2,7914.75
 dtlb_reqresp,die_area_um2,8311.97
-dtlb_reqresp,hold_slack_ns,0.005907
+dtlb_reqresp,excepted_endpoints,0
+dtlb_reqresp,exceptions,2
+dtlb_reqresp,hold_slack_ns,0.005265
 dtlb_reqresp,period_ns,1.067
-dtlb_reqresp,power_mw,11.4421
-dtlb_reqresp,setup_slack_ns,-0.002095
+dtlb_reqresp,power_mw,11.4525
+dtlb_reqresp,setup_slack_ns,0.002185
 dtlb_reqresp,synth_cells,26160
-dtlb_reqresp,wire_length_um,334608
+dtlb_reqresp,timed_endpoints,19090
+dtlb_reqresp,wire_length_um,334612
 dtlb_top,bench_cycles,2949
 dtlb_top,bench_lookup_latency_cycles,6
 dtlb_top,bench_translations_per_cycle,6

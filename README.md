@@ -24,15 +24,21 @@ tag array is the empty quarter at the top right.
 empty build folder. The bank repeats run R6 and gives SIGNOFF PASS.
 reqresp, after the three rounds of its post-route timing ECO
 (`make reqresp-eco`), repeats run R8 (+3.9 ps in the flow's final report)
-and its sign-off passes every check that ended in C1, slack, slew, IR drop, DRC, LVS, equivalence and the function checks among them. Its constraint audit (clocks, exceptions, constrained, sdc) had not ended after 50 minutes, so reqresp is not signed off yet. The top routes with no overflow and no router
-violation, and after its ECO reads -1.6 ps setup and +6.9 ps hold at FF in
-the flow's final report. Its sign-off fails on five items, each listed
-with its figure and cause in `signoff/pending`: setup -7.2 ps on 16
-endpoints from the miss_ready port, 16 signal pins over the slew limit,
-clock slew at TT (115.5 ps against 60 ps, where the tree builder's buffers
-for two gated subtrees were legalized far from their registers), the
-partitions' route views that the top is laid out with, and six H-tree head
-buffers without a well tap. The RTL is frozen (doc/spec.rst, section 11).
+and gives SIGNOFF PASS (setup +2.2 ps, hold +5.3 ps), its first. That
+sign-off was started by hand beside the top's flow on the same database,
+and the one inside `make signoff` stopped because the first still held its
+folder. The top routes with no overflow and no router violation, and after
+its ECO reads -1.6 ps setup and +6.9 ps hold at FF in the flow's final
+report. Its sign-off fails on seven items, each listed with its figure and
+cause in `signoff/pending`: setup -7.2 ps on 16 endpoints from the
+miss_ready port, 16 signal pins over the slew limit, clock slew at TT
+(115.5 ps against 60 ps, where the tree builder's buffers for two gated
+subtrees were legalized far from their registers), the partitions' route
+views that the top is laid out with, six H-tree head buffers without a
+well tap, two M5 spacing markers on reqresp's north edge, and the levels
+check, which ran before reqresp's sign-off had ended. Flat timing misses
+setup by 44.6 ps on the req\_ ports into reqresp and passes hold
+everywhere (run F4). The RTL is frozen (doc/spec.rst, section 11).
 
 ## Targets and results
 
@@ -44,7 +50,7 @@ are estimates.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| core_clk period at SS | 1,067 ps | bank +17.9 ps in sign-off (signed off); reqresp +3.9 ps in the flow's final report after its third ECO round, every slack item of its sign-off passing; top -7.2 ps in sign-off on 16 endpoints from the miss_ready port (TNS -32.7 ps); flat -44.6 ps, from req\_ ports into reqresp (F4) | C1, F4 |
+| core_clk period at SS | 1,067 ps | bank +17.9 ps in sign-off (signed off); reqresp +2.2 ps in sign-off after its third ECO round (signed off); top -7.2 ps in sign-off on 16 endpoints from the miss_ready port (TNS -32.7 ps); flat -44.6 ps, from req\_ ports into reqresp (F4) | C1, F4 |
 | Flat timing, SS and FF, both modes | clean | func SS setup -44.6 ps (req\_ ports into reqresp); every hold check passes (func FF +2.1 ps, shift FF +5.9 ps); shift setup passes | F4 |
 | Lookup latency | at most 6 cycles | 6 cycles (bench, workload run) | C1 |
 | Throughput, conflict-free | 6 translations per cycle | 6.0 (bench, workload run) | C1 |
@@ -59,8 +65,8 @@ are estimates.
 | H-tree tap spread | at most 15 ps at SS | 9.7 ps flat on the final databases | C1 |
 | Insertion | at most 595 ps | 442.1 ps | C1 |
 | Skew across the hierarchy | at most 100 ps | 53.2 ps | C1 |
-| Static IR drop | 2.5% top, 0.5% per partition | top VDD 2.16%, VSS 2.31%; bank 0.443% VDD, 0.416% VSS; reqresp 0.41% VDD and VSS | C1, R7 |
-| Power, workload run at TT | reported | top 40.8 mW with the partitions, bank 9.88 mW each (SRAMs at the 3.5 mW estimate) | C1 |
+| Static IR drop | 2.5% top, 0.5% per partition | top VDD 2.16%, VSS 2.31%; bank 0.443% VDD, 0.416% VSS; reqresp 0.41% VDD and VSS | C1 |
+| Power, workload run at TT | reported | top 40.8 mW with the partitions, bank 9.88 mW each (SRAMs at the 3.5 mW estimate), reqresp 11.45 mW | C1 |
 
 ## Closed and open
 
@@ -74,7 +80,7 @@ clock-tree measurements, scan shift through every chain, four-state reset
 simulation, cell shares and utilization), each seen failing on its case in
 tests/cases; `make signoff`, which rebuilt every level from an empty build
 folder in run C1 and resumes at its first unfinished stage; the sign-off
-of the bank (SIGNOFF PASS in C1); the top's IR drop, hold-buffer share and
+of the bank and of reqresp (SIGNOFF PASS in C1); the top's IR drop, hold-buffer share and
 clock-tree limits.
 
 Open, each with its figure and cause in `signoff/pending`: the top's
@@ -83,7 +89,7 @@ and clock slew, the partitions' route views, six H-tree head buffers
 without a well tap, two M5 spacing markers on reqresp's north edge and the
 levels check; flat timing (F4), whose req\_ ports into reqresp miss
 setup by 44.6 ps because the request budget is not yet split between the
-top and reqresp. reqresp's constraint audit, which had not ended in C1. The design as a whole is not signed off.
+top and reqresp. The design as a whole is not signed off.
 
 ## Layout of the repository
 
