@@ -235,6 +235,19 @@ registers. Its budget lines give reqresp's req\_ inputs a maximum of
 Every hold check passes flat at both corners and in both modes, where F3
 missed by 15.6 ps (func FF) and 10.8 ps (shift FF).
 
+``make handoff`` then wrote every level's views from C1's final databases,
+and ``make handoff-check`` timed the delivered netlists, SPEF and SDC
+flat. Each worst slack equals flat timing's on the flow's own files:
+
+.. code-block:: text
+
+   PASS setup func_slow      reference     -44.6 ps, candidate     -44.6 ps, difference +0.0 ps (at most 1.0 ps)
+   PASS hold func_fast       reference       2.1 ps, candidate       2.1 ps, difference +0.0 ps (at most 1.0 ps)
+   PASS hold shift_fast      reference       5.9 ps, candidate       5.9 ps, difference +0.0 ps (at most 1.0 ps)
+
+The manifest names no run for the databases, since HANDOFF_RUN was not
+given.
+
 5 Open
 ======
 
