@@ -100,6 +100,11 @@ export SCAN_GROUP_BY_GATE      = 1
 # refill_ and resp_ port.
 export BUFFER_PORTS_ARGS       = -buffer_cell BUFx2_ASAP7_75t_L
 export POST_RESIZE_TCL         = $(TOP_FLOW_DIR)/post_resize.tcl
+# The maint_ nets run from the top's strips to three or four banks, up to
+# 173 um, and came out of routing up to 10% over the slew limit at SS on
+# the drivers that placement had sized against its estimate (run C1, 16
+# pins, worst 0.352 ns). Placement and the ECO repair against 80% of it.
+export SLEW_MARGIN             = 20
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -197,6 +197,26 @@ puts "htree: $moved top sinks moved to htree_local"
 # Legal places of heads, taps and foot
 # ----------------------------------------------------------------------------
 detailed_placement
+
+# The heads abut in their row, with a well tap at the east end. Standing
+# 1.2 um apart in the corner channel, where the keep-out leaves no filler
+# between them, their six n-wells reached no tap (run C1).
+set head_insts [lsort -command {apply {{a b} {
+    expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} [dict values $heads]]
+lassign [[lindex $head_insts 0] getLocation] head_x head_y
+set head_orient [[lindex $head_insts 0] getOrient]
+foreach inst $head_insts {
+    $inst setLocation $head_x $head_y
+    $inst setOrient $head_orient
+    incr head_x [[$inst getMaster] getWidth]
+}
+set head_tap [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TAP_CELL_NAME)] htree_head_tap]
+$head_tap setLocation $head_x $head_y
+$head_tap setOrient $head_orient
+$head_tap setPlacementStatus FIRM
+puts [format "htree: %d heads abut from x %.3f um in the row at y %.3f um, with their well tap" \
+          [llength $head_insts] [um [lindex [[lindex $head_insts 0] getLocation] 0]] [um $head_y]]
+
 foreach inst $::htree_insts {
     $inst setPlacementStatus FIRM
 }

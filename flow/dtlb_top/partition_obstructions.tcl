@@ -9,7 +9,11 @@
 # cuts the top's M5 straps at these obstructions.
 # The router takes an obstruction for wide metal, which M5 must clear by
 # 0.072 um (run T4b left 421 spacing violations at 0.048 um). A window
-# leaves that and one pitch more on each side of a signal pin.
+# leaves that and one pitch more on each side of a signal pin, and reaches
+# no deeper than the pins. Reaching a clearance deeper, it let the top's
+# wires and vias of other nets end 0.18 um inside the outline, within the
+# 40 nm line-end spacing of M5 (M5.S.2) of the partition's own wires that
+# end just below its pins (run C1, reqresp's north edge at x 72.40 um).
 set block [ord::get_db_block]
 set m5    [[ord::get_db_tech] findLayer M5]
 set clear [expr {[ord::microns_to_dbu 0.072] + [$m5 getPitch]}]
@@ -75,7 +79,7 @@ foreach inst [$block getInsts] {
                 utl::error FLW 941 "[$inst getName]/[[$iterm getMTerm] getName] has an M5 pin off the edge"
             }
             dict lappend windows $edge $span
-            dict set depth $edge [expr {max([dict get $depth $edge], $reach + $clear)}]
+            dict set depth $edge [expr {max([dict get $depth $edge], $reach)}]
         }
     }
 

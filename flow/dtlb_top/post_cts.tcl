@@ -8,6 +8,11 @@ source [file join [file dirname [info script]] htree_report.tcl]
 set block [ord::get_db_block]
 
 set_propagated_clock [all_clocks]
+
+# The tree builder's buffers go back beside their loads first, since the
+# balancing below measures the groups as they will be built
+source [file join [file dirname [info script]] clock_relocate.tcl]
+clock_relocate::run
 estimate_parasitics -placement
 
 # Mean arrival at the partitions' pins and at the top's registers
