@@ -18,6 +18,9 @@
 namespace eval clock_relocate {
     variable moved_limit 10.0
     variable split_distance 30.0
+    # The rows' halo around the partitions (MACRO_ROWS_HALO_X and _Y,
+    # which the tree stage does not see)
+    variable halo 1.08
 }
 
 proc clock_relocate::um {value} {
@@ -50,14 +53,15 @@ proc clock_relocate::is_tree_buffer {inst} {
 # A point clear of every partition by its row halo, moved out across the
 # nearest edge
 proc clock_relocate::clear_of_partitions {x y} {
-    set halo [expr {max($::env(MACRO_ROWS_HALO_X), $::env(MACRO_ROWS_HALO_Y)) + 1.0}]
+    variable halo
+    set clear [expr {$halo + 1.0}]
     foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         set box [$inst getBBox]
-        set x0 [expr {[um [$box xMin]] - $halo}]
-        set y0 [expr {[um [$box yMin]] - $halo}]
-        set x1 [expr {[um [$box xMax]] + $halo}]
-        set y1 [expr {[um [$box yMax]] + $halo}]
+        set x0 [expr {[um [$box xMin]] - $clear}]
+        set y0 [expr {[um [$box yMin]] - $clear}]
+        set x1 [expr {[um [$box xMax]] + $clear}]
+        set y1 [expr {[um [$box yMax]] + $clear}]
         if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
         set choices [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
                           [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
