@@ -149,7 +149,11 @@ proc clock_relocate::run {} {
         set bx [um [expr {([$box xMin] + [$box xMax]) / 2.0}]]
         set by [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]
         foreach iterm [$net getITerms] {
+            # Registers only: a clock gate's own arrival is set by the
+            # balancing in post_cts.tcl, and a buffer ahead of it made the
+            # response group 66 ps late (first try of this stage)
             if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+            if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
             lassign [pin_xy $iterm] x y
             if {abs($x - $bx) + abs($y - $by) < $split_distance} continue
             lassign [clear_of_partitions $x $y] x y
