@@ -130,9 +130,12 @@ proc clock_relocate::run {} {
         if {!$changed} break
     }
     # A register that the builder clustered with others far away gets a
-    # buffer of its own beside it, so that the long wire ends on a buffer
-    # and not on the register (run C1: partition_rst_n at the inner corner,
-    # 136 um from its leaf buffer, whose six other loads lie together)
+    # copy of its leaf buffer beside it, driven from the leaf's own input,
+    # so that the long wire ends on a buffer at the leaf's level and not on
+    # the register (run C1: partition_rst_n at the inner corner, 136 um from
+    # its leaf, whose six other loads lie together). A buffer in series
+    # after the leaf put such a register 100 ps after the rest (first try
+    # of this stage).
     variable split_distance
     set split 0
     foreach inst $movable {
@@ -150,27 +153,28 @@ proc clock_relocate::run {} {
         set by [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]
         foreach iterm [$net getITerms] {
             # Registers only: a clock gate's own arrival is set by the
-            # balancing in post_cts.tcl, and a buffer ahead of it made the
-            # response group 66 ps late (first try of this stage)
+            # balancing in post_cts.tcl
             if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
             if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
             lassign [pin_xy $iterm] x y
             if {abs($x - $bx) + abs($y - $by) < $split_distance} continue
             lassign [clear_of_partitions $x $y] x y
-            set pin [get_pins [[$iterm getInst] getName]/CLK]
-            insert_buffer -buffer_cell $::env(HTREE_PAD_BUFFER) -load_pins $pin -location [list $x $y] \
-                -buffer_name clkbuf_split -net_name clknet_split
-            puts [format "clock_relocate: %s/CLK at (%.1f, %.1f) um, %.1f um from %s, on a buffer of its own" \
+            set master [$inst getMaster]
+            set copy [odb::dbInst_create $block $master clkbuf_split_$split]
+            $copy setLocation [expr {int($x * $dbu) - [$master getWidth] / 2}] \
+                              [expr {int($y * $dbu) - [$master getHeight] / 2}]
+            $copy setPlacementStatus PLACED
+            set out [odb::dbNet_create $block clknet_split_$split]
+            $out setSigType CLOCK
+            [$copy findITerm A] connect [[$inst findITerm A] getNet]
+            [$copy findITerm Y] connect $out
+            $iterm disconnect
+            $iterm connect $out
+            puts [format "clock_relocate: %s/CLK at (%.1f, %.1f) um, %.1f um from %s, on a copy of it" \
                       [[$iterm getInst] getName] $x $y [expr {abs($x - $bx) + abs($y - $by)}] [$inst getName]]
             incr split
         }
     }
-    foreach net [$block getNets] {
-        if {[string match clknet_split* [$net getName]]} {
-            $net setSigType CLOCK
-        }
-    }
-
     detailed_placement
     dict for {name from} $moves {
         set box [[$block findInst $name] getBBox]
