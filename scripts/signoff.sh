@@ -101,8 +101,9 @@ wait
 # ----------------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------------
+# The top's timing ECO runs in two rounds, eco1 and then eco (Makefile.top).
 if grep -q passed "$out/flow_bank.result" && grep -q passed "$out/flow_reqresp.result"; then
-    step flow_top level_flow dtlb_top top TOP_CORES=4 place cts route final eco handoff-views
+    step flow_top level_flow dtlb_top top TOP_CORES=4 place cts route final eco1 eco handoff-views
 else
     echo "FAILED 0 s (a partition's flow failed)" >"$out/flow_top.result"
 fi
