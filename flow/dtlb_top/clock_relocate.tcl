@@ -129,28 +129,6 @@ proc clock_relocate::run {} {
         }
         if {!$changed} break
     }
-    # The root below a clock gate stands beside the gate, so that the gate,
-    # an ICGx1, drives no long wire. With its root 45 um away at the
-    # response group's registers, the gate's output came out at 228 ps of
-    # slew and 125 ps of delay, and the group 40 ps after the others.
-    foreach inst [$block getInsts] {
-        if {![is_tree_buffer $inst]} continue
-        set input [$inst findITerm A]
-        if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
-        set driver [[$input getNet] getFirstOutput]
-        if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} continue
-        lassign [pin_xy $driver] x y
-        set box [$inst getBBox]
-        set from_x [um [expr {([$box xMin] + [$box xMax]) / 2.0}]]
-        set from_y [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]
-        if {abs($x - $from_x) + abs($y - $from_y) < $moved_limit} continue
-        set master [$inst getMaster]
-        $inst setLocation [expr {int($x * $dbu) - [$master getWidth] / 2}] \
-                          [expr {int($y * $dbu) - [$master getHeight] / 2}]
-        $inst setPlacementStatus PLACED
-        dict set moves [$inst getName] [list $from_x $from_y]
-    }
-
     # A register that the builder clustered with others far away gets a
     # copy of its leaf buffer beside it, driven from the leaf's own input,
     # so that the long wire ends on a buffer at the leaf's level and not on
