@@ -369,6 +369,8 @@ u_reqresp          (115.34, 110.84)     (113.99, 88.97)        (65.99, 107.60)
 Top registers      (116.53, 110.84)     \-                     \-
 ================== ==================== ====================== ======================
 
+Since run C2a the six heads abut in their row from x 110.05 um, with a well
+tap (htree_head_tap) at the east end, and the branches keep their lengths.
 The foot buffer htree_foot stands at (116.59, 2.57). The top's registers
 hang on a local tree below their head, padded by three BUFx4 and balanced
 between its clock gate groups by five BUFx2.

@@ -348,6 +348,19 @@ latest one, which left the top's registers 34 ps after the partitions'
 once routed, and every path between the top and a partition paid for it.
 fabric_clk has an ordinary tree in the top only.
 
+The tree builder puts its buffers at the branch points of its own geometric
+tree. For a gated group that lies in both channels beside reqresp these
+points lie over reqresp, and legalization took the buffers into the channels
+west and east of it, up to 108 um from their registers, with clock slew at
+TT up to 115.5 ps against 60 ps (run C1). Before the groups are balanced,
+every buffer of the builder that another of its buffers drives is therefore
+moved to the median of its loads, leaves first, and out of the partitions by
+their row halo. A register that the builder clustered more than 30 um from
+its leaf gets a copy of the leaf beside it, driven from the leaf's input.
+The roots stay where the builder put them. The six branch heads abut in
+their row with a well tap at the east end, because the corner's keep-out
+leaves no filler to join their wells to a tap.
+
 The following table gives the insertion budget from the core_clk pin at SS.
 
 =================================== ===================================

@@ -51,6 +51,10 @@ C1    dtlb_reqresp   GDS, sign-off   +2.2      0         +5.3      0          0 
 C1a   dtlb_top       detailed route  -35.6     -3,522    -7.3      0          0     843            c1_clean_build.rst
 C1b   dtlb_top       GDS, sign-off   -7.2      -32.7     +6.9      0          0     828            c1_clean_build.rst
 F4    flat, all      final           -44.6     -554      +2.1      \-         \-    \-             c1_clean_build.rst
+C2a   dtlb_top       GDS, sign-off   +3.5      0         +5.3      0          0     843            c2_top_closure.rst
+F5    flat, all      final           -22.3     -297      +2.0      \-         \-    \-             c2_top_closure.rst
+C2b   dtlb_top       ECO, report     -10.9     -10.9     +6.2      0          0     849            c2_top_closure.rst
+C2c   dtlb_top       ECO, report     +4.8      0         +5.3      \-         0     843            c2_top_closure.rst
 ===== ============== =============== ========= ========= ========= ========== ===== ============== =========================
 
 Hold is the worst of SS and FF. In P1 and T1 it is read before clock tree
@@ -96,6 +100,11 @@ the top's after its ECO). C1a's
 slack and hold are read at global routing, where the stage was judged;
 its top registers were clocked 52 ps late by one pad, and it was stopped
 in its final report. F4 timed every level flat on C1's final databases.
+C2a to C2c are the top alone, with both partitions kept from C1. C2a's
+figures are its sign-off's. C2b is the top with the root move of its clock
+gates in a second build folder, after three ECO rounds; C2c is C2a's
+database after a second ECO round, read in the flow's report. F5 timed
+every level flat on C2a's final databases.
 
 A repair stage on the bank's routed database (setup -10.3 ps and two slew
 pins in the flow's timing) was tried in the same session: the detailed
