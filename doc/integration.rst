@@ -398,7 +398,10 @@ u_reqresp    154.8      183.3    134.6    231.8        146.2 (R4)   399.2 to 433
 ============ ========== ======== ======== ============ ============ ==================
 
 The top's own 750 core_clk registers arrive at 416.8 to 442.2 ps at SS
-(mean 425.8 ps) and 268.3 to 285.4 ps at FF (mean 275.0 ps), T3b. The
+(mean 425.8 ps) and 268.3 to 285.4 ps at FF (mean 275.0 ps), T3b. In run
+C3 (``make clock-tree``) they arrive at 367.5 to 466.6 ps at SS (mean
+393.0 ps), the partitions' registers at 361.9 to 409.3 ps, the taps within
+7.5 ps of each other, and the skew over every level is 104.7 ps. The
 following table compares the tree with section 8 of the design
 specification.
 
@@ -534,10 +537,11 @@ dtlb_reqresp 0.5%   0.41% (2.85 mV)                          0.41% (2.85 mV)    
 Added up, VDD drops 2.63% and VSS 3.37% at a bank, against the 3% of the
 whole. The worst VSS drop of the top lies over bank 1 at (86.1, 168.2),
 midway between VSS bumps, where the notch leaves VSS fewer bumps than VDD.
-Sign-off gives 51.7 mW for the whole block at the workload's activity
-(T3b), of which 50.4 mW is in the partitions. A bank takes 9.88 mW (R6).
+Sign-off gives 52.3 mW for the whole block at the workload's activity
+(C3), of which 51.0 mW is in the partitions and 1.34 mW in the top's own
+logic. A bank takes 9.88 mW and reqresp 11.45 mW (their sign-offs in C1).
 In R2, 7.33 mW of a bank's 9.87 mW was in its two SRAMs, each counted with
-1.0 mW added. reqresp takes 10.89 mW (R4).
+1.0 mW added; the SRAM figure is an estimate of 3.5 mW per copy.
 
 7 Scan
 ======
@@ -622,27 +626,27 @@ fabric_clk edge on.
 9 Open items
 ============
 
-Both partitions are signed off (run C1), and the top is not. Every level has a
-routed database and a GDS from run C1, and the items in the following
-table are open. signoff/pending holds the current list with its figures
-and causes.
+Both partitions are signed off (run C1, kept in run C3), and the top is
+not. Every level has a routed database and a GDS, the partitions from C1
+and the top from C3, and the items in the following table are open.
+signoff/pending holds the current list with its figures and causes.
 
 =========================== ================================================================== ========
 Item                        Figure                                                             Run
 =========================== ================================================================== ========
-Top setup                   -7.2 ps on 16 endpoints from the miss_ready port (TNS -32.7 ps)    C1
-Top slew                    16 signal pins over 0.32 ns at SS (worst 0.3517 ns), and clock     C1
-                            slew at TT 115.5 ps against 60 ps on 66 of 989 clock pins
-Top abstracts               the top is laid out with the partitions' route views, which leave  C1
+Top abstracts               the top is laid out with the partitions' route views, which leave  C3
                             out the M5 obstruction, and differs from their LEF on M5
-Top wells and DRC           six H-tree head buffers without a well tap; two M5.S.2 markers on  C1
-                            reqresp's north edge
-Flat timing                 setup -44.6 ps at SS from the req\_ ports into reqresp; req\_      F4
-                            budget 643.2 against 587 ps; every hold check passes
+Top port skew               u_maintenance.response_vmid[6] 67.2 ps from the mean of the        C3
+                            core_clk port registers against 53.35 ps
+Skew across the hierarchy   104.7 ps against 100 ps, from the same late response group         C3
+Flat timing                 setup -20.8 ps at SS from the req\_ ports into reqresp; req\_      F6
+                            budget 630.4 against 587 ps; every hold check passes
 Top abstract over the notch dtlb_top.lef obstructs the notch on every layer (section 3.3)      T3b
 =========================== ================================================================== ========
 
-The top's IR drop (VDD 2.16%, VSS 2.31%), hold-buffer share (6.20%) and
-clock-tree limits pass in run C1. The flat setup miss lies between the top
-and reqresp, whose request budget does not yet take in the top's own port
-path (section 4.3).
+The top's setup (+2.4 ps), hold (+5.3 ps), signal and clock slew, DRC,
+wells, IR drop (VDD 2.16%, VSS 2.31%) and hold-buffer share (7.06%) pass in
+run C3. The response group's clock gate drives a 45 um wire to the root of
+its subtree, and the group arrives about 40 ps after the top's other
+registers. The flat setup miss lies between the top and reqresp, whose
+request budget does not yet take in the top's own port path (section 4.3).

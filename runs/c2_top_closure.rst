@@ -189,3 +189,83 @@ The top's abstract item stays open. Using the partitions' full LEF would
 halve the global router's M6 over the partitions, which overflowed the
 corner in T3b; adding the M5 obstruction to the masters after routing would
 make the database say what the router did not see. Neither was run here.
+
+6 Run C3: make signoff
+======================
+
+Commit 18e8a42 sets the clock gate's root move aside and keeps the second
+ECO round, and ``make signoff`` ran on the build folder of C2a. The
+partitions' stamps and sign-off passes were kept, as their keys had not
+changed since C1, and the top was rebuilt from an empty folder through both
+ECO rounds (34 minutes on four threads). It repeats C2a up to eco1 and C2c
+in eco, figure for figure:
+
+.. code-block:: text
+
+   dtlb_top eco1: started 2026-12-22T21:34:02Z
+   dtlb_top eco: started 2026-12-22T21:44:40Z
+   FIGURE final  slow  setup_wns      4.8 ps  setup_tns        0.0 ps  hold_wns     6.2 ps
+   FIGURE final  fast  setup_wns    173.1 ps  setup_tns        0.0 ps  hold_wns     5.3 ps
+   FIGURE final  cells 6040  cell_area 843.2 um2  hold_buffers 705 (7.06% of cell area)
+
+   dtlb_bank: SIGNOFF PASS
+   dtlb_reqresp: SIGNOFF PASS
+   dtlb_top: SIGNOFF OPEN
+   signoff: 12 passed, 3 failed
+
+The top's sign-off passes 27 checks and leaves two open, both on the
+pending list:
+
+.. code-block:: text
+
+   slack pass setup/func/SS 0.002438 ns (at least 0), req_va[239] to u_reqresp/req_va[239]
+   slack pass hold/func/FF 0.00527 ns (at least 0)
+   clocks pass slew/func/TT 23.915 ps (at most 60), u_maintenance.response_ppn[3]$_DFF_P_/CLK; 0 of 989 pins over
+   clocks fail port_skew/func/SS/core_clk 0.067186 ns (at most 0.05335),
+          u_maintenance.response_vmid[6]$_DFF_P_/CLK at 0.4602, mean 0.393; 1 of 291 port registers over
+   electrical pass slew/func/SS 0 pins over; worst _4772_/Y 0.2934 ns (at most 0.32)
+   ir pass drop/VDD 2.1581 % (at most 2.5), 15.1 mV at u_bank3 (204.907, 53.6)
+   ir pass drop/VSS 2.308 % (at most 2.5), 16.2 mV at u_bank3 (204.715, 53.588)
+   power pass total 52.3 mW on the run test=workload, mode func, corner TT
+   SIGNOFF OPEN dtlb_top (not signed off): 27 passed; open: macros, clocks
+
+The project's checks: cell shares pass at every level (top SLVT 7.80%,
+hold buffers 7.06%), scan shift passes through every chain, the four-state
+simulation passes. ``make clock-tree`` gives tap spread 7.5 ps, insertion
+499.2 ps at u_maintenance.response_vmid[4] and skew 104.7 ps against
+100 ps. Flat timing on C3's databases (run F6):
+
+.. code-block:: text
+
+   FAIL setup func_slow                    WNS -20.8 ps, TNS -274.6 ps
+   PASS hold func_slow                     WNS 6.2 ps, TNS 0.0 ps
+   PASS hold func_fast                     WNS 1.8 ps, TNS 0.0 ps
+   PASS hold shift_fast                    WNS 5.4 ps, TNS 0.0 ps
+   FAIL budget u_reqresp req_ in           max 630.4 <= 587, min 13.6 >= -30 ps, 372 of 444 pins timed
+
+``make handoff`` with the runs named (C1 for the partitions, C3 for the
+top) and ``make handoff-check`` pass, the delivered views timing flat
+within 0.0 ps of the flow's own files.
+
+The picture shows the routed top of C3. Against C1's, the top's cells and
+the tree buffers sit in the strips beside their registers rather than in
+the west and east channels.
+
+.. image:: pictures/dtlb_top_route_c3.png
+
+7 Release runs
+==============
+
+``signoff run --release`` (the release bars: nothing may be open) was run on
+each level's final database, each in a folder of its own. The partitions'
+runs started at commit 76ae016, whose partition inputs are those of C1 and
+C3; the top's ran on C3's database beside C3's own sign-off.
+
+.. code-block:: text
+
+   SIGNOFF PASS dtlb_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS dtlb_reqresp: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF FAIL dtlb_top (not signed off): 28 passed; failed: macros, clocks; not applicable: frozen, antenna, rebuilt, faults
+
+No release is made from them: C3 kept the partitions from C1 rather than
+rebuilding from an empty build folder, and the top is not signed off.

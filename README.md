@@ -11,62 +11,62 @@ two-level hierarchy: dtlb_top with its own logic, four copies of the
 hardened bank partition dtlb_bank (two 32x46 SRAMs each) and one hardened
 request/response partition dtlb_reqresp.
 
-![dtlb_top routed](runs/pictures/dtlb_top_route_c1.png)
+![dtlb_top routed](runs/pictures/dtlb_top_route_c3.png)
 
-The picture shows the routed top of run C1 after its ECO: the four banks
+The picture shows the routed top of run C3 after its ECO: the four banks
 (blue) and reqresp (green) around the inner corner of the L, the top's own
 cells (orange) and the core_clk H-tree (purple and pink) from the port on
 the south edge to the five partition taps. The notch for the neighbouring
 tag array is the empty quarter at the top right.
 
-**Status: both partitions are signed off; the top is not.** Run C1
-(runs/c1_clean_build.rst) rebuilt every level with `make signoff` from an
-empty build folder. The bank repeats run R6 and gives SIGNOFF PASS.
-reqresp, after the three rounds of its post-route timing ECO
-(`make reqresp-eco`), repeats run R8 (+3.9 ps in the flow's final report)
-and gives SIGNOFF PASS (setup +2.2 ps, hold +5.3 ps), its first. That
-sign-off was started by hand beside the top's flow on the same database,
-and the one inside `make signoff` stopped because the first still held its
-folder. The top routes with no overflow and no router violation, and after
-its ECO reads -1.6 ps setup and +6.9 ps hold at FF in the flow's final
-report. Its sign-off fails on seven items, each listed with its figure and
-cause in `signoff/pending`: setup -7.2 ps on 16 endpoints from the
-miss_ready port, 16 signal pins over the slew limit, clock slew at TT
-(115.5 ps against 60 ps, where the tree builder's buffers for two gated
-subtrees were legalized far from their registers), the partitions' route
-views that the top is laid out with, six H-tree head buffers without a
-well tap, two M5 spacing markers on reqresp's north edge, and the levels
-check, which ran before reqresp's sign-off had ended. Flat timing misses
-setup by 44.6 ps on the req\_ ports into reqresp and passes hold
-everywhere (run F4). The RTL is frozen (doc/spec.rst, section 11).
+**Release: none yet.** Release 1.0 waits for `make signoff` from an empty
+build folder with every level judged (runs/c2_top_closure.rst, section 7,
+gives the `signoff run --release` of each level at this commit's figures).
+
+**Status: both partitions are signed off; the top is not.** Run C3
+(runs/c2_top_closure.rst) is `make signoff` at commit 18e8a42. It kept both
+partitions from run C1 (runs/c1_clean_build.rst), which rebuilt every level
+from an empty build folder, because their inputs have not changed since,
+and rebuilt the top. The bank gives SIGNOFF PASS (setup +17.9 ps, hold
++7.0 ps) and reqresp SIGNOFF PASS (setup +2.2 ps, hold +5.3 ps). The top
+routes with no overflow and no router violation, and after its two ECO
+rounds its sign-off passes 27 checks, setup (+2.4 ps), hold (+5.3 ps),
+slew, clock slew at TT, DRC, wells and IR drop among them. It ends on
+SIGNOFF OPEN with two items on the pending list: the partitions' route
+views that the top is laid out with differ from their LEF on M5, and one
+register of the response group is 67.2 ps from the mean of the port
+registers against 53.35 ps. The project's clock-tree check reads skew
+104.7 ps against 100 ps from the same late group, and flat timing misses
+setup by 20.8 ps on the req\_ ports into reqresp and passes hold
+everywhere (run F6). The RTL is frozen (doc/spec.rst, section 11).
 
 ## Targets and results
 
 The following table compares the specification's targets with the measured
 results. Each figure names the run that made it (runs/README.rst). Figures
-of C1 and F4 rest on extracted parasitics, and the top's sign-off on the
+of C1, C3 and F6 rest on extracted parasitics, and the top's sign-off on the
 partitions' final views. The SRAM figures rest on its typical-only view and
 are estimates.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| core_clk period at SS | 1,067 ps | bank +17.9 ps in sign-off (signed off); reqresp +2.2 ps in sign-off after its third ECO round (signed off); top -7.2 ps in sign-off on 16 endpoints from the miss_ready port (TNS -32.7 ps); flat -44.6 ps, from req\_ ports into reqresp (F4) | C1, F4 |
-| Flat timing, SS and FF, both modes | clean | func SS setup -44.6 ps (req\_ ports into reqresp); every hold check passes (func FF +2.1 ps, shift FF +5.9 ps); shift setup passes | F4 |
+| core_clk period at SS | 1,067 ps | bank +17.9 ps in sign-off (signed off); reqresp +2.2 ps in sign-off after its third ECO round (signed off); top +2.4 ps in sign-off after its two ECO rounds; flat -20.8 ps, from req\_ ports into reqresp (F6) | C1, C3, F6 |
+| Flat timing, SS and FF, both modes | clean | func SS setup -20.8 ps (req\_ ports into reqresp); every hold check passes (func FF +1.8 ps, shift FF +5.4 ps); shift setup passes | F6 |
 | Lookup latency | at most 6 cycles | 6 cycles (bench, workload run) | C1 |
 | Throughput, conflict-free | 6 translations per cycle | 6.0 (bench, workload run) | C1 |
 | Mutants caught | 85% of the all-modules draw | top 30 of 30 (control draw 19 of 20), bank 30 of 30 (control draw 20 of 20), reqresp 30 of 30 | B3, C1 |
 | Coverage | 90% of lines and branches | 100% at every level | C1 |
 | Bank cells (estimate) | about 21,000 | 14,648 synthesized, 16,197 routed (ENTRIES 32) | C1 |
 | reqresp cells (estimate) | about 19,000 | 26,160 synthesized, 31,700 final | C1 |
-| Top's own cells (estimate) | about 9,000 | 3,898 synthesized, 5,832 final | C1 |
+| Top's own cells (estimate) | about 9,000 | 3,898 synthesized, 6,040 final | C3 |
 | Start utilization | bank 54%, reqresp 50% | 55.3%, 54.1% placed | C1 |
-| SLVT share | at most 28% of cells | bank 17.9%, reqresp 16.9%, top 6.9% (final databases) | C1 |
-| Hold buffers | under 8% of cell area | bank 1.58%, reqresp 3.49% (reqresp pads its request inputs), top 6.20% after its ECO (final databases) | C1 |
-| H-tree tap spread | at most 15 ps at SS | 9.7 ps flat on the final databases | C1 |
-| Insertion | at most 595 ps | 442.1 ps | C1 |
-| Skew across the hierarchy | at most 100 ps | 53.2 ps | C1 |
-| Static IR drop | 2.5% top, 0.5% per partition | top VDD 2.16%, VSS 2.31%; bank 0.443% VDD, 0.416% VSS; reqresp 0.41% VDD and VSS | C1 |
-| Power, workload run at TT | reported | top 40.8 mW with the partitions, bank 9.88 mW each (SRAMs at the 3.5 mW estimate), reqresp 11.45 mW | C1 |
+| SLVT share | at most 28% of cells | bank 17.9%, reqresp 16.9% (C1), top 7.8% (C3), final databases | C1, C3 |
+| Hold buffers | under 8% of cell area | bank 1.58%, reqresp 3.49% (reqresp pads its request inputs), top 7.06% after its ECO (final databases) | C1, C3 |
+| H-tree tap spread | at most 15 ps at SS | 7.5 ps flat on the final databases | C3 |
+| Insertion | at most 595 ps | 499.2 ps | C3 |
+| Skew across the hierarchy | at most 100 ps | 104.7 ps (missed; 53.2 ps in C1, when 66 clock pins were over the slew limit at TT) | C3 |
+| Static IR drop | 2.5% top, 0.5% per partition | top VDD 2.16%, VSS 2.31% (C3); bank 0.443% VDD, 0.416% VSS; reqresp 0.41% VDD and VSS (C1) | C1, C3 |
+| Power, workload run at TT | reported | top 52.3 mW with the partitions (C3), bank 9.88 mW each (SRAMs at the 3.5 mW estimate), reqresp 11.45 mW (C1) | C1, C3 |
 
 ## Closed and open
 
@@ -80,16 +80,17 @@ clock-tree measurements, scan shift through every chain, four-state reset
 simulation, cell shares and utilization), each seen failing on its case in
 tests/cases; `make signoff`, which rebuilt every level from an empty build
 folder in run C1 and resumes at its first unfinished stage; the sign-off
-of the bank and of reqresp (SIGNOFF PASS in C1); the top's IR drop, hold-buffer share and
-clock-tree limits.
+of the bank and of reqresp (SIGNOFF PASS in C1, kept in C3); the top's
+setup, hold, slew, clock slew, DRC, wells, IR drop and hold-buffer share
+(C3); tap spread and insertion.
 
 Open, each with its figure and cause in `signoff/pending`: the top's
-sign-off, which fails on setup (-7.2 ps from the miss_ready port), signal
-and clock slew, the partitions' route views, six H-tree head buffers
-without a well tap, two M5 spacing markers on reqresp's north edge and the
-levels check; flat timing (F4), whose req\_ ports into reqresp miss
-setup by 44.6 ps because the request budget is not yet split between the
-top and reqresp. The design as a whole is not signed off.
+sign-off, open on the partitions' route views (M5 obstruction) and on the
+port skew of one response register (67.2 ps against 53.35 ps); the
+project's clock-tree skew (104.7 ps against 100 ps) from the same late
+response group; flat timing (F6), whose req\_ ports into reqresp miss setup
+by 20.8 ps because the request budget is not yet split between the top
+and reqresp. The design as a whole is not signed off.
 
 ## Layout of the repository
 
