@@ -269,3 +269,34 @@ C3; the top's ran on C3's database beside C3's own sign-off.
 
 No release is made from them: C3 kept the partitions from C1 rather than
 rebuilding from an empty build folder, and the top is not signed off.
+
+8 Run C4: a stronger clock gate
+===============================
+
+The third attempt at the late response group keeps the tree as in C3 and
+swaps a clock gate whose subtree root stands more than 20 um away for the
+ICGx4 of its threshold voltage (clock_relocate.tcl). It ran in a second
+build folder on the partitions of C1, through both ECO rounds:
+
+.. code-block:: text
+
+   clock_relocate: u_maintenance.u_response_gate.u_gate to ICGx4_ASAP7_75t_L, 70.3 um from its root
+   post_cts: group u_maintenance.u_response_gate.u_gate   111 registers, 0 x BUFx2, 344.0 ps at the slow corner
+   FIGURE cts    slow  hierarchy first 335.6 last 388.4 skew 52.8 ps
+   FIGURE final  slow  setup_wns     26.0 ps  setup_tns        0.0 ps  hold_wns    16.4 ps
+   FIGURE final  fast  setup_wns    186.3 ps  setup_tns        0.0 ps  hold_wns    -4.0 ps
+   ECO: 12 untouched nets have new wires
+   FIGURE final  slow  setup_wns     21.3 ps  setup_tns        0.0 ps  hold_wns    21.6 ps
+   FIGURE final  fast  setup_wns    186.0 ps  setup_tns        0.0 ps  hold_wns     2.1 ps
+   FIGURE final  cells 5739  cell_area 823.7 um2  hold_buffers 415 (5.13% of cell area)
+   FIGURE final  slow  hierarchy first 343.9 last 396.9 skew 53.0 ps
+
+The response group now arrives with the others (344.0 ps against 407.2 ps
+in C2a), the flow's skew is 53.0 ps against 99.1 ps, and the ECO had little
+to repair (hold at FF -4.0 ps before it against -20.9 ps), so setup keeps
+21.3 ps. The change is in the flow from the commit of this record on; no ``make
+signoff`` has run at it yet, so C3 stays the run of record, and the
+pending rows keep C3's figures. A sign-off of C4's database was started
+at the end of the session and had not finished when this was written.
+
+.. image:: pictures/dtlb_top_route_c4.png

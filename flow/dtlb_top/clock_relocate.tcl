@@ -11,9 +11,10 @@
 #
 # Every buffer of the builder that is driven by another of its buffers is
 # moved to the median of its loads, leaves first, and out of any partition
-# by its row halo. The root of each tree stays beside the clock gate or the
-# H-tree head that drives it and takes the long wire, as the strongest
-# driver of the tree. A dummy load of the builder goes with its driver.
+# by its row halo. The root of each tree stays where the builder put it,
+# and a clock gate whose root stands more than 20 um away is swapped for
+# the ICGx4 of its threshold voltage. A dummy load of the builder goes with
+# its driver.
 
 namespace eval clock_relocate {
     variable moved_limit 10.0
@@ -84,6 +85,27 @@ proc clock_relocate::run {} {
         set driver [[$input getNet] getFirstOutput]
         if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} continue
         lappend movable $inst
+    }
+
+    # A clock gate whose subtree root stands far from it drives that wire
+    # with a stronger gate of the same function (ICGx1 gave 228 ps of slew
+    # and 125 ps of delay into a 45 um wire, run C2a)
+    foreach inst [$block getInsts] {
+        if {![is_tree_buffer $inst]} continue
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+        set driver [[$input getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set gate [$driver getInst]
+        if {![regexp {^ICGx1_(ASAP7_75t_.*)$} [[$gate getMaster] getName] -> suffix]} continue
+        lassign [pin_xy $driver] gx gy
+        lassign [pin_xy $input] rx ry
+        if {abs($gx - $rx) + abs($gy - $ry) < 20.0} continue
+        set stronger [[ord::get_db] findMaster ICGx4_$suffix]
+        if {$stronger eq "NULL"} continue
+        $gate swapMaster $stronger
+        puts [format "clock_relocate: %s to %s, %.1f um from its root" [$gate getName] [$stronger getName] \
+                  [expr {abs($gx - $rx) + abs($gy - $ry)}]]
     }
 
     # Leaves first: a pass moves each buffer to the median of its loads as
