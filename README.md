@@ -90,7 +90,10 @@ port skew of one response register (67.2 ps against 53.35 ps); the
 project's clock-tree skew (104.7 ps against 100 ps) from the same late
 response group; flat timing (F6), whose req\_ ports into reqresp miss setup
 by 20.8 ps because the request budget is not yet split between the top
-and reqresp. The design as a whole is not signed off.
+and reqresp. The design as a whole is not signed off. A stronger clock
+gate for the response group (run C4, in the flow from commit 35df0df)
+brings the group in line and the flow's skew to 53.0 ps with setup
++21.3 ps; it has not been through `make signoff` yet.
 
 ## Layout of the repository
 
