@@ -57,7 +57,8 @@ C2b   dtlb_top       ECO, report     -10.9     -10.9     +6.2      0          0 
 C2c   dtlb_top       ECO, report     +4.8      0         +5.3      \-         0     843            c2_top_closure.rst
 C3    dtlb_top       GDS, sign-off   +2.4      0         +5.3      0          0     843            c2_top_closure.rst
 F6    flat, all      final           -20.8     -275      +1.8      \-         \-    \-             c2_top_closure.rst
-C4    dtlb_top       ECO, report     +21.3     0         +2.1      0          0     824            c2_top_closure.rst
+C4    dtlb_top       GDS, sign-off   +21.3     0         +2.1      0          0     824            c2_top_closure.rst
+F7    flat, all      final           -44.9     -503      +5.0      \-         \-    \-             c2_top_closure.rst
 ===== ============== =============== ========= ========= ========= ========== ===== ============== =========================
 
 Hold is the worst of SS and FF. In P1 and T1 it is read before clock tree
@@ -111,7 +112,9 @@ every level flat on C2a's final databases. C3 is make signoff at the
 final commit of that session, with the partitions kept from C1 and the top
 rebuilt; its figures are the top's sign-off's. F6 timed every level flat on
 C3's final databases. C4 is the top with the stronger clock gate, in a
-second build folder, read in the flow's report after both ECO rounds.
+second build folder after both ECO rounds, signed off in a folder of its
+own (its slack row gives the flow's report, +21.3 ps at SS). F7 timed every
+level flat on C4's final databases.
 
 A repair stage on the bank's routed database (setup -10.3 ps and two slew
 pins in the flow's timing) was tried in the same session: the detailed

@@ -294,9 +294,41 @@ build folder on the partitions of C1, through both ECO rounds:
 The response group now arrives with the others (344.0 ps against 407.2 ps
 in C2a), the flow's skew is 53.0 ps against 99.1 ps, and the ECO had little
 to repair (hold at FF -4.0 ps before it against -20.9 ps), so setup keeps
-21.3 ps. The change is in the flow from the commit of this record on; no ``make
-signoff`` has run at it yet, so C3 stays the run of record, and the
-pending rows keep C3's figures. A sign-off of C4's database was started
-at the end of the session and had not finished when this was written.
+21.3 ps. The change is in the flow from commit 35df0df on; no ``make
+signoff`` has run at it yet, so C3 stays the run of record.
+
+The top's sign-off of C4's database (its own folder, without ``--record``,
+under the pending list of C3) and the project's clock-tree and flat timing
+checks on it:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed
+   PASS  electrical   13 of 13 items passed
+   FAIL  clocks       16 of 17 items passed
+         fail pending/*: nothing fails under the pending row dtlb_top:clocks: remove the row
+   OPEN  macros       9 of 11 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       2 of 2 items passed
+   SIGNOFF FAIL dtlb_top (not signed off): 26 passed; failed: clocks, record; open: macros
+   PASS tap_spread                         11.6 ps (at most 15), arrivals 134.0 to 145.6 ps at the partition pins
+   PASS insertion                          438.7 ps late at u_reqresp/s3_vpn[24]$_DFF_P_/CLK (at most 595)
+   PASS skew                               62.5 ps over 15951 register clock pins of every level (at most 100)
+   FAIL setup func_slow                    WNS -44.9 ps, TNS -503.1 ps
+   PASS hold func_fast                     WNS 5.0 ps, TNS 0.0 ps
+   FAIL budget u_reqresp req_ in           max 642.4 <= 587, min 21.2 >= -30 ps, 372 of 444 pins timed
+
+The record check fails because this run was not recorded and its figures
+differ from C3's in runs/signoff.csv; clocks fails only on C3's pending row.
+So C4 closes the top's clock items, port skew and clock slew alike, and the
+skew across the hierarchy, and leaves the top with only the route views
+open. Flat setup on the req\_ ports comes back to -44.9 ps (F7), from
+-20.8 ps in F6: the request path's reference register and reqresp's
+capturing registers move with the top's tree, which the flat budget does
+not yet take in. From the commit of this paragraph on, the pending list
+drops the rows for the top's clocks and the project's skew and carries
+F7's flat figures, as these hold for the flow as committed.
 
 .. image:: pictures/dtlb_top_route_c4.png

@@ -90,10 +90,15 @@ port skew of one response register (67.2 ps against 53.35 ps); the
 project's clock-tree skew (104.7 ps against 100 ps) from the same late
 response group; flat timing (F6), whose req\_ ports into reqresp miss setup
 by 20.8 ps because the request budget is not yet split between the top
-and reqresp. The design as a whole is not signed off. A stronger clock
-gate for the response group (run C4, in the flow from commit 35df0df)
-brings the group in line and the flow's skew to 53.0 ps with setup
-+21.3 ps; it has not been through `make signoff` yet.
+and reqresp. The design as a whole is not signed off.
+
+Since commit 35df0df the flow gives the response group's clock gate an
+ICGx4 (run C4, built and signed off in a second build folder, not yet
+through `make signoff`). On C4's database the top's clock checks pass, and
+the project's skew across the hierarchy is 62.5 ps; the top is then open
+on the route views alone, while flat setup on the req\_ ports comes back
+to -44.9 ps (F7). `signoff/pending` carries the items as they stand for
+the committed flow.
 
 ## Layout of the repository
 
