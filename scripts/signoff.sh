@@ -87,40 +87,67 @@ signoff_level() {
 }
 
 # ----------------------------------------------------------------------------
-# Partitions
+# Partitions, top and sign-off
 # ----------------------------------------------------------------------------
 # The bank takes six threads and reqresp eight, as in the recorded runs,
 # because the results repeat exactly only with the same thread counts.
 # reqresp's three timing ECO rounds run on its routed database before its
-# views are written.
+# views are written. A partition's sign-off starts as soon as its own flow
+# ends, beside the flows still running. The top's timing ECO runs in two
+# rounds, eco1 and then eco (Makefile.top). The top's sign-off reads the
+# partitions' sign-offs, so it starts after them, and only on a top that
+# its flow finished.
+passed() {
+    grep -q passed "$out/$1.result" 2>/dev/null
+}
+
+skipped() {
+    echo "FAILED 0 s ($2)" >"$out/$1.result"
+}
+
 step flow_bank level_flow dtlb_bank bank NUM_CORES=6 place cts route final views &
+bank_flow=$!
 step flow_reqresp level_flow dtlb_reqresp reqresp NUM_CORES=8 \
     place cts route final eco1 eco2 eco3 views &
-wait
+reqresp_flow=$!
 
-# ----------------------------------------------------------------------------
-# Top
-# ----------------------------------------------------------------------------
-# The top's timing ECO runs in two rounds, eco1 and then eco (Makefile.top).
-if grep -q passed "$out/flow_bank.result" && grep -q passed "$out/flow_reqresp.result"; then
+wait "$bank_flow"
+if passed flow_bank; then
+    step signoff_bank signoff_level dtlb_bank &
+else
+    skipped signoff_bank "the bank's flow failed"
+fi
+
+wait "$reqresp_flow"
+if passed flow_reqresp; then
+    step signoff_reqresp signoff_level dtlb_reqresp &
+else
+    skipped signoff_reqresp "reqresp's flow failed"
+fi
+
+if passed flow_bank && passed flow_reqresp; then
     step flow_top level_flow dtlb_top top TOP_CORES=4 place cts route final eco1 eco handoff-views
 else
-    echo "FAILED 0 s (a partition's flow failed)" >"$out/flow_top.result"
+    skipped flow_top "a partition's flow failed"
+fi
+wait
+
+if passed flow_top; then
+    step signoff_top signoff_level dtlb_top &
+else
+    skipped signoff_top "the top's flow failed"
 fi
 
 # ----------------------------------------------------------------------------
-# Sign-off and project checks
+# Project checks
 # ----------------------------------------------------------------------------
-step signoff_bank    signoff_level dtlb_bank &
-step signoff_reqresp signoff_level dtlb_reqresp &
-step signoff_top     signoff_level dtlb_top &
-wait
-
+# They read the flows' databases only, so they run beside the top's sign-off.
 for check in check-cells-bank check-cells-reqresp check-cells-top \
              four-state scan-shift-bank scan-shift-reqresp scan-shift-top \
              flat-timing clock-tree; do
     step "$check" make "$check"
 done
+wait
 
 # ----------------------------------------------------------------------------
 # Summary
