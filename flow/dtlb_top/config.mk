@@ -23,9 +23,14 @@ REQRESP_VIEWS ?= $(REPO_DIR)/build/flow/dtlb_reqresp/results/asap7/dtlb_reqresp/
 # over any M5 obstruction of a macro, to leave room for the fat vias where
 # M6 meets M5, but does not halve it above the top's own obstructions. Over
 # the partitions no via lands, and the halving cut the top's M6 supply from
-# 1.11 to 0.67 million tracks.
+# 1.11 to 0.67 million tracks. The detailed router, which does not halve
+# M6, then works on the abstracts as delivered.
 ROUTE_VIEWS    = $(REPO_DIR)/build/flow/dtlb_top/route_views
 PARTITION_LEFS = $(ROUTE_VIEWS)/dtlb_bank.lef $(ROUTE_VIEWS)/dtlb_reqresp.lef
+# From detailed routing on, the masters carry the abstracts as the
+# partitions deliver them, M5 obstruction included (pre_detail_route.tcl),
+# so that the routed and final databases hold the delivered abstracts.
+export PARTITION_DELIVERED_LEFS = $(BANK_VIEWS)/dtlb_bank.lef $(REQRESP_VIEWS)/dtlb_reqresp.lef
 PARTITION_SLOW_LIBS = $(BANK_VIEWS)/dtlb_bank_slow.lib $(REQRESP_VIEWS)/dtlb_reqresp_slow.lib
 PARTITION_FAST_LIBS = $(BANK_VIEWS)/dtlb_bank_fast.lib $(REQRESP_VIEWS)/dtlb_reqresp_fast.lib
 
@@ -137,6 +142,7 @@ export TOP_REPAIR_TIMING     ?= 1
 export FASTROUTE_TCL          = $(TOP_FLOW_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL   = $(TOP_FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(TOP_FLOW_DIR)/post_global_route.tcl
+export PRE_DETAIL_ROUTE_TCL   = $(TOP_FLOW_DIR)/pre_detail_route.tcl
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose
 
 # Timing is repaired after the tree only, because pre_global_route.tcl
