@@ -20,11 +20,12 @@ specified in the interface specification (doc/interface.rst), and sizes and
 budgets are derived in the design specification (doc/spec.rst).
 
 Coordinates are in um from the lower-left corner of the bounding box, with
-the block in R0. Every figure names the run that made it (runs/README.rst):
-mostly R6 for the bank, R7 for reqresp, T3b and T9 for the top and F3 for
-flat timing across the levels, and older runs where a figure has not been
-measured again. The design is not signed off yet, and section 9 lists the
-open items.
+the block in R0. Every figure names the run that made it (runs/README.rst).
+Release 1.0 rests on run C6, ``make signoff`` from an empty build folder,
+and on F8, flat timing on C6's final databases. Older runs are named where
+a figure has not been measured again. Every level gives SIGNOFF PASS in C6,
+but flat timing across the levels still misses setup on the request ports,
+so the design as a whole is not signed off (section 9).
 
 2 Outline and placement
 =======================
@@ -185,6 +186,12 @@ eco), and ``make reqresp-views`` writes its views from it. Run T9 placed
 and routed the top on the bank's final views of R6 and on reqresp's views
 after the ECO's first round, and its own ECO read the final views of R6 and
 R7.
+In the release run C6 the top was placed, routed and signed off on the
+final views of C6's partitions. Placement and global routing read the
+views without their M5 obstruction (section 7.4 of the design specification
+gives the reason), and from detailed routing on the top carries the
+abstracts as delivered, so its final database names the same LEF as
+``make handoff`` delivers.
 
 3.3 Top views
 -------------
@@ -202,10 +209,10 @@ dtlb_top_slow.lib Timing model at SS (also \_typ and \_fast)
 6_final.gds       Layout with the partitions' GDS merged in
 ================= =============================================================
 
-Note that the abstract LEF is a rectangle that obstructs the whole bounding
-box on every layer, the notch included, and that the resp\_ pins on the
-notch edges lie inside that obstruction. The notch must be cut out of the
-obstruction, or the DEF used, before the tag array is placed. The kit has no
+The abstract LEF obstructs the L on every layer it uses and leaves the
+notch free, because flow/scripts/write_views.tcl cuts each obstruction to
+the die polygon. Its SIZE is still the bounding box, so a placer that reads
+only the SIZE must be given the notch as free space. The kit has no
 layout of the SRAM macro fakeram_32x46, so its eight instances are empty
 cells in the GDS and the macro's layout must be supplied by the chip. The
 clock-tree-path attributes of the top's Liberty view (144.8 to 203.3 ps at
@@ -222,9 +229,9 @@ arrivals of section 5.2.
 The top's port budgets are the specification's, locked in
 signoff/dtlb_top.limits.toml and applied by constraints/dtlb_top.sdc. Every
 delay counts from the mean arrival of its clock at the block's own
-registers (at_mean_arrival), which T3b's sign-off gives as 425.8 ps after
-the core_clk pin at SS and 275.0 ps at FF, and 187.8 ps and 114.1 ps after
-the fabric_clk pin. The chip's clock tree must treat each clock pin as a
+registers (at_mean_arrival). For core_clk this is 359.3 ps after the pin
+at SS and 239.4 ps at FF in run C6, and for fabric_clk 187.8 ps and
+114.1 ps (T3b). The chip's clock tree must treat each clock pin as a
 sink with that insertion. The following table gives the budgets of
 functional mode.
 
@@ -398,25 +405,27 @@ u_reqresp    154.8      183.3    134.6    231.8        146.2 (R4)   399.2 to 433
 ============ ========== ======== ======== ============ ============ ==================
 
 The top's own 750 core_clk registers arrive at 416.8 to 442.2 ps at SS
-(mean 425.8 ps) and 268.3 to 285.4 ps at FF (mean 275.0 ps), T3b. In run
-C3 (``make clock-tree``) they arrive at 367.5 to 466.6 ps at SS (mean
-393.0 ps), the partitions' registers at 361.9 to 409.3 ps, the taps within
-7.5 ps of each other, and the skew over every level is 104.7 ps. The
-following table compares the tree with section 8 of the design
-specification.
+(mean 425.8 ps) and 268.3 to 285.4 ps at FF (mean 275.0 ps), T3b. Since
+then the top's local tree has been balanced and relocated, and its clock
+gates strengthened (runs C2a and C4). In run C6 (``make clock-tree``) the
+top's registers arrive at 344.1 to 397.4 ps at SS (mean 359.3 ps), the
+partitions' registers at 359.0 to 406.4 ps, the partition pins within
+11.8 ps of each other (133.8 to 145.6 ps), and the skew over every level is
+62.3 ps. The following table compares the tree with section 8 of the
+design specification.
 
 ============================= ============= =========================================== =======
 Figure                        Limit         Measured                                    Run
 ============================= ============= =========================================== =======
-Spread of the partition pins  15 ps         8.4 ps at SS (134.7 to 143.1 ps)            F3
-Insertion to any register     595 ps        462.1 ps at a top miss-entry register       F3
-Skew across the hierarchy     100 ps        68.6 ps over 15,951 registers               F3
-Latency below a partition pin 250 +/- 20 ps 243.3 to 245.6 ps (mean)                    F3
+Spread of the partition pins  15 ps         11.8 ps at SS (133.8 to 145.6 ps)           C6
+Insertion to any register     595 ps        438.6 ps at u_reqresp s3_vpn[24]            C6
+Skew across the hierarchy     100 ps        62.3 ps over 15,951 registers               C6
+Latency below a partition pin 250 +/- 20 ps 243.3 to 245.2 ps (mean)                    C6
 ============================= ============= =========================================== =======
 
-F3 is flat on the final databases of T9, R6 and R7. In F2, before the inner
-corner was cleared, bank 2's branch was 37.6 ps behind bank 0's. The
-figures in the text above this table are those of T3b and F2.
+In F2, before the inner corner was cleared, bank 2's branch was 37.6 ps
+behind bank 0's. The first table of this section gives the figures of T3b
+and F2.
 
 5.3 Rebuilding the tree
 -----------------------
@@ -529,17 +538,17 @@ Percentages are of 0.70 V.
 ============ ====== ======================================== ======================================== =====
 Level        Share  VDD drop                                 VSS drop                                 Run
 ============ ====== ======================================== ======================================== =====
-dtlb_top     2.5%   2.19% (15.3 mV) over u_bank2             2.95% (20.7 mV) over u_bank1, fail       T3b
-dtlb_bank    0.5%   0.443% (3.10 mV) at a clock buffer       0.416% (2.91 mV) at a clock buffer       R6
-dtlb_reqresp 0.5%   0.41% (2.85 mV)                          0.41% (2.85 mV)                          R7
+dtlb_top     2.5%   2.16% (15.1 mV) over u_bank3             2.31% (16.2 mV) over u_bank3             C6
+dtlb_bank    0.5%   0.443% (3.10 mV) at a clock buffer       0.416% (2.91 mV) at a clock buffer       C6
+dtlb_reqresp 0.5%   0.407% (2.85 mV) at a clock buffer       0.408% (2.85 mV) at a clock buffer       C6
 ============ ====== ======================================== ======================================== =====
 
-Added up, VDD drops 2.63% and VSS 3.37% at a bank, against the 3% of the
-whole. The worst VSS drop of the top lies over bank 1 at (86.1, 168.2),
-midway between VSS bumps, where the notch leaves VSS fewer bumps than VDD.
-Sign-off gives 52.3 mW for the whole block at the workload's activity
-(C3), of which 51.0 mW is in the partitions and 1.34 mW in the top's own
-logic. A bank takes 9.88 mW and reqresp 11.45 mW (their sign-offs in C1).
+Added up, VDD drops 2.60% and VSS 2.72% at a bank, within the 3% of the
+whole. Both worst points of the top lie over bank 3 near (204.8, 53.6). In
+T3b, before the bumps became a chessboard of 24 a rail, the top's VSS drop
+was 2.95%. Sign-off gives 52.3 mW for the whole block at the workload's
+activity (C6), of which 51.0 mW is in the partitions and 1.32 mW in the
+top's own logic. A bank takes 9.88 mW and reqresp 11.45 mW (their sign-offs in C1).
 In R2, 7.33 mW of a bank's 9.87 mW was in its two SRAMs, each counted with
 1.0 mW added; the SRAM figure is an estimate of 3.5 mW per copy.
 
@@ -626,27 +635,24 @@ fabric_clk edge on.
 9 Open items
 ============
 
-Both partitions are signed off (run C1, kept in run C3), and the top is
-not. Every level has a routed database and a GDS, the partitions from C1
-and the top from C3, and the items in the following table are open.
-signoff/pending holds the current list with its figures and causes.
+Every level gives SIGNOFF PASS in run C6, and every level has a routed
+database and a GDS from that run. Of the project's own checks, flat timing
+across the levels is the one that fails. signoff/pending holds it with its
+figure and cause, and the following table summarizes it.
 
 =========================== ================================================================== ========
 Item                        Figure                                                             Run
 =========================== ================================================================== ========
-Top abstracts               the top is laid out with the partitions' route views, which leave  C3
-                            out the M5 obstruction, and differs from their LEF on M5
-Top port skew               u_maintenance.response_vmid[6] 67.2 ps from the mean of the        C3
-                            core_clk port registers against 53.35 ps
-Skew across the hierarchy   104.7 ps against 100 ps, from the same late response group         C3
-Flat timing                 setup -20.8 ps at SS from the req\_ ports into reqresp; req\_      F6
-                            budget 630.4 against 587 ps; every hold check passes
-Top abstract over the notch dtlb_top.lef obstructs the notch on every layer (section 3.3)      T3b
+Flat timing                 setup -46.9 ps at SS from the req\_ ports into reqresp (TNS        F8
+                            -546.8 ps); req\_ budget 644.4 against 587 ps; refill\_ minimum
+                            29.9 against 30 ps at FF; banks' scan_in up to 638.1 against
+                            600 ps; every hold check and shift mode pass
 =========================== ================================================================== ========
 
-The top's setup (+2.4 ps), hold (+5.3 ps), signal and clock slew, DRC,
-wells, IR drop (VDD 2.16%, VSS 2.31%) and hold-buffer share (7.06%) pass in
-run C3. The response group's clock gate drives a 45 um wire to the root of
-its subtree, and the group arrives about 40 ps after the top's other
-registers. The flat setup miss lies between the top and reqresp, whose
-request budget does not yet take in the top's own port path (section 4.3).
+The request path's 587 ps go to the core alone, while the top's port buffer
+and wire take about 56 ps of it, and the register that the input delay
+refers to, in a bank, is clocked about 63 ps after reqresp's capturing
+registers once derated (section 4.2). Until reqresp closes against a
+request budget that takes in the top's port path, the chip must drive the
+req\_ ports at least 47 ps ahead of their 587 ps budget, which is F8's
+worst slack.

@@ -287,11 +287,13 @@ straps stand every 5.4 um on the rows of the M8 straps and interrupt about
 spacing takes three tracks. The scan and reset wires of banks 2 and 3 add
 12 wires to every cut line that their buses cross.
 
-The router halves M6 above any macro M5 obstruction, for the fat vias of a
-transition layer. Over the partitions no via lands, so the top reads the
-partitions without their M5 obstruction and blocks M5 over them with
-obstructions of its own, open only at their M5 pins, which keeps the full
-M6.
+The global router halves M6 above any macro M5 obstruction, for the fat
+vias of a transition layer. Over the partitions no via lands, so placement
+and global routing read the partitions without their M5 obstruction and
+block M5 over them with the top's own obstructions, open only at their M5
+pins and supply straps, which keeps the full M6. The detailed router does
+not derate M6, and from detailed routing on the partitions carry their
+abstracts as delivered, M5 obstruction included.
 
 The following table gives the tracks needed against the tracks supplied at
 each cut line of the corner.

@@ -59,6 +59,12 @@ C3    dtlb_top       GDS, sign-off   +2.4      0         +5.3      0          0 
 F6    flat, all      final           -20.8     -275      +1.8      \-         \-    \-             c2_top_closure.rst
 C4    dtlb_top       GDS, sign-off   +21.3     0         +2.1      0          0     824            c2_top_closure.rst
 F7    flat, all      final           -44.9     -503      +5.0      \-         \-    \-             c2_top_closure.rst
+C5    dtlb_top       GDS, sign-off   +16.1     0         +5.4      0          0     824            c5_release.rst
+C6    dtlb_bank      GDS, sign-off   +17.9     0         +7.0      0          0     2,818          c5_release.rst
+C6    dtlb_reqresp   GDS, sign-off   +2.2      0         +5.3      0          0     4,604          c5_release.rst
+C6    dtlb_top       GDS, sign-off   +16.1     0         +5.4      0          0     824            c5_release.rst
+F8    flat, all      final           -46.9     -547      +5.4      \-         \-    \-             c5_release.rst
+C7    dtlb_top       ECO, report     +24.8     0         +6.4      0          0     803            c5_release.rst
 ===== ============== =============== ========= ========= ========= ========== ===== ============== =========================
 
 Hold is the worst of SS and FF. In P1 and T1 it is read before clock tree
@@ -115,6 +121,14 @@ C3's final databases. C4 is the top with the stronger clock gate, in a
 second build folder after both ECO rounds, signed off in a folder of its
 own (its slack row gives the flow's report, +21.3 ps at SS). F7 timed every
 level flat on C4's final databases.
+C5 is C4's top with the partitions' delivered abstracts from detailed
+routing on, in a second build folder, signed off in a folder of its own.
+C6 is make signoff from an empty build folder at commit 16633d2, the run
+of release 1.0; its figures are the sign-offs' of each level. F8 timed
+every level flat on C6's final databases. C7 is the top without the
+request ports' buffers, in a third build folder on C1's partitions, read
+in the flow's report after both ECO rounds; its sign-off failed the
+port-buffer rule and was stopped.
 
 A repair stage on the bank's routed database (setup -10.3 ps and two slew
 pins in the flow's timing) was tried in the same session: the detailed

@@ -32,16 +32,16 @@ dtlb_reqresp,wire_length_um,334612
 dtlb_top,bench_cycles,2949
 dtlb_top,bench_lookup_latency_cycles,6
 dtlb_top,bench_translations_per_cycle,6
-dtlb_top,cell_area_um2,843.249
+dtlb_top,cell_area_um2,823.741
 dtlb_top,core_area_um2,53416.5
 dtlb_top,die_area_um2,54419.6
 dtlb_top,excepted_endpoints,892
 dtlb_top,exceptions,10
-dtlb_top,hold_slack_ns,0.00527
+dtlb_top,hold_slack_ns,0.005447
 dtlb_top,max_delays_ns,11.067
 dtlb_top,period_ns,1.067
-dtlb_top,power_mw,52.3029
-dtlb_top,setup_slack_ns,0.002438
+dtlb_top,power_mw,52.2822
+dtlb_top,setup_slack_ns,0.016056
 dtlb_top,synth_cells,3898
 dtlb_top,timed_endpoints,8396
-dtlb_top,wire_length_um,205913
+dtlb_top,wire_length_um,205487

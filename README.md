@@ -11,94 +11,84 @@ two-level hierarchy: dtlb_top with its own logic, four copies of the
 hardened bank partition dtlb_bank (two 32x46 SRAMs each) and one hardened
 request/response partition dtlb_reqresp.
 
-![dtlb_top routed](runs/pictures/dtlb_top_route_c3.png)
+![dtlb_top routed](runs/pictures/dtlb_top_route_c6.png)
 
-The picture shows the routed top of run C3 after its ECO: the four banks
-(blue) and reqresp (green) around the inner corner of the L, the top's own
-cells (orange) and the core_clk H-tree (purple and pink) from the port on
-the south edge to the five partition taps. The notch for the neighbouring
-tag array is the empty quarter at the top right.
+The picture shows the routed top of run C6 after its timing ECO: the four
+banks (blue) and reqresp (green) around the inner corner of the L, the
+top's own cells (orange) and the core_clk H-tree (purple and pink) from the
+port on the south edge to the five partition taps. The notch for the
+neighbouring tag array is the empty quarter at the top right.
 
-**Release: none yet.** Release 1.0 waits for `make signoff` from an empty
-build folder with every level judged (runs/c2_top_closure.rst, section 7,
-gives the `signoff run --release` of each level at this commit's figures).
+**Release: none yet.** Release 1.0 follows from run C6 (commit 16633d2,
+runs/c5_release.rst) once each level's `signoff run --release` has ended.
+In C6 dtlb_bank, dtlb_reqresp and dtlb_top each give SIGNOFF PASS. The
+design as a whole is **not signed off**, because the project's flat timing
+across the levels misses setup by 46.9 ps on the request ports into
+reqresp (run F8). Every other project check passes.
 
-**Status: both partitions are signed off; the top is not.** Run C3
-(runs/c2_top_closure.rst) is `make signoff` at commit 18e8a42. It kept both
-partitions from run C1 (runs/c1_clean_build.rst), which rebuilt every level
-from an empty build folder, because their inputs have not changed since,
-and rebuilt the top. The bank gives SIGNOFF PASS (setup +17.9 ps, hold
-+7.0 ps) and reqresp SIGNOFF PASS (setup +2.2 ps, hold +5.3 ps). The top
-routes with no overflow and no router violation, and after its two ECO
-rounds its sign-off passes 27 checks, setup (+2.4 ps), hold (+5.3 ps),
-slew, clock slew at TT, DRC, wells and IR drop among them. It ends on
-SIGNOFF OPEN with two items on the pending list: the partitions' route
-views that the top is laid out with differ from their LEF on M5, and one
-register of the response group is 67.2 ps from the mean of the port
-registers against 53.35 ps. The project's clock-tree check reads skew
-104.7 ps against 100 ps from the same late group, and flat timing misses
-setup by 20.8 ps on the req\_ ports into reqresp and passes hold
-everywhere (run F6). The RTL is frozen (doc/spec.rst, section 11).
+Run C6 is `make signoff` on an empty build folder at commit 16633d2. It
+rebuilt every level from the checkout in 4 hours 20 minutes on 15 cores
+and signed off each one. The bank gives setup +17.9 ps and hold +7.0 ps,
+reqresp setup +2.2 ps and hold +5.3 ps after its three ECO rounds, and the
+top setup +16.1 ps and hold +5.4 ps after its two ECO rounds, with the
+partitions' delivered abstracts in its final database. The RTL is frozen
+(doc/spec.rst, section 11).
 
 ## Targets and results
 
 The following table compares the specification's targets with the measured
-results. Each figure names the run that made it (runs/README.rst). Figures
-of C1, C3 and F6 rest on extracted parasitics, and the top's sign-off on the
-partitions' final views. The SRAM figures rest on its typical-only view and
-are estimates.
+results of the release run. Each figure names the run that made it
+(runs/README.rst). Figures of C6 and F8 rest on extracted parasitics, and
+the top's sign-off on the partitions' final views. The SRAM figures rest on
+its typical-only view and are estimates.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| core_clk period at SS | 1,067 ps | bank +17.9 ps in sign-off (signed off); reqresp +2.2 ps in sign-off after its third ECO round (signed off); top +2.4 ps in sign-off after its two ECO rounds; flat -20.8 ps, from req\_ ports into reqresp (F6) | C1, C3, F6 |
-| Flat timing, SS and FF, both modes | clean | func SS setup -20.8 ps (req\_ ports into reqresp); every hold check passes (func FF +1.8 ps, shift FF +5.4 ps); shift setup passes | F6 |
-| Lookup latency | at most 6 cycles | 6 cycles (bench, workload run) | C1 |
-| Throughput, conflict-free | 6 translations per cycle | 6.0 (bench, workload run) | C1 |
-| Mutants caught | 85% of the all-modules draw | top 30 of 30 (control draw 19 of 20), bank 30 of 30 (control draw 20 of 20), reqresp 30 of 30 | B3, C1 |
-| Coverage | 90% of lines and branches | 100% at every level | C1 |
-| Bank cells (estimate) | about 21,000 | 14,648 synthesized, 16,197 routed (ENTRIES 32) | C1 |
-| reqresp cells (estimate) | about 19,000 | 26,160 synthesized, 31,700 final | C1 |
-| Top's own cells (estimate) | about 9,000 | 3,898 synthesized, 6,040 final | C3 |
-| Start utilization | bank 54%, reqresp 50% | 55.3%, 54.1% placed | C1 |
-| SLVT share | at most 28% of cells | bank 17.9%, reqresp 16.9% (C1), top 7.8% (C3), final databases | C1, C3 |
-| Hold buffers | under 8% of cell area | bank 1.58%, reqresp 3.49% (reqresp pads its request inputs), top 7.06% after its ECO (final databases) | C1, C3 |
-| H-tree tap spread | at most 15 ps at SS | 7.5 ps flat on the final databases | C3 |
-| Insertion | at most 595 ps | 499.2 ps | C3 |
-| Skew across the hierarchy | at most 100 ps | 104.7 ps (missed; 53.2 ps in C1, when 66 clock pins were over the slew limit at TT) | C3 |
-| Static IR drop | 2.5% top, 0.5% per partition | top VDD 2.16%, VSS 2.31% (C3); bank 0.443% VDD, 0.416% VSS; reqresp 0.41% VDD and VSS (C1) | C1, C3 |
-| Power, workload run at TT | reported | top 52.3 mW with the partitions (C3), bank 9.88 mW each (SRAMs at the 3.5 mW estimate), reqresp 11.45 mW (C1) | C1, C3 |
+| core_clk period at SS | 1,067 ps | bank +17.9 ps, reqresp +2.2 ps, top +16.1 ps in sign-off (each signed off); flat -46.9 ps from req\_ ports into reqresp | C6, F8 |
+| Flat timing, SS and FF, both modes | clean | func SS setup -46.9 ps (req\_ ports into reqresp); every hold check passes (func FF +5.4 ps, shift FF +5.9 ps); shift setup passes | F8 |
+| Lookup latency | at most 6 cycles | 6 cycles (bench, workload run) | C6 |
+| Throughput, conflict-free | 6 translations per cycle | 6.0 (bench, workload run) | C6 |
+| Mutants caught | 85% of the all-modules draw | 30 of 30 at every level (control draws: partitions 20 of 20, top 19 of 20) | C6 |
+| Coverage | 90% of lines and branches | 100% at every level | C6 |
+| Bank cells (estimate) | about 21,000 | 14,648 synthesized, 16,197 routed (ENTRIES 32) | C6 |
+| reqresp cells (estimate) | about 19,000 | 26,160 synthesized, 31,700 final | C6 |
+| Top's own cells (estimate) | about 9,000 | 3,898 synthesized, 5,739 final | C6 |
+| Start utilization | bank 54%, reqresp 50% | 55.3%, 54.1% placed | C6 |
+| SLVT share | at most 28% of cells | bank 17.9%, reqresp 16.9%, top 7.06% (final databases) | C6 |
+| Hold buffers | under 8% of cell area | bank 1.58%, reqresp 3.49% (reqresp pads its request inputs), top 5.13% after its ECO (final databases) | C6 |
+| H-tree tap spread | at most 15 ps at SS | 11.8 ps flat on the final databases | C6 |
+| Insertion | at most 595 ps | 438.6 ps | C6 |
+| Skew across the hierarchy | at most 100 ps | 62.3 ps over 15,951 registers | C6 |
+| Static IR drop | 2.5% top, 0.5% per partition | top VDD 2.16%, VSS 2.31%; bank 0.443% VDD, 0.416% VSS; reqresp 0.407% VDD, 0.408% VSS | C6 |
+| Power, workload run at TT | reported | top 52.3 mW with the partitions, bank 9.88 mW each (SRAMs at the 3.5 mW estimate), reqresp 11.45 mW | C6 |
 
 ## Closed and open
 
 Closed: the specification, interface and review table; both protocol
 models; the reference model and the bench, whose twelve runs pass on RTL
-and on the synthesized and final netlists of every level in run C1;
-coverage and mutants, which run in CI; the RTL of every level, frozen
-again after the replay-buffer change; constraints of both modes at every
-level; the H-tree script; the project's own checks (flat timing,
-clock-tree measurements, scan shift through every chain, four-state reset
-simulation, cell shares and utilization), each seen failing on its case in
-tests/cases; `make signoff`, which rebuilt every level from an empty build
-folder in run C1 and resumes at its first unfinished stage; the sign-off
-of the bank and of reqresp (SIGNOFF PASS in C1, kept in C3); the top's
-setup, hold, slew, clock slew, DRC, wells, IR drop and hold-buffer share
-(C3); tap spread and insertion.
+and on the synthesized and final netlists of every level; coverage and
+mutants, which run in CI; the RTL of every level; constraints of both
+modes at every level; the H-tree script; the project's own checks (flat
+timing, clock-tree measurements, scan shift through every chain,
+four-state reset simulation, cell shares and utilization), each seen
+failing on its case in tests/cases; `make signoff`, which rebuilt every
+level from an empty build folder in run C6; the sign-off of every level
+(SIGNOFF PASS in C6); tap spread, insertion and skew
+across the hierarchy; the hand-off views (`make handoff`, checked by
+`make handoff-check`) and the integration notes (doc/integration.rst).
 
-Open, each with its figure and cause in `signoff/pending`: the top's
-sign-off, open on the partitions' route views (M5 obstruction) and on the
-port skew of one response register (67.2 ps against 53.35 ps); the
-project's clock-tree skew (104.7 ps against 100 ps) from the same late
-response group; flat timing (F6), whose req\_ ports into reqresp miss setup
-by 20.8 ps because the request budget is not yet split between the top
-and reqresp. The design as a whole is not signed off.
-
-Since commit 35df0df the flow gives the response group's clock gate an
-ICGx4 (run C4, built and signed off in a second build folder, not yet
-through `make signoff`). On C4's database the top's clock checks pass, and
-the project's skew across the hierarchy is 62.5 ps; the top is then open
-on the route views alone, while flat setup on the req\_ ports comes back
-to -44.9 ps (F7). `signoff/pending` carries the items as they stand for
-the committed flow.
+Open, with its figure and cause in `signoff/pending`: flat timing (F8),
+whose req\_ ports into reqresp miss setup by 46.9 ps. The budgets give the
+whole request path to the core (587 ps) and to reqresp, while the top's
+port buffer and wire take about 56 ps of it, reqresp pads hold on the same
+inputs, and the register that the input delay refers to, in a bank, is
+clocked about 63 ps after reqresp's capturing registers once derated. The
+attempts are listed in `signoff/pending`. The last, run C7, took out the
+request ports' buffers and reached -12.4 ps, but the top's sign-off does
+not allow a port that meets logic without a buffer, so it was not taken
+into the flow. What remains lies in reqresp's request stage, which must
+close against a budget that takes in the top's port path. The design as a
+whole is not signed off.
 
 ## Layout of the repository
 
@@ -136,4 +126,4 @@ package rumur.
 | `make flat-timing`, `make clock-tree` | Flat timing of every mode and corner, and the H-tree and skew measurements, on the final databases |
 | `make handoff`, `make handoff-check` | Every level's hand-off views from its final database (abstract LEF, Liberty and SPEF at SS and FF, netlist, SDC of both modes, GDS) with a manifest in build/handoff. The check times the delivered netlists, SPEF and SDC flat and fails where a worst slack differs from flat timing on the flow's own files by more than 1 ps |
 | `make model` | Both protocol models with rumur (outside CI) |
-| `make signoff` (or `make`) | Every level from the checkout to GDS, then sign-off of every level and the project's checks (about 4 hours on 15 cores). Each flow stage that ends stamps the content key of its level's inputs (scripts/stage_key.sh) in build/stamps, and a later run keeps every stage whose stamp matches, so a build that was stopped resumes at its first unfinished stage |
+| `make signoff` (or `make`) | Every level from the checkout to GDS, then sign-off of every level and the project's checks (4 hours 20 minutes on 15 cores in run C6). Each partition's sign-off starts when its own flow ends, and the project's checks run beside the top's sign-off. Each flow stage that ends stamps the content key of its level's inputs (scripts/stage_key.sh) in build/stamps, and a later run keeps every stage whose stamp matches, so a build that was stopped resumes at its first unfinished stage |
