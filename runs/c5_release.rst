@@ -119,7 +119,7 @@ reqresp, routing            77        global route with its repair, detailed rou
 reqresp, final report       4
 reqresp, ECO rounds 1 to 3  84        28, 28 and 24 minutes
 reqresp, views              1
-Top, synthesis to views     35        03:52 to 04:28, four threads; detailed route 12 minutes
+Top, synthesis to views     35        03:52 to 04:28, four threads; routing 12 minutes
 reqresp sign-off            50        beside the top's flow; constraint audit 50 minutes
 Top sign-off                34        DRC 34 minutes
 Project checks              16        beside the top's sign-off
@@ -324,12 +324,16 @@ reports the lock check as not applicable, because the lock that it
 compares against could not be found from the clone at that time. Every
 later run, the bank's release run among them, checked it.
 
-The bank's release run gives SIGNOFF PASS:
+Every level gives SIGNOFF PASS under the release bars:
 
 .. code-block:: text
 
-   PASS  lock         2 of 2 items passed, 0 s
    SIGNOFF PASS dtlb_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS dtlb_reqresp: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dtlb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The release runs of reqresp and the top were still running when this
-section was written.
+Release 1.0 is made from these runs. Its README names commit 16633d2, the
+commit that C6 built, and the verdict at every level. The design as a
+whole is not signed off, because the project's flat timing check fails
+(F8), and the README says so.

@@ -19,12 +19,12 @@ top's own cells (orange) and the core_clk H-tree (purple and pink) from the
 port on the south edge to the five partition taps. The notch for the
 neighbouring tag array is the empty quarter at the top right.
 
-**Release: none yet.** Release 1.0 follows from run C6 (commit 16633d2,
-runs/c5_release.rst) once each level's `signoff run --release` has ended.
-In C6 dtlb_bank, dtlb_reqresp and dtlb_top each give SIGNOFF PASS. The
-design as a whole is **not signed off**, because the project's flat timing
-across the levels misses setup by 46.9 ps on the request ports into
-reqresp (run F8). Every other project check passes.
+**Release 1.0**, from commit 16633d2 and run C6 (runs/c5_release.rst):
+dtlb_bank SIGNOFF PASS, dtlb_reqresp SIGNOFF PASS, dtlb_top SIGNOFF PASS,
+each also under `signoff run --release`. The design as a whole is **not
+signed off**, because the project's flat timing across the levels misses
+setup by 46.9 ps on the request ports into reqresp (run F8). Every other
+project check passes.
 
 Run C6 is `make signoff` on an empty build folder at commit 16633d2. It
 rebuilt every level from the checkout in 4 hours 20 minutes on 15 cores
@@ -73,7 +73,7 @@ timing, clock-tree measurements, scan shift through every chain,
 four-state reset simulation, cell shares and utilization), each seen
 failing on its case in tests/cases; `make signoff`, which rebuilt every
 level from an empty build folder in run C6; the sign-off of every level
-(SIGNOFF PASS in C6); tap spread, insertion and skew
+(SIGNOFF PASS in C6 and under `--release`); tap spread, insertion and skew
 across the hierarchy; the hand-off views (`make handoff`, checked by
 `make handoff-check`) and the integration notes (doc/integration.rst).
 
