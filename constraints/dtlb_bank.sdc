@@ -70,8 +70,11 @@ set_output_delay {*}$outside -min 0   [get_ports entry_*]
 # ----------------------------------------------------------------------------
 # core_rst_n comes from the top's reset synchronizer and is registered on
 # arrival. The scan ports join the top's scan ports and the other levels'
-# chains. Both take the budgets of the top's own buses.
-set_input_delay  {*}$outside -max 600 [get_ports {core_rst_n scan_en scan_in*}]
+# chains. Both take the budgets of the top's own buses, except that scan_in
+# gets the longer transport from anywhere in the top logic to the far bank
+# (doc/spec.rst section 10.2).
+set_input_delay  {*}$outside -max 600 [get_ports {core_rst_n scan_en}]
+set_input_delay  {*}$outside -max 700 [get_ports scan_in*]
 set_input_delay  {*}$outside -min 30  [get_ports {core_rst_n scan_en}]
 # The top's scan wiring reaches bank 2's scan_in 4 ps after the bank's mean
 # register arrival at FF (run F2), so hold is padded here from 0 ps, as in

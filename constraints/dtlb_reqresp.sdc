@@ -37,25 +37,18 @@ set outside [at_mean_arrival core_clk]
 # ----------------------------------------------------------------------------
 # Requests from the load-store unit
 # ----------------------------------------------------------------------------
-# The request maximum stays at the top's 587 ps. req_ and resp_ run
-# straight between this partition and the top's ports beside it, and the
-# top adds its port buffer and wire before this pin. Flat timing measured up
-# to 627.5 ps here (run F3), so the maximum should be about 630 ps, but the
-# same-page compare from req_ to S0 has only a few ps of room. The ECO round
-# that repaired it to 650 ps (run R8a) resized 1,203 cells, whose 437 nets
-# the router had not legalized after seven iterations. That miss remains
-# open. The top's sign-off counts its port budgets from its registers' mean
-# arrival, which run T9 clocked 36 ps after this level's. The top's local
-# tree now aims at this level's arrival (run T10), so that both views agree.
+# The maximum is the top's 587 ps plus the top's port buffer and wire in
+# front of this pin, which flat timing measured at up to 57.4 ps (run F8).
+# The 5.6 ps left over cover a rebuilt top. The path to S0 holds only
+# buffers and hold padding (doc/spec.rst section 10.2).
 #
 # The minimum is the top's 0 ps less what the top adds on the way. The top's
 # capture clock runs through the H-tree (135 ps at SS, late-derated 5%)
 # before this pin, which this level's clock does not see, and the top keeps
 # plain wires on these ports. Hold is padded here, at the S0 registers that
-# capture the request, and not in the top. Run T3b needed 30 to 50 ps per
-# bit at the top, which -30 ps here with the 10 ps hold margin covers.
-set_input_delay  {*}$outside -max 587 [get_ports {req_valid* req_va* req_asid* req_vmid* req_user*}]
-set_input_delay  {*}$outside -min -30 [get_ports {req_valid* req_va* req_asid* req_vmid* req_user*}]
+# capture the request, and not in the top.
+set_input_delay  {*}$outside -max 650 [get_ports {req_valid* req_vpn* req_asid* req_vmid* req_user*}]
+set_input_delay  {*}$outside -min -30 [get_ports {req_valid* req_vpn* req_asid* req_vmid* req_user*}]
 set_output_delay {*}$outside -max 587 [get_ports req_ready*]
 set_output_delay {*}$outside -min 0   [get_ports req_ready*]
 
@@ -91,7 +84,11 @@ set_input_delay {*}$outside -min 30  [get_ports result_*]
 set_output_delay {*}$outside -max 500 [get_ports {miss_valid* miss_vpn* miss_asid* miss_vmid*}]
 set_output_delay {*}$outside -min 0   [get_ports {miss_valid* miss_vpn* miss_asid* miss_vmid*}]
 set_input_delay  {*}$outside -max 500 [get_ports {miss_credit* refill_*}]
-set_input_delay  {*}$outside -min 30  [get_ports {miss_credit* refill_*}]
+set_input_delay  {*}$outside -min 30  [get_ports miss_credit*]
+# The refill bus flops are clocked on the top's local tree, whose earliest
+# branch reached these pins 29.9 ps after this level's mean clock at FF
+# (run F8), so hold is padded here from 20 ps
+set_input_delay  {*}$outside -min 20  [get_ports refill_*]
 # The reservations come from the top's maintenance registers, clocked 36 ps
 # after this level's, across the top (605.9 ps in run F3)
 set_input_delay  {*}$outside -max 650 [get_ports {reserve_valid* reserve_op* reserve_bank*}]

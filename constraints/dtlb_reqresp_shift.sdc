@@ -46,8 +46,8 @@ set_output_delay {*}$outside -min 0    [get_ports scan_out*]
 # Straight to the top's ports like the scan chains. The request minimum is
 # the functional one, so that hold is padded at the S0 registers for both
 # modes.
-set_input_delay  {*}$outside -max 4500 [get_ports {req_valid* req_va* req_asid* req_vmid* req_user*}]
-set_input_delay  {*}$outside -min -30  [get_ports {req_valid* req_va* req_asid* req_vmid* req_user*}]
+set_input_delay  {*}$outside -max 4500 [get_ports {req_valid* req_vpn* req_asid* req_vmid* req_user*}]
+set_input_delay  {*}$outside -min -30  [get_ports {req_valid* req_vpn* req_asid* req_vmid* req_user*}]
 set_output_delay {*}$outside -max 4500 [get_ports req_ready*]
 set_output_delay {*}$outside -min 0    [get_ports req_ready*]
 set_output_delay {*}$outside -max 4500 [get_ports resp_*]
@@ -73,4 +73,5 @@ set_input_delay  {*}$outside -min 10   [get_ports result_*]
 set_output_delay {*}$outside -max 5234 [get_ports {miss_valid* miss_vpn* miss_asid* miss_vmid* reserve_ack* reserve_dropped*}]
 set_output_delay {*}$outside -min 0    [get_ports {miss_valid* miss_vpn* miss_asid* miss_vmid* reserve_ack* reserve_dropped*}]
 set_input_delay  {*}$outside -max 5234 [get_ports {miss_credit* refill_* reserve_valid* reserve_op* reserve_bank* core_rst_n}]
-set_input_delay  {*}$outside -min 30   [get_ports {miss_credit* refill_* reserve_valid* reserve_op* reserve_bank* core_rst_n}]
+set_input_delay  {*}$outside -min 30   [get_ports {miss_credit* reserve_valid* reserve_op* reserve_bank* core_rst_n}]
+set_input_delay  {*}$outside -min 20   [get_ports refill_*]

@@ -71,7 +71,9 @@ req_vmid       in    48     Virtual machine ID, 8 bits per port
 req_user       in    6      1 for a user-mode access, 0 for supervisor
 ============== ===== ====== ===============================================
 
-Only the virtual page number VPN = VA[47:12] is used. VA[11:0] is not read.
+Only the virtual page number VPN = VA[47:12] is used. VA[11:0] of each
+port (72 inputs) ends at the port, with no load and no timing, and must
+still be driven to a valid level.
 Ports 0 to 3 are loads and ports 4 and 5 are stores. req_ready[p] does not
 depend on req_valid in the same cycle. A request may be withdrawn or changed
 while req_ready[p] is low.

@@ -73,8 +73,8 @@ following table lists the units.
 ======== ======================== ========================================================
 Level    Unit                     Function
 ======== ======================== ========================================================
-reqresp  dtlb_request_stage       S0 registers, same-page flags of the incoming requests
-reqresp  dtlb_bank_arbiter        Candidates, merge, two slots per bank, markers
+reqresp  dtlb_request_stage       S0 registers of the request ports
+reqresp  dtlb_bank_arbiter        Same-page compare, merge, two slots per bank, markers
 reqresp  dtlb_replay_buffer       Two entries per port, registered req_ready
 reqresp  dtlb_response_crossbar   Eight bank slots to six ports, permission check
 reqresp  dtlb_miss_queue          Miss stage, eight entries, drop rules, credits, refill decision
@@ -378,6 +378,32 @@ The banks' SRAM clock pins would give the bank a longer tree than reqresp,
 so both partition types build to the same target latency and reqresp is
 padded to it.
 
+The tolerance applies to the mean arrival of a partition's registers, from
+which every partition budget counts (section 10.2). The following table gives
+the insertion below the partition pin that the clock tree check measured at
+SS with extracted parasitics in run C6.
+
+========== ========== ============= ===================
+Partition  Registers  Mean          Range
+========== ========== ============= ===================
+dtlb_bank  2,716      243.3 ps      225.1 to 257.8 ps
+reqresp    4,337      245.2 ps      223.0 to 265.2 ps
+========== ========== ============= ===================
+
+Both means lie within 2 ps of each other and inside 250 ps +/- 20 ps. Single
+registers spread about 21 ps either side of the mean, and reqresp's earliest
+lie 7 ps outside the tolerance. A path between the levels sees the spread of
+its two registers on top of its budget. Each partition's own sign-off times
+its registers on its real tree against budgets counted from its mean, so the
+spread on reqresp's side of the req\_, resp\_, lookup\_ and result\_ paths is
+covered there. The spread on the far side, and the derate on the part of the
+tree that the two registers do not share, are seen only by flat timing. In
+run F8 they cost the request path 63 ps, because the bank 0 register from
+which the request budget is counted was clocked 25 ps (nominal) after the
+capturing S0 register. Every lookup\_ and result\_ pin arrives at least
+209 ps inside its budget in F8, so the spread costs those paths nothing. On the request path the S0 stage now holds only
+registers, so the loss is covered by the cycle (section 10.2).
+
 9 Power
 =======
 
@@ -443,14 +469,32 @@ extracted parasitics confirms them at SS and FF in both modes.
 
 reqresp's req\_ and resp\_ pins face the top's ports across a short run of
 the top's wiring, with the top's port buffers on it. Their maxima are the
-top's port budgets plus that run, as flat timing measured it in run F3.
-That gives 500 ps for resp\_ (373 ps, and up to 103 ps) and about 630 ps
-for req\_ (587 ps, and up to 40 ps). The req\_ budget of reqresp has not
-been raised to that value and stays at 587 ps, as the integration notes
-describe. reserve\_ and scan_in come from the top's registers across the
-top and get 650 ps. This needs the top's registers to be clocked with the
+top's port budgets plus that run, as flat timing measures it. For resp\_
+this gives 500 ps (373 ps, and up to 103 ps in run F3). For req\_ the
+request reaches reqresp's pin at up to 644.4 ps at SS (run F8), which is the
+top's 587 ps, its port buffer (45.2 ps on the worst bit) and its wire
+(11.2 ps). reqresp's req\_ maximum is therefore 650 ps, which leaves 5.6 ps
+for a rebuilt top. S0 holds only the request registers, so the path from a
+req\_ pin to its S0 flop is an input buffer and hold padding and needs far
+less than the 385 ps that remain of the cycle. The hold padding for the
+-30 ps minimum therefore sits on each S0 flop's own input, and no net that
+it delays feeds other logic.
+
+reserve\_ and reqresp's scan_in come from the top's registers across the top
+and get 650 ps. This needs the top's registers to be clocked with the
 partitions' registers, because the top counts its port budgets from their
-mean arrival (section 8).
+mean arrival (section 8). The refill bus flops hang on the top's local tree,
+whose earliest branch reaches reqresp's refill\_ pins 29.9 ps after
+reqresp's mean clock at FF (run F8). reqresp's refill\_ minimum is
+therefore 20 ps, and its own hold repair covers the remaining 10 ps.
+
+The banks' scan_in pins are fed by the last register of one of the top's
+chains. The top stitches its chains by location, so that register can lie
+anywhere in the top logic south of reqresp. From there to the far bank's pin
+the wire runs up to about 220 um, against the 170 um of the lookup\_ buses,
+so the transport share grows from 400 ps to about 500 ps, and the banks'
+scan_in maximum in func is 700 ps. Flat timing measured up to 638.1 ps
+(bank 3, run F8). In shift the same pins have 4,500 ps (section 10.3).
 
 10.3 Shift budgets
 ------------------
@@ -525,8 +569,23 @@ and saw the gated flops about 20 ps late. The entries are now clocked every
 cycle, like the occupancy flops. They gain little from gating, because the
 gates opened on every cycle with a request in S0. The behaviour at the ports
 is unchanged, so the interface, the protocol models and the testbench stay
-as they are. The RTL is frozen again at that commit, and later changes to
-rtl/ are made as ECOs on the frozen design's database.
+as they are. The RTL was frozen again at that commit.
+
+It was opened a third time for the request stage, because flat timing across
+the levels failed on the request ports (run F8, -46.9 ps on req_vmid[11]).
+The request stage used to compare the six incoming requests with each other
+on the way into S0, so a 60-bit equality tree sat behind the top's port
+buffer and wire (56 ps), reqresp's hold padding (51 ps) and a high-fanout
+input buffer (61 ps), within the 448 ps that the request budget left. S0 now
+holds only the request registers, as in section 2. The pairs of S0 requests
+are compared in S1 from the S0 flops, beside the existing compares of replay
+heads with S0 requests, which have the same depth and run in parallel, so
+S1 gains no logic depth. The page offset VA[11:0] is no longer carried to
+reqresp, whose request port is now req_vpn (VA[47:12] of each port), because
+nothing in reqresp read it. Latency, throughput and the behaviour at the
+ports are unchanged, so the interface, the protocol models and the testbench
+stay as they are. The RTL is frozen again at that commit, and later changes
+to rtl/ are made as ECOs on the frozen design's database.
 
 11.1 Cell counts
 ----------------

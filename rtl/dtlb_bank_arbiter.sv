@@ -8,7 +8,6 @@ module dtlb_bank_arbiter (
     input  logic [5:0][15:0]      s0_asid,
     input  logic [5:0][7:0]       s0_vmid,
     input  logic [5:0]            s0_user,
-    input  logic [5:0][5:0]       s0_same_page,
 
     input  logic [5:0]            pending,
     input  logic [5:0][35:0]      head_vpn,
@@ -67,30 +66,31 @@ module dtlb_bank_arbiter (
     // ------------------------------------------------------------------------
 
     // A group is led by its lowest port and carries the replay flag of any
-    // member. Pairs that involve a replay head are compared straight from
-    // the flops and S0 pairs come precompared, so the candidate mux stays
-    // off this path.
+    // member. Every pair is compared straight from the S0 and replay head
+    // flops, in parallel, and the pending flags pick the comparison, so the
+    // candidate mux stays off this path.
     always_comb begin
         for (int p = 0; p < 6; p++) begin
-            logic [5:0] precompared;
-            precompared  = s0_same_page[p];
             same_page[p] = '0;
             for (int q = 0; q < 6; q++) begin
                 logic heads_equal;
                 logic head_s0_equal;
                 logic s0_head_equal;
+                logic s0_equal;
                 heads_equal   = (head_vpn[p] == head_vpn[q]) & (head_asid[p] == head_asid[q])
                               & (head_vmid[p] == head_vmid[q]);
                 head_s0_equal = (head_vpn[p] == s0_vpn[q]) & (head_asid[p] == s0_asid[q])
                               & (head_vmid[p] == s0_vmid[q]);
                 s0_head_equal = (s0_vpn[p] == head_vpn[q]) & (s0_asid[p] == head_asid[q])
                               & (s0_vmid[p] == head_vmid[q]);
+                s0_equal      = (s0_vpn[p] == s0_vpn[q]) & (s0_asid[p] == s0_asid[q])
+                              & (s0_vmid[p] == s0_vmid[q]);
                 if (q > p) begin
                     case ({pending[p], pending[q]})
                         2'b11:   same_page[p][q] = candidate[q] & heads_equal;
                         2'b10:   same_page[p][q] = candidate[q] & head_s0_equal;
                         2'b01:   same_page[p][q] = candidate[q] & s0_head_equal;
-                        default: same_page[p][q] = candidate[q] & precompared[q];
+                        default: same_page[p][q] = candidate[q] & s0_equal;
                     endcase
                 end
             end

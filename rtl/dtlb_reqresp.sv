@@ -8,7 +8,7 @@ module dtlb_reqresp (
 
     input  logic [5:0]            req_valid,
     output logic [5:0]            req_ready,
-    input  logic [287:0]          req_va,
+    input  logic [215:0]          req_vpn,
     input  logic [95:0]           req_asid,
     input  logic [47:0]           req_vmid,
     input  logic [5:0]            req_user,
@@ -61,7 +61,6 @@ module dtlb_reqresp (
     logic [5:0][15:0]             s0_asid;
     logic [5:0][7:0]              s0_vmid;
     logic [5:0]                   s0_user;
-    logic [5:0][5:0]              s0_same_page;
 
     logic [5:0]                   pending;
     logic [5:0][35:0]             head_vpn;
@@ -120,7 +119,7 @@ module dtlb_reqresp (
         .reset_n      (reset_n),
         .req_valid    (req_valid),
         .req_ready    (req_ready),
-        .req_va       (req_va),
+        .req_vpn      (req_vpn),
         .req_asid     (req_asid),
         .req_vmid     (req_vmid),
         .req_user     (req_user),
@@ -128,8 +127,7 @@ module dtlb_reqresp (
         .s0_vpn       (s0_vpn),
         .s0_asid      (s0_asid),
         .s0_vmid      (s0_vmid),
-        .s0_user      (s0_user),
-        .s0_same_page (s0_same_page)
+        .s0_user      (s0_user)
     );
 
     dtlb_replay_buffer u_replay_buffer (
@@ -155,7 +153,6 @@ module dtlb_reqresp (
         .s0_asid      (s0_asid),
         .s0_vmid      (s0_vmid),
         .s0_user      (s0_user),
-        .s0_same_page (s0_same_page),
         .pending      (pending),
         .head_vpn     (head_vpn),
         .head_asid    (head_asid),

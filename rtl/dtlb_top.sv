@@ -18,7 +18,10 @@ module dtlb_top (
     // Requests
     input  logic [5:0]   req_valid,
     output logic [5:0]   req_ready,
+    // VA[11:0] of every port is the page offset and ends here
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [287:0] req_va,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  logic [95:0]  req_asid,
     input  logic [47:0]  req_vmid,
     input  logic [5:0]   req_user,
@@ -195,12 +198,19 @@ module dtlb_top (
     // Request and response partition
     // ------------------------------------------------------------------------
 
+    logic [215:0] req_vpn;
+
+    always_comb begin
+        for (int p = 0; p < 6; p++)
+            req_vpn[36*p +: 36] = req_va[48*p+12 +: 36];
+    end
+
     dtlb_reqresp u_reqresp (
         .core_clk        (core_clk),
         .core_rst_n      (partition_rst_n),
         .req_valid       (req_valid),
         .req_ready       (req_ready),
-        .req_va          (req_va),
+        .req_vpn         (req_vpn),
         .req_asid        (req_asid),
         .req_vmid        (req_vmid),
         .req_user        (req_user),

@@ -61,10 +61,12 @@ input_ns  = [0.030, 0.600]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10.0
 
+# The top's chain registers lie anywhere in its own logic, up to about
+# 220 um from the far bank (doc/spec.rst section 10.2)
 [[timing.port]]
 name      = ["scan_in*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.600]
+input_ns  = [0.0, 0.700]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10.0
 

@@ -37,14 +37,6 @@ stage  = "layout"
 reason = "scan flops and chains are stitched after placement"
 
 # ----------------------------------------------------------------------------
-# Structure
-# ----------------------------------------------------------------------------
-[[allow]]
-what   = "unread_input"
-names  = ["req_va"]
-reason = "only VA[47:12] is translated; the page offset VA[11:0] is not read"
-
-# ----------------------------------------------------------------------------
 # Port budgets: the top's for req_ and resp_, the splits of doc/spec.rst
 # sections 10.2 (func) and 10.3 (shift) for the rest
 # ----------------------------------------------------------------------------
@@ -61,12 +53,13 @@ modes     = ["shift"]
 output_ns = [0.0, 4.500]
 load_ff   = 10.0
 
-# The request inputs' minimum takes in the top's capture clock through the
-# H-tree, so that hold is padded here at the S0 registers (constraints file)
+# The request inputs' maximum takes in the top's port buffer and wire, and
+# their minimum the top's capture clock through the H-tree, so that hold is
+# padded here at the S0 registers (doc/spec.rst section 10.2)
 [[timing.port]]
 name      = ["req_*"]
 modes     = ["func"]
-input_ns  = [-0.030, 0.587]
+input_ns  = [-0.030, 0.650]
 output_ns = [0.0, 0.587]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10.0
@@ -99,9 +92,17 @@ output_ns = [0.0, 0.835]
 load_ff   = 10.0
 
 [[timing.port]]
-name      = ["miss_credit", "refill_*", "reserve_valid", "reserve_op*", "reserve_bank*", "core_rst_n", "scan_en", "scan_in*"]
+name      = ["miss_credit", "reserve_valid", "reserve_op*", "reserve_bank*", "core_rst_n", "scan_en", "scan_in*"]
 modes     = ["func"]
 input_ns  = [0.030, 0.500]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10.0
+
+# The refill bus flops reach these pins 29.9 ps after the mean clock at FF
+[[timing.port]]
+name      = ["refill_*"]
+modes     = ["func"]
+input_ns  = [0.020, 0.500]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10.0
 
@@ -133,9 +134,16 @@ output_ns = [0.0, 5.234]
 load_ff   = 10.0
 
 [[timing.port]]
-name      = ["miss_credit", "refill_*", "reserve_valid", "reserve_op*", "reserve_bank*", "core_rst_n"]
+name      = ["miss_credit", "reserve_valid", "reserve_op*", "reserve_bank*", "core_rst_n"]
 modes     = ["shift"]
 input_ns  = [0.030, 5.234]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["refill_*"]
+modes     = ["shift"]
+input_ns  = [0.020, 5.234]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10.0
 

@@ -45,6 +45,11 @@ what   = "unread_input"
 names  = ["ahb_htrans"]
 reason = "a transfer is active when htrans[1] is set; SEQ is served like NONSEQ and BUSY like IDLE, so htrans[0] is not read"
 
+[[allow]]
+what   = "unread_input"
+names  = ["req_va"]
+reason = "only VA[47:12] is translated; the page offset VA[11:0] of each port ends at the port"
+
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------

@@ -44,6 +44,9 @@ proc edge_slots {layers low high step} {
 # The partition pin that a port's net reaches, as {x y}, or empty
 proc partition_pin {port} {
     set net [[[ord::get_db_block] findBTerm $port] getNet]
+    if {$net eq "NULL"} {
+        return {}
+    }
     foreach iterm [$net getITerms] {
         if {[[[$iterm getInst] getMaster] isBlock]} {
             set box [$iterm getBBox]
