@@ -10,7 +10,11 @@ read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Extracted parasitics, read once for each corner
+# Extracted parasitics, read once for each corner. They are estimated from
+# placement first, so that the resizer gives every net that it changes wire
+# parasitics of its own. Without that source it times those nets without
+# wire (EST-0027), while the extraction still holds for every other net.
+estimate_parasitics -placement
 foreach corner [sta::scenes] {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
 }
