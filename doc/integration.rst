@@ -53,7 +53,7 @@ The notch is the square from (116.640, 116.640) to (233.280, 233.280). Its
 two inner edges are called the notch's west edge (x = 116.640) and the
 notch's south edge (y = 116.640), and they meet at the inner corner. The
 core is the same L inset by 1.080 um, and its rows stop at the notch. In
-the final database of T3b the notch holds no cell and no wire, and it is
+the final database of C6 the notch holds no cell and no wire, and it is
 obstructed on M1 to M9 and Pad.
 
 2.2 Partitions
@@ -61,7 +61,7 @@ obstructed on M1 to M9 and Pad.
 
 Every partition is placed and locked by flow/dtlb_top/partitions.tcl at the
 origin that outline.tcl computes. The following table gives their boxes in
-the final database of T3b and the x of each core_clk pin, which lies on the
+the final database of C6 and the x of each core_clk pin, which lies on the
 edge that faces the spine.
 
 =========== ============ ====== ===================== ===================== ============
@@ -71,15 +71,16 @@ u_bank0     dtlb_bank    MX     (4.320, 116.640)      (55.832, 219.644)     27.1
 u_bank1     dtlb_bank    MX     (60.480, 116.640)     (111.992, 219.644)    83.277
 u_bank2     dtlb_bank    R0     (120.960, 2.160)      (172.472, 105.164)    143.757
 u_bank3     dtlb_bank    R0     (177.120, 2.160)      (228.632, 105.164)    199.917
-u_reqresp   dtlb_reqresp R0     (19.872, 12.960)      (112.057, 105.145)    65.997
+u_reqresp   dtlb_reqresp R0     (20.736, 12.960)      (111.906, 104.130)    66.321
 =========== ============ ====== ===================== ===================== ============
 
 Banks 0 and 1 hang above the spine mirrored and banks 2 and 3 stand below
 it, so the pins of every bank face the spine. The spine runs the full width
 from y = 105.164 to 116.640 um (11.476 um). The other channels are 4.648 um
-between the banks of a pair and 8.903 um between reqresp and bank 2. In
-T3b the top's own cells stand along the south edge, west of reqresp, in the
-spine and in the channel between reqresp and bank 2.
+between the banks of a pair and 9.054 um between reqresp and bank 2. In
+C6 the top's own cells stand along the south edge, west of reqresp, in the
+spine and in the channel between reqresp and bank 2, and the resp\_ port
+buffers of ports 0 to 3 stand between bank 1 and the notch's west edge.
 
 2.3 Pins
 --------
@@ -87,20 +88,21 @@ spine and in the channel between reqresp and bank 2.
 flow/dtlb_top/pins.tcl places every signal port with place_pin, because
 the stock pin placer does not handle the rectilinear die. Ports that reach
 a partition pin are ordered along the edge like those pins, so their wires
-do not cross. The following table gives the pins of T3b by edge. From and
-to are pin centres along the edge.
+do not cross, and ports that reach none follow them in bit order. The
+following table gives the pins of C6 by edge. From and to are pin centres
+along the edge.
 
 ============ ============= =========================================== ====================== ===== =====
 Edge         Edge at       Ports                                       From, to (um)          Layer Count
 ============ ============= =========================================== ====================== ===== =====
-West         x = 0         req\_, all six ports                        y 14.316, 104.076      M4    297
-West         x = 0         req\_, all six ports                        y 14.032, 103.632      M6    153
+West         x = 0         req\_, all six ports                        y 14.316, 103.020      M4    280
+West         x = 0         req\_, all six ports                        y 14.032, 102.864      M6    170
 Notch west   x = 116.640   resp\_ of ports 0 to 3                      y 120.684, 156.588     M4    196
 Notch south  y = 116.640   resp\_ of ports 4 and 5                     x 120.684, 156.588     M5    98
-South        y = 0         ahb\_                                       x 21.900, 48.012       M5    82
-South        y = 0         refill\_                                    x 48.396, 83.532       M5    110
-South        y = 0         miss\_                                      x 83.916, 103.596      M5    62
-South        y = 0         fabric_clk, fabric_rst_n, core_rst_n,       x 103.884, 104.844     M5    4
+South        y = 0         ahb\_                                       x 22.764, 48.684       M5    82
+South        y = 0         refill\_                                    x 48.972, 83.820       M5    110
+South        y = 0         miss\_                                      x 84.204, 103.692      M5    62
+South        y = 0         fabric_clk, fabric_rst_n, core_rst_n,       x 103.980, 104.940     M5    4
                            scan_en, in this order
 South        y = 0         scan_in[0] to scan_in[11]                   x 105.228, 108.780     M5    12
 South        y = 0         scan_out[0] to scan_out[11]                 x 109.068, 112.620     M5    12
@@ -112,6 +114,12 @@ beside reqresp's west edge, and the result ports within 40 um of the inner
 corner, with the first 4 um of each notch edge left free. core_clk sits
 alone at the middle of the south edge, at the foot of the channel that
 takes the clock trunk up to the spine.
+
+The west edge carries 444 request inputs and the six req_ready outputs. In
+C6 every request input reached a reqresp pin through a port buffer. The
+page offset VA[11:0] of each port (req_va[48p+11:48p], 72 inputs) now ends
+at the top's ports with no port buffer and no partition pin, so 372 request
+inputs reach reqresp through port buffers.
 
 Pins use every second routing track and reach 0.192 um in from the edge.
 The following table gives their shapes.
@@ -156,7 +164,8 @@ session, so that a fast view never takes the slow clock-to-output. The
 clock is propagated through the partition's own tree, so every arc
 includes its insertion, and the SDC is read without set_driving_cell and
 with a source latency of 0. The abstract blocks M1 to M5 over the
-partition. The following table gives the partition abstracts of R2 and R4.
+partition. The following table gives the partition abstracts of C6, as
+``make handoff`` delivers them.
 
 ============ ================ ================================================= ==============================
 Master       Size (um)        Signal pins                                       Power pins
@@ -172,26 +181,24 @@ The views are built by make targets and are not kept in the repository.
 ``make handoff`` builds the views of every level for integration from the
 final databases in build/flow. ``make bank-views``, ``make reqresp-views``
 and ``make top-handoff-views`` write one level's flow views next to its
-results (LEF and the slow, typical and fast Liberty). The top of T3b was
-placed and routed on the bank's views of R2 and on reqresp's views of its
-clock tree database (run R3), and signed off with the final views of R2 and
-R4.
+results (LEF and the slow, typical and fast Liberty). reqresp's final
+database is that of its post-route timing ECO (``make reqresp-eco``,
+variant eco), and ``make reqresp-views`` writes its views from it. Both
+partitions repair setup with a margin (bank 20 ps, reqresp 40 ps), and
+reqresp pads request hold itself (section 4.2).
 
-The flow has changed since these runs in ways that alter the views. The
-bank's grid has one more M5 strap pair across its SRAM column, reqresp
-pads request hold itself (section 4.2), and both partitions now repair
-setup with a margin (bank 20 ps, reqresp 40 ps). reqresp's final database
-is now that of its post-route timing ECO (``make reqresp-eco``, variant
-eco), and ``make reqresp-views`` writes its views from it. Run T9 placed
-and routed the top on the bank's final views of R6 and on reqresp's views
-after the ECO's first round, and its own ECO read the final views of R6 and
-R7.
 In the release run C6 the top was placed, routed and signed off on the
 final views of C6's partitions. Placement and global routing read the
 views without their M5 obstruction (section 7.4 of the design specification
 gives the reason), and from detailed routing on the top carries the
 abstracts as delivered, so its final database names the same LEF as
 ``make handoff`` delivers.
+
+reqresp's request address port is now req_vpn[215:0], which carries
+VA[47:12] of each port, 36 bits a port (port p at req_vpn[36p+35:36p]). It
+replaces the req_va[287:0] of C6, whose page-offset bits reqresp did not
+read, so reqresp has 372 request inputs (req_valid, req_vpn, req_asid,
+req_vmid and req_user) where C6's abstract has 444.
 
 3.3 Top views
 -------------
@@ -215,10 +222,11 @@ the die polygon. Its SIZE is still the bounding box, so a placer that reads
 only the SIZE must be given the notch as free space. The kit has no
 layout of the SRAM macro fakeram_32x46, so its eight instances are empty
 cells in the GDS and the macro's layout must be supplied by the chip. The
-clock-tree-path attributes of the top's Liberty view (144.8 to 203.3 ps at
-SS, T3b) lie near the partition pin arrivals and well below the register
-arrival of 425.8 ps, so chip clock balancing should use the register
-arrivals of section 5.2.
+core_clk clock-tree-path attributes of the top's slow Liberty view are
+136.5 to 146.0 ps (max_clock_tree_path) and 325.8 to 347.3 ps
+(min_clock_tree_path) in run C6. The first lie near the partition pin
+arrivals and the second below the mean register arrival of 359.3 ps, so
+chip clock balancing should use the register arrivals of section 5.2.
 
 4 Timing budgets
 ================
@@ -230,10 +238,9 @@ The top's port budgets are the specification's, locked in
 signoff/dtlb_top.limits.toml and applied by constraints/dtlb_top.sdc. Every
 delay counts from the mean arrival of its clock at the block's own
 registers (at_mean_arrival). For core_clk this is 359.3 ps after the pin
-at SS and 239.4 ps at FF in run C6, and for fabric_clk 187.8 ps and
-114.1 ps (T3b). The chip's clock tree must treat each clock pin as a
-sink with that insertion. The following table gives the budgets of
-functional mode.
+at SS and 239.4 ps at FF, and for fabric_clk 167.8 ps and 101.8 ps (run
+C6). The chip's clock tree must treat each clock pin as a sink with that
+insertion. The following table gives the budgets of functional mode.
 
 ================================ ========== ======== ======== =================================
 Ports                            Clock      Max (ps) Min (ps) Drive and load
@@ -248,6 +255,10 @@ fabric_rst_n in                  fabric_clk 500      0        BUFx4
 scan_en and the other scan ports core_clk   500      0        BUFx4, 10 fF
 scan_in[1], scan_out[1]          fabric_clk 500      0        BUFx4, 10 fF
 ================================ ========== ======== ======== =================================
+
+The 72 page-offset inputs of req_va (section 2.3) are unloaded at the
+top's ports, so they have no load and no timing, but integration must still
+drive them.
 
 In functional mode scan_en is held at 0 by case analysis. In shift mode
 (constraints/dtlb_top_shift.sdc) both clocks run at 10,000 ps, scan_en is
@@ -270,18 +281,20 @@ Level        Ports                                             Dir  Max (ps) Min
 ============ ================================================= ==== ======== ======== ==========================
 dtlb_bank    lookup\_                                          in   600      30       From reqresp
 dtlb_bank    maint\_                                           in   600      30       Held by the top
-dtlb_bank    core_rst_n, scan_en, scan_in                      in   600      30
+dtlb_bank    core_rst_n, scan_en                               in   600      30
+dtlb_bank    scan_in                                           in   700      0        From the top's chains
 dtlb_bank    result\_                                          out  885      0        To reqresp's crossbar
 dtlb_bank    entry\_                                           out  885      0        To the top
 dtlb_bank    scan_out                                          out  885      0
-dtlb_reqresp req\_ (not req_ready)                             in   587      -30      Hold padded at S0; open
+dtlb_reqresp req_valid, req_vpn, req_asid, req_vmid, req_user  in   650      -30      Hold padded at S0
 dtlb_reqresp req_ready                                         out  587      0
 dtlb_reqresp resp\_                                            out  500      0
 dtlb_reqresp lookup\_                                          out  835      0        To bank 3
 dtlb_reqresp result\_                                          in   450      30       Not registered
 dtlb_reqresp miss\_ (not miss_credit), reserve_ack,             out  500      0
              reserve_dropped
-dtlb_reqresp miss_credit, refill\_                              in   500      30
+dtlb_reqresp miss_credit                                       in   500      30
+dtlb_reqresp refill\_                                           in   500      20       From the top's local tree
 dtlb_reqresp reserve_valid, reserve_op, reserve_bank           in   650      30       From the top's registers
 dtlb_reqresp core_rst_n, scan_en                               in   500      30
 dtlb_reqresp scan_in                                           in   650      30       From the top's chains
@@ -290,23 +303,30 @@ dtlb_reqresp scan_out                                          out  500      0
 
 reqresp's req\_ minimum takes in the top's capture clock through the
 H-tree, so that hold is padded at reqresp's S0 registers and the top keeps
-plain wires on those ports. R4 was built with the earlier minimum of 0 ps.
-The maxima of reqresp's resp\_, reserve\_ inputs and scan_in take in the
-top's own path to or from the pin: its port buffers and wires, and the
-top's registers where they launch. Up to run R7 they were the top's port
-budget (373 ps) or the 500 ps between levels, which flat timing exceeded
-by up to 103 ps (run F3). They are set from F3's flat figures (476.1,
-605.9 and 615.2 ps), and reqresp's paths have 138 ps or more of room under
-them. The req\_ maximum needs the same change, to about 630 ps (627.5 ps
-flat in F3), and is still the top's 587 ps: reqresp's same-page compare
-from req\_ to its S0 flags has only a few ps of room, and the ECO round
-that repaired it to 650 ps (run R8a) left a router ECO that had not
-converged after seven iterations. It is listed as open.
+plain wires on those ports. The maxima of reqresp's req\_ and resp\_
+ports, reserve\_ inputs and scan_in take in the top's own path to or from
+the pin: its port buffers and wires, and the top's registers where they
+launch. The resp\_, reserve\_ and scan_in maxima are set from flat timing
+in run F3 (476.1, 605.9 and 615.2 ps), which exceeded the earlier budgets
+of 373 and 500 ps by up to 103 ps, and reqresp's own paths kept 138 ps or
+more of room under them (run R8). F8 measured 476.2, 534.7 and 612.8 ps
+against them.
+
+The req\_ maximum of 650 ps is the top's 587 ps plus the top's port buffer
+and wire in front of the pin, which F8 measured at up to 57.4 ps, with
+5.6 ps left for a rebuilt top. reqresp's request stage S0 holds only
+registers, and the same-page compare of the requests is made in S1, so the
+path from a req\_ pin to its S0 register is an input buffer and hold
+padding. C6 was built with the compare in S0 and a req\_ maximum of 587 ps,
+and its request figures in this document are against that budget.
+
 In the shift SDCs (dtlb_bank_shift.sdc and dtlb_reqresp_shift.sdc) core_clk
-runs at 10,000 ps, scan_en and scan_in have a maximum of 4,000 ps and a
-minimum of 30 ps, scan_out a maximum of 4,000 ps, and the functional ports
-keep their functional budgets, except that reqresp's req\_ minimum stays at
-0 ps.
+runs at 10,000 ps. scan_en, scan_in and scan_out, and reqresp's req\_ and
+resp\_ ports, have a maximum of 4,500 ps (the top's 4,000 ps and 500 ps
+for its route), and the other ports between the levels 5,234 ps. The
+minima are the functional ones, except that the banks' scan_en has 0 ps
+and reqresp's result\_ 10 ps, so reqresp's req\_ minimum is -30 ps in both
+modes.
 
 4.3 Checks
 ----------
@@ -323,31 +343,29 @@ across the hierarchy. The following table gives the latest results.
 ================================== ============================================================ =========
 Check                              Result                                                       Run
 ================================== ============================================================ =========
-Bank sign-off, setup and hold      Setup +17.9 ps at SS, hold +7.0 ps at FF, signed off         R6
-reqresp sign-off, setup and hold   Every register path passes; output setup -2.1 ps on seven    R7
-                                   lookup\_ ports (lookup_vpn[138]); hold +5.9 ps at FF
-Top sign-off on the views          Setup -46.1 ps at SS (maint_ppn[22] to bank 3), hold +3.3 ps T3b
-Top, flow's report after its ECO   Setup -35.9 ps at SS (req\_ ports into reqresp),             T9
-                                   hold +4.0 ps at FF
-Flat, func SS                      Setup -30.8 ps, TNS -362 ps (req\_ ports into reqresp),      F3
-                                   hold +6.0 ps
-Flat, func FF                      Setup +152.4 ps, hold -15.6 ps (reqresp's miss\_ outputs     F3
-                                   into the top's miss entries)
-Flat, shift SS and FF              Setup passes; hold +10.0 ps at SS, -10.8 ps at FF            F3
-                                   (scan_in[0] into the top's first chain flop)
-req\_ into reqresp                 At most 627.5 ps against 587 ps                              F3
-resp\_ out of reqresp              476.1 ps against 373 ps                                      F3
-miss\_ out of reqresp, minimum     -44.9 ps against 0 ps                                        F3
-Scan inputs of the partitions      Up to 625.4 ps against 600 ps (banks), 615.2 against 500     F3
+Bank sign-off, setup and hold      Setup +17.9 ps at SS, hold +7.0 ps at FF, signed off         C6
+reqresp sign-off, setup and hold   Setup +2.2 ps at SS (output lookup_vpn[30]), hold +5.3 ps    C6
+                                   at FF, signed off
+Top sign-off on the views          Setup +16.1 ps at SS (miss_ready to                          C6
+                                   u_l2_interface.miss_asid[1]), hold +5.4 ps at FF, signed off
+Top, flow's report after its ECO   Setup +21.1 ps at SS, hold +2.3 ps at FF                     C6
+Flat, func SS                      Setup -46.9 ps, TNS -546.8 ps (req\_ ports into reqresp),    F8
+                                   hold +21.6 ps
+Flat, func FF                      Setup +148.3 ps, hold +5.4 ps (within the top's maintenance  F8
+                                   registers)
+Flat, shift SS and FF              Setup passes, hold +27.0 ps at SS and +5.9 ps at FF          F8
+req\_ into reqresp                 At most 644.4 ps against C6's 587 ps                         F8
+resp\_ out of reqresp              476.2 ps against 500 ps                                      F8
+refill\_ into reqresp, minimum     29.9 ps against 30 ps at FF                                  F8
+miss\_ out of reqresp, minimum     29.9 ps at SS and 16.1 ps at FF against 0 ps                 F8
+Scan inputs of the partitions      Up to 638.1 ps against 600 ps (banks), 612.8 against 650 ps  F8
                                    (reqresp)
 ================================== ============================================================ =========
 
 The inner corner no longer limits any path (F2 had -249.1 ps across it).
-The failing budgets lie between the top and reqresp: the top's registers
-are clocked about 34 ps after reqresp's (mean 418.9 against 384.8 ps at SS,
-F3), and reqresp takes the top's req\_ and resp\_ budgets unchanged, so
-the top's own input and output paths and this clock offset are not
-budgeted on either side. Fixing it changes both levels' constraints.
+Of the partition budgets, F8 fails reqresp's req\_ maximum, the banks'
+scan_in maximum and, by 0.1 ps at FF, reqresp's refill\_ minimum. Section 9
+explains the request paths and what the chip must allow for them.
 
 5 Clocks
 ========
@@ -356,63 +374,59 @@ budgeted on either side. Fixing it changes both levels' constraints.
 -------------------
 
 core_clk runs from its pin on the south edge through a foot buffer and a
-108.3 um trunk up the channel between reqresp and bank 2 to six branch heads
+109.5 um trunk up the channel between reqresp and bank 2 to six branch heads
 in the spine. Five heads each drive one branch through a mid buffer to a tap
 2.5 um into the spine beside a partition's core_clk pin, and the sixth feeds
-the top's own registers. Every branch is about 89 um long from head to tap,
+the top's own registers. Every branch is about 90 um long from head to tap,
 and short branches reach that length by a detour through their mid buffer.
 The tree buffers are BUFx12f and the wires are on M6 and M7 at minimum
 width. The nets that stay clear of the inner corner have double spacing. The
-following table gives the buffers of T3b.
+following table gives the buffer centres of C6.
 
 ================== ==================== ====================== ======================
 Branch             Head (um)            Mid (um)               Tap (um)
 ================== ==================== ====================== ======================
-u_bank0            (110.54, 110.84)     (67.01, 110.03)        (27.11, 114.35)
-u_bank1            (111.73, 110.84)     (55.03, 111.11)        (83.27, 114.35)
-u_bank2            (112.91, 110.57)     (119.02, 80.06)        (143.75, 107.60)
-u_bank3            (114.10, 110.57)     (156.01, 108.14)       (199.91, 107.60)
-u_reqresp          (115.34, 110.84)     (113.99, 88.97)        (65.99, 107.60)
-Top registers      (116.53, 110.84)     \-                     \-
+u_bank0            (110.54, 110.84)     (67.01, 108.95)        (27.11, 114.35)
+u_bank1            (111.51, 110.84)     (55.03, 110.03)        (83.27, 114.35)
+u_bank2            (112.48, 110.84)     (119.02, 80.06)        (143.75, 107.60)
+u_bank3            (113.45, 110.84)     (158.00, 111.11)       (199.91, 107.60)
+u_reqresp          (114.43, 110.84)     (48.01, 111.11)        (66.31, 106.25)
+Top registers      (115.40, 110.84)     \-                     \-
 ================== ==================== ====================== ======================
 
-Since run C2a the six heads abut in their row from x 110.05 um, with a well
-tap (htree_head_tap) at the east end, and the branches keep their lengths.
-The foot buffer htree_foot stands at (116.59, 2.57). The top's registers
-hang on a local tree below their head, padded by three BUFx4 and balanced
-between its clock gate groups by five BUFx2.
+The six heads abut in their row from x 110.05 um, with a well tap
+(htree_head_tap) at the east end. The foot buffer htree_foot stands at
+(116.59, 2.57). The top's registers hang on a local tree below their head,
+balanced between its clock gate groups by 27 BUFx2 at the group roots and
+not padded further (no BUFx4).
 
 5.2 Arrival and latency
 -----------------------
 
 Each partition builds its own tree below its core_clk pin, padded ahead of
 its root by flow/scripts/post_cts.tcl until the mean register latency
-reaches 250 ps at SS on placement parasitics. After routing it is 235.7 ps
-in the bank (R2) and 232.8 ps in reqresp (R4) at SS. The following table
-gives, for each partition, the arrival at its tap input and pin (T3b final
-report), its mean latency below the pin (F2 at SS, the partition's own
-sign-off at FF) and its registers' arrival from the core_clk pin (F2). Times
-are in ps.
+reaches 250 ps at SS on placement parasitics. After routing it is 245.4 ps
+in the bank and 247.5 ps in reqresp at SS (run C6). The following table
+gives, for each partition, the arrival at its tap input and pin (the top's
+final report, htree_final.rpt), its mean latency below the pin
+(``make clock-tree`` at SS, the partition's own sign-off at FF) and its
+registers' arrival from the core_clk pin (``make clock-tree``), all from
+run C6. Times are in ps.
 
 ============ ========== ======== ======== ============ ============ ==================
 Partition    Tap SS     Pin SS   Pin FF   Below SS     Below FF     Registers SS
 ============ ========== ======== ======== ============ ============ ==================
-u_bank0      139.5      157.5    112.0    233.7        145.6 (R2)   372.5 to 410.2
-u_bank1      144.7      162.2    115.9    233.6        145.6 (R2)   377.2 to 414.8
-u_bank2      165.4      195.1    143.5    234.9        145.6 (R2)   411.3 to 449.0
-u_bank3      144.8      163.9    117.2    233.7        145.6 (R2)   379.0 to 416.7
-u_reqresp    154.8      183.3    134.6    231.8        146.2 (R4)   399.2 to 433.8
+u_bank0      127.5      145.6    102.3    243.3        150.5        370.7 to 403.4
+u_bank1      128.2      145.5    102.4    243.3        150.5        370.6 to 403.4
+u_bank2      115.0      133.8    93.2     243.3        150.5        359.0 to 391.7
+u_bank3      126.8      145.5    101.3    243.3        150.5        370.6 to 403.4
+u_reqresp    124.7      141.2    99.3     245.2        155.5        364.2 to 406.4
 ============ ========== ======== ======== ============ ============ ==================
 
-The top's own 750 core_clk registers arrive at 416.8 to 442.2 ps at SS
-(mean 425.8 ps) and 268.3 to 285.4 ps at FF (mean 275.0 ps), T3b. Since
-then the top's local tree has been balanced and relocated, and its clock
-gates strengthened (runs C2a and C4). In run C6 (``make clock-tree``) the
-top's registers arrive at 344.1 to 397.4 ps at SS (mean 359.3 ps), the
-partitions' registers at 359.0 to 406.4 ps, the partition pins within
-11.8 ps of each other (133.8 to 145.6 ps), and the skew over every level is
-62.3 ps. The following table compares the tree with section 8 of the
-design specification.
+The top's own 750 core_clk registers arrive at 344.1 to 397.4 ps at SS
+(mean 359.3 ps) and 230.7 to 273.3 ps at FF (mean 239.4 ps) in run C6. The
+following table compares the tree with section 8 of the design
+specification.
 
 ============================= ============= =========================================== =======
 Figure                        Limit         Measured                                    Run
@@ -424,8 +438,7 @@ Latency below a partition pin 250 +/- 20 ps 243.3 to 245.2 ps (mean)            
 ============================= ============= =========================================== =======
 
 In F2, before the inner corner was cleared, bank 2's branch was 37.6 ps
-behind bank 0's. The first table of this section gives the figures of T3b
-and F2.
+behind bank 0's.
 
 5.3 Rebuilding the tree
 -----------------------
@@ -451,10 +464,10 @@ top's reports.
 5.4 fabric_clk and the bridge
 -----------------------------
 
-fabric_clk enters on the south edge at x = 103.884 um and drives an
+fabric_clk enters on the south edge at x = 103.980 um and drives an
 ordinary tree built by the flow in the top only. Its 239 registers are the
 AHB-Lite slave and the fabric half of the bridge, and their mean arrival is
-187.8 ps at SS, 140.5 ps at TT and 114.1 ps at FF (T3b sign-off). The two
+167.8 ps at SS, 125.6 ps at TT and 101.8 ps at FF (C6 sign-off). The two
 clocks are asynchronous. The following table gives the synchronizers, each
 two flops of dtlb_sync in the receiving domain.
 
@@ -470,7 +483,7 @@ u_core_ready_sync       fabric_clk     Core domain out of reset (STATUS[0])
 
 The bridge's held command and response fields are qualified by the
 handshake, and sign-off lists them in signoff/dtlb_top.toml (241 crossings
-in T3b). A core command typically completes within 8 fabric_clk cycles
+in C6). A core command typically completes within 8 fabric_clk cycles
 (interface specification, section 6.2).
 
 6 Power
@@ -510,7 +523,7 @@ whole L, VDD and VSS alternating as on a chessboard, wholly inside the L and
 clear of the notch. It writes the bumps to bumps.txt and their feed points
 to power_sources.toml in the top's results. The feed points of a bump lie
 on the M9 straps of its net under its pad, 4 um apart. The following table
-gives the bumps of runs T5 and T6.
+gives the bumps of run C6.
 
 ==== ========================== ========================== ===== ===========
 Rail Columns x (um)             Rows y (um)                Bumps Feed points
@@ -548,9 +561,10 @@ whole. Both worst points of the top lie over bank 3 near (204.8, 53.6). In
 T3b, before the bumps became a chessboard of 24 a rail, the top's VSS drop
 was 2.95%. Sign-off gives 52.3 mW for the whole block at the workload's
 activity (C6), of which 51.0 mW is in the partitions and 1.32 mW in the
-top's own logic. A bank takes 9.88 mW and reqresp 11.45 mW (their sign-offs in C1).
-In R2, 7.33 mW of a bank's 9.87 mW was in its two SRAMs, each counted with
-1.0 mW added; the SRAM figure is an estimate of 3.5 mW per copy.
+top's own logic. A bank takes 9.88 mW and reqresp 11.45 mW in their own
+sign-offs of C6, and 7.33 mW of a bank's 9.88 mW is in its two SRAMs, each
+counted with 1.0 mW added. The SRAM figure is an estimate of 3.5 mW per
+copy.
 
 7 Scan
 ======
@@ -561,22 +575,23 @@ each chain runs up and back through strips about 6 um wide at right angles
 to the edge that holds the scan pins, so both of its ends lie on that edge,
 and functional shift pairs such as synchronizer stages stay together in
 order. Chains never mix clock domains. The following table gives the
-chains at the top's ports, from the stitch reports (scan_chains.txt in each
-level's reports). Register names are given without their synthesis suffix.
+chains at the top's ports in run C6, from the stitch reports
+(scan_chains.txt in each level's reports). Register names are given
+without their synthesis suffix.
 
-====== ========= ========== ===== ========================================= ================================= ========
-Chain  Level     Clock      Flops First flop                                Last flop                         Out
-====== ========= ========== ===== ========================================= ================================= ========
-0      dtlb_top  core_clk   750   u_l2_interface.g_miss_entry[1].stored[45] u_maintenance.maint_index[1]      inverted
-1      dtlb_top  fabric_clk 239   u_ahb_slave.invalidate_vmid[4]            u_ahb_slave.entry_vpn[1]          true
-2      u_reqresp core_clk   2,169 reset_n                                   u_miss_queue.marker_asid[8]       inverted
-3      u_reqresp core_clk   2,168 u_miss_queue.marker_asid[13]              u_response_crossbar.resp_ppn[182] true
-4      u_bank0   core_clk   1,357 held_asid[8]                              rst_n                             inverted
-5      u_bank0   core_clk   1,357 u_datapath.result_ppn[28]                 u_tag_cam.g_entry[24].vpn[21]     inverted
-6, 7   u_bank1   core_clk   1,357 as chains 4 and 5                         as chains 4 and 5                 inverted
-8, 9   u_bank2   core_clk   1,357 as chains 4 and 5                         as chains 4 and 5                 inverted
-10, 11 u_bank3   core_clk   1,357 as chains 4 and 5                         as chains 4 and 5                 inverted
-====== ========= ========== ===== ========================================= ================================= ========
+====== ========= ========== ===== ========================================== ================================= ========
+Chain  Level     Clock      Flops First flop                                 Last flop                         Out
+====== ========= ========== ===== ========================================== ================================= ========
+0      dtlb_top  core_clk   750   u_maintenance.log_count[7]                 u_maintenance.response_vmid[6]    inverted
+1      dtlb_top  fabric_clk 239   u_cdc_bridge.u_core_ready_sync.first_stage u_ahb_slave.entry_vmid[4]         true
+2      u_reqresp core_clk   2,169 reset_n                                    u_miss_queue.marker_asid[11]      inverted
+3      u_reqresp core_clk   2,168 u_miss_queue.marker_asid[13]               u_response_crossbar.resp_hit[5]   true
+4      u_bank0   core_clk   1,357 held_asid[8]                               rst_n                             inverted
+5      u_bank0   core_clk   1,357 u_datapath.result_ppn[28]                  u_tag_cam.g_entry[24].vpn[21]     inverted
+6, 7   u_bank1   core_clk   1,357 as chains 4 and 5                          as chains 4 and 5                 inverted
+8, 9   u_bank2   core_clk   1,357 as chains 4 and 5                          as chains 4 and 5                 inverted
+10, 11 u_bank3   core_clk   1,357 as chains 4 and 5                          as chains 4 and 5                 inverted
+====== ========= ========== ===== ========================================== ================================= ========
 
 Chain c runs from scan_in[c] to scan_out[c]. Chains 2b+4 and 2b+5 are
 chains 0 and 1 of bank b, and chains 2 and 3 those of reqresp, each
@@ -592,13 +607,10 @@ fabric_clk and every other chain by core_clk. ``make scan-shift-top``
 (scripts/scan_shift.py) traces every chain back from its scan_out in the
 routed top with the partitions' netlists in place and simulates the shift.
 It passed on all twelve chains with no bit wrong on the final databases
-of T9, R6 and R7, as did ``make scan-shift-reqresp`` on reqresp's two
-chains. The stitching of the top and of reqresp follows each placement:
-on T9 the top's chain 0 runs from u_maintenance.log_count[7] to
-u_maintenance.response_vmid[6] and chain 1 from
-u_cdc_bridge.u_core_ready_sync.first_stage to u_ahb_slave.entry_vmid[4],
-and on R7 reqresp's chains end at u_miss_queue.marker_asid[11] and
-u_response_crossbar.resp_hit[5]. The table gives the chains of T3b and R4.
+of C6, as did ``make scan-shift-reqresp`` and ``make scan-shift-bank`` on
+the partitions' own two chains. The stitching of the top and of reqresp
+follows each placement, so their first and last flops can change with
+every new placement.
 
 8 Resets
 ========
@@ -644,15 +656,16 @@ figure and cause, and the following table summarizes it.
 Item                        Figure                                                             Run
 =========================== ================================================================== ========
 Flat timing                 setup -46.9 ps at SS from the req\_ ports into reqresp (TNS        F8
-                            -546.8 ps); req\_ budget 644.4 against 587 ps; refill\_ minimum
-                            29.9 against 30 ps at FF; banks' scan_in up to 638.1 against
-                            600 ps; every hold check and shift mode pass
+                            -546.8 ps), req\_ arrival 644.4 against C6's 587 ps budget,
+                            refill\_ minimum 29.9 against 30 ps at FF, banks' scan_in up to
+                            638.1 against 600 ps, every hold check and shift mode pass
 =========================== ================================================================== ========
 
-The request path's 587 ps go to the core alone, while the top's port buffer
-and wire take about 56 ps of it, and the register that the input delay
-refers to, in a bank, is clocked about 63 ps after reqresp's capturing
-registers once derated (section 4.2). Until reqresp closes against a
-request budget that takes in the top's port path, the chip must drive the
-req\_ ports at least 47 ps ahead of their 587 ps budget, which is F8's
-worst slack.
+In C6 reqresp's request budget gave the whole 587 ps before its pins to the
+core, while the top's port buffer and wire add up to 57.4 ps (F8), and the
+register that the input delay refers to, in a bank, is clocked about 63 ps
+after reqresp's capturing registers once derated. reqresp's req\_ maximum
+is now 650 ps, which takes in the top's port path, with the same-page
+compare moved to S1 (section 4.2), but no run has closed reqresp against it
+yet. Until one does, the chip must drive the req\_ ports at least 47 ps
+ahead of their 587 ps budget, which is F8's worst slack.

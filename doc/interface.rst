@@ -540,7 +540,8 @@ Port                 Dir   Width  Description
 ==================== ===== ====== ===========================================
 core_clk             in    1      Core clock
 core_rst_n           in    1      Synchronous reset, active low
-req\_, resp\_        ...   ...    As the top ports (sections 2.2 and 2.3)
+req_vpn              in    216    VA[47:12] of each port, port p at [36p+35:36p]
+req\_, resp\_        ...   ...    Other fields as the top ports (sections 2.2, 2.3)
 lookup_valid         out   8      Per bank and slot
 lookup_maint         out   8      Per bank and slot
 lookup_vpn           out   288    Per bank and slot
