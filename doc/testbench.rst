@@ -212,6 +212,15 @@ The fabric half must then drop that answer, because its tag differs, and raise
 the request again. At 0.85 ns the core half sees the request fall and rise
 while it still holds the first read, and must drop it.
 
+The bridge run then sweeps a one-cycle core reset against the same cut. The
+first read is cut at 0.13 ns, so the core half answers it while the fabric
+half waits for the second read, and fabric_clk returns to 4.0 ns with that
+answer still in the fabric half's synchronizer. The core reset falls 1 to 7
+cycles after the fabric reset, for fabric resets 4 to 6 cycles into the first
+read's data phase (21 cases). The second read must end with ERROR or return
+its own entry. The sweep catches a core half that loads its answer's tag when
+it takes a command instead of when the command ends.
+
 The global page sweep at the end of the merge run reaches the G bit and the
 valid bit of every entry. After an invalidation of all entries, every entry
 of every bank is read and must return valid 0. Every entry then receives a

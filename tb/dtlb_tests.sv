@@ -1927,7 +1927,7 @@ module dtlb_tests
     endtask
 
     // ------------------------------------------------------------------------
-    // bridge: fabric resets inside an entry read
+    // bridge: fabric and core resets inside an entry read
     // ------------------------------------------------------------------------
 
     // The shortest fabric reset allowed, four cycles low
@@ -1993,7 +1993,8 @@ module dtlb_tests
     // With the same tag, the core half must drop A because it saw the request
     // fall and rise. With the other tag at a fabric clock over seven times
     // faster than core_clk, the core half misses the fall and answers A, and
-    // the fabric half must drop that answer and raise the request again.
+    // the fabric half must drop that answer and raise the request again, also
+    // when a core reset follows the answer.
     task automatic run_bridge();
         page_key_t pages[$];
         real       fast_period_ns;
@@ -2009,6 +2010,73 @@ module dtlb_tests
         @(posedge fabric_clk);
         dtlb_tb.fabric_period_ns = fast_period_ns;
         bridge_sweep(1'b0, 2);
+        bridge_reset_sweep(pages);
+    endtask
+
+    // A and B meet as in bridge_case with the other tag, so the core half
+    // answers A while the fabric half waits for B. The fabric clock then
+    // returns to 4 ns, and a core reset of one cycle clears that answer soon
+    // after it rises. The answer can still be in the fabric half's
+    // synchronizer when the core half takes B after the reset, and must not
+    // end B. B then ends with ERROR or returns its own entry.
+    task automatic bridge_reset_case(page_key_t pages[$], int delay, int reset_delay);
+        entry_image_t image;
+        real          fast_period_ns;
+        fast_period_ns = dtlb_tb.fabric_period_ns;
+        fabric_pulse();
+        fabric_cycles(3);
+        read_entry(0, 0, 1'b0, image);
+        dtlb_tb.u_ahb.write_register(REG_ENTRY_SEL, {22'd0, 2'd2, 3'd0, 5'd1});
+        resets_possible = 1'b1;
+        fork
+            begin
+                operation_t  op;
+                ahb_result_t result;
+                op = model().begin_entry_read(2, 1, 1'b0, current_cycle);
+                dtlb_tb.u_ahb.access(REG_ENTRY_CMD, 1'b1, 32'd0, 2, result);
+                if (result.aborted) begin
+                    abandoned.push_back(op);
+                end else begin
+                    close_abandoned(current_cycle);
+                    model().end_operation(op, current_cycle);
+                end
+            end
+            begin
+                wait (dtlb_tb.u_ahb.data_phase && dtlb_tb.u_ahb.current_address == REG_ENTRY_CMD);
+                cycles(delay);
+                #(0.1ns);
+                fabric_rst_n = 1'b0;
+                fabric_cycles(4);
+                @(negedge fabric_clk);
+                fabric_rst_n = 1'b1;
+                fork
+                    read_entry(0, 0, 1'b0, image, 1'b1, 1'b0, '0, 1'b0, 1'b1);
+                    begin
+                        fabric_cycles(8);
+                        dtlb_tb.fabric_period_ns = 4.0;
+                    end
+                join
+            end
+            begin
+                wait (dtlb_tb.u_ahb.data_phase && dtlb_tb.u_ahb.current_address == REG_ENTRY_CMD);
+                cycles(delay + reset_delay);
+                core_reset(1);
+            end
+        join
+        @(posedge fabric_clk);
+        dtlb_tb.fabric_period_ns = fast_period_ns;
+        resets_possible = 1'b0;
+        touch(pages);
+    endtask
+
+    // Fabric resets 4 to 6 cycles into A's data phase, where the core half
+    // has taken A, and core resets 1 to 7 cycles after each
+    task automatic bridge_reset_sweep(page_key_t pages[$]);
+        for (int delay = 4; delay <= 6; delay++) begin
+            for (int reset_delay = 1; reset_delay <= 7; reset_delay++) begin
+                bridge_reset_case(pages, delay, reset_delay);
+            end
+        end
     endtask
 
     // ------------------------------------------------------------------------
