@@ -40,3 +40,14 @@ export TNS_END_PERCENT         = 30
 # -11.3 ps on lookup_vpn[117] from its 150th move on, while each further ten
 # took up to 20 minutes and gained under 1% of the TNS.
 export GRT_REPAIR_MAX_ITERATIONS = 250
+
+# ----------------------------------------------------------------------------
+# Hold repair after the tree
+# ----------------------------------------------------------------------------
+# Each request pin drives only its S0 register, so its input buffer is
+# fast, and the -30 ps minimum needed 73 ps of padding at worst, 3,308
+# BUFx2 in all. They filled the strip between the request pins and the
+# logic, and global routing overflowed there (791, run C8). Hold repair
+# after the tree may therefore use the HB delay cells, which give about
+# four times the delay of a BUFx2 in 1.4 times its area.
+export HOLD_DELAY_CELLS        = */HB*xp67_ASAP7_75t_L

@@ -116,7 +116,18 @@ report_stage tree
 set cts_margin [expr {[info exists ::env(CTS_SETUP_MARGIN)] ? $::env(CTS_SETUP_MARGIN) : $::env(SETUP_SLACK_MARGIN)}]
 repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations 90 -verbose
 repair_timing_helper -setup -max_iterations 40 -setup_margin $cts_margin
+
+# A level may free the HB delay cells for its hold repair alone. They stay
+# barred for every other repair, which would take them as slow buffers.
+set delay_cells {}
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+    set delay_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+    unset_dont_use $delay_cells
+}
 repair_timing_helper -hold
+if {[llength $delay_cells]} {
+    set_dont_use $delay_cells
+}
 
 detailed_placement
 check_placement -verbose
