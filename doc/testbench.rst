@@ -160,8 +160,11 @@ workload         32 pages warmed by refills, then 2,500 cycles of six requests p
 conflict         Six-wide random traffic over many pages per bank and four 2 MB regions refilled
                  back to back, six pages of bank 0 every cycle while a 4 KB refill is written,
                  and 40 pages of bank 0 from every port, so that its refills keep taking its slots
-order            Case R2 (six pages of bank 0 from all ports, then new requests to banks 1 and 2),
-                 repeated 24 times, and case R5 (latency after a conflict returns to 6)
+order            Case C5 first, where ports 1 and 5 share one replayed lookup while port 3 holds the
+                 same page in S0 behind its own waiting request, and every answer must come in the
+                 cycle that sections 3.2 and 3.3 give. Then case R2 (six pages of bank 0 from all
+                 ports, then new requests to banks 1 and 2), repeated 24 times, and case R5 (latency
+                 after a conflict returns to 6)
 merge            Case R3: loads, stores, user and supervisor accesses to one page in one cycle
                  for all eight R, W, U combinations, a global page from two ASIDs, and the
                  global page sweep
@@ -183,10 +186,13 @@ stale            Case R7 with invalidation by VA, by ASID and of all, and with t
                  arriving while the invalidation is in flight
 traffic          Case R8: six-wide random traffic with remaps and invalidations of every kind
 reset            Core reset alone and fabric reset alone in mid-traffic, with the accesses of
-                 section 5 in the first cycle after each, WO reads, illegal accesses and a
-                 command during a core reset, a logged parity error that the core reset
-                 clears, and requests on all six ports (two pages per bank at most) that wait
-                 through a 12-cycle and a 4-cycle core reset
+                 section 5 in the first cycle after each, WO reads, illegal accesses and a command
+                 during a core reset, a logged parity error that the core reset clears, and requests
+                 on all six ports (two pages per bank at most) that wait through a 12-cycle and a
+                 4-cycle core reset. A 12-cycle core reset then falls while six pages of bank 0
+                 arrive on every port, so ports are waiting, and the six requests that replace that
+                 traffic must be the only answers after it, six cycles after req_ready rises on all
+                 ports
 parity           Injected tag errors, the miss and log they cause, two banks in one cycle,
                  the count stopping at 255, and the overwriting refill, then every entry of
                  every bank filled with its own ASID and VMID, hit on both compare ports, read

@@ -1022,6 +1022,52 @@ module dtlb_tests
     // order: case R2 (six pages on bank 0, then other banks) and case R5
     // ------------------------------------------------------------------------
 
+    // Case C5 on bank 0, from an idle design. Ports 2 and 4 lose to ports 0
+    // and 1 and take both slots as replays in the next cycle, where ports 1
+    // (A) and 3 (B) lose. Port 3 then holds A in S0 behind its waiting B,
+    // and port 5 arrives with A, so ports 1 and 5 share slot 0 and port 3's
+    // B takes slot 1. The answers are listed by port as cycles after the
+    // first requests are pushed.
+    task automatic replay_merge_case(page_key_t bank0[$]);
+        page_key_t a;
+        page_key_t b;
+        string     heard [PORTS];
+        string     answers;
+        string     expected;
+        a = bank0[4];
+        b = bank0[5];
+        expected = "0: 7, 1: 7 9, 2: 8, 3: 9 10, 4: 8, 5: 9";
+
+        @(posedge core_clk);
+        request(0, bank0[0]);
+        request(1, bank0[1]);
+        request(1, a);
+        request(2, bank0[2]);
+        request(4, bank0[3]);
+        @(posedge core_clk);
+        request(3, b);
+        request(3, a);
+        @(posedge core_clk);
+        request(5, a);
+        for (int k = 3; k <= 16; k++) begin
+            @(posedge core_clk);
+            for (int p = 0; p < PORTS; p++) begin
+                if (dtlb_tb.resp_valid[p]) begin
+                    heard[p] = {heard[p], $sformatf(" %0d", k)};
+                end
+            end
+        end
+        drain();
+
+        answers = "";
+        for (int p = 0; p < PORTS; p++) begin
+            answers = {answers, p > 0 ? ", " : "", $sformatf("%0d:", p), heard[p]};
+        end
+        if (answers != expected) begin
+            fail($sformatf("case C5 answers the ports in cycles %s, sections 3.2 and 3.3 give %s", answers, expected));
+        end
+    endtask
+
     task automatic run_order();
         page_key_t bank0[$];
         page_key_t others [int][$];
@@ -1037,6 +1083,7 @@ module dtlb_tests
             end
         end
         touch(pages);
+        replay_merge_case(bank0);
 
         for (int round = 0; round < 24; round++) begin
             page_key_t chosen[$];
@@ -1632,6 +1679,77 @@ module dtlb_tests
     // reset: each reset alone in mid-traffic
     // ------------------------------------------------------------------------
 
+    // Case C8. Six pages of bank 0 arrive on every port in every cycle, so
+    // the replay buffer holds entries when the core reset falls. The flood is
+    // withdrawn once req_ready is low and six requests, two pages per bank at
+    // most, wait through the reset instead. They must be accepted together
+    // and be the only answers, all six cycles later.
+    task automatic waiting_reset(page_key_t pool[$]);
+        page_key_t crowd[$];
+        longint    answered;
+        int        ready_edge;
+        int        answer_edge;
+        int        answers;
+        for (int n = 0; n < PORTS; n++) begin
+            crowd.push_back(make_key(small_page(0, 60 + n)));
+        end
+        touch(crowd);
+
+        for (int k = 0; k < 40; k++) begin
+            for (int p = 0; p < PORTS; p++) begin
+                request(p, crowd[(p + k) % PORTS]);
+            end
+        end
+        cycles(12);
+        fork
+            core_reset(12);
+            begin
+                cycles(8);
+                dtlb_tb.u_lsu.drop_all();
+                for (int p = 0; p < PORTS; p++) begin
+                    request(p, pool[p]);
+                end
+            end
+        join
+
+        // from the edge after core_rst_n rises
+        ready_edge = -1;
+        answer_edge = -1;
+        answers = 0;
+        answered = dtlb_tb.u_scoreboard.responses;
+        for (int k = 1; k <= 20; k++) begin
+            @(posedge core_clk);
+            if (ready_edge < 0 && dtlb_tb.req_ready != 0) begin
+                ready_edge = k;
+                if (dtlb_tb.req_ready != 6'b111111 || dtlb_tb.req_valid != 6'b111111) begin
+                    fail($sformatf("first cycle of req_ready after a core reset with waiting requests: req_ready %b req_valid %b",
+                                   dtlb_tb.req_ready, dtlb_tb.req_valid));
+                end
+            end
+            if (dtlb_tb.resp_valid != 0) begin
+                answers += $countones(dtlb_tb.resp_valid);
+                if (answer_edge < 0) begin
+                    answer_edge = k;
+                end
+            end
+        end
+        drain();
+        if (ready_edge < 0 || ready_edge > 6) begin
+            fail($sformatf("req_ready rises %0d edges after core_rst_n with waiting requests (six at most, section 2.1)", ready_edge));
+        end
+        if (answers != PORTS || answer_edge != ready_edge + 6
+            || dtlb_tb.u_scoreboard.responses - answered != PORTS) begin
+            fail($sformatf("%0d answers from edge %0d after a core reset with waiting requests, six expected on edge %0d",
+                           answers, answer_edge, ready_edge + 6));
+        end
+        for (int p = 0; p < PORTS; p++) begin
+            if (dtlb_tb.u_scoreboard.last_latency[p] != 6) begin
+                fail($sformatf("port %0d answered %0d cycles after acceptance following a core reset with waiting requests",
+                               p, dtlb_tb.u_scoreboard.last_latency[p]));
+            end
+        end
+    endtask
+
     task automatic run_reset();
         page_key_t pool[$];
         logic [31:0] value;
@@ -1728,6 +1846,8 @@ module dtlb_tests
                 end
             end
         end
+
+        waiting_reset(pool);
 
         // fabric reset alone during core traffic and an AHB-Lite read, then a
         // transfer in the first cycle after the reset
