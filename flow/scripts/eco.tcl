@@ -10,11 +10,12 @@ read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Extracted parasitics, read once for each corner. They are estimated from
-# placement first, so that the resizer gives every net that it changes wire
-# parasitics of its own. Without that source it times those nets without
-# wire (EST-0027), while the extraction still holds for every other net.
-estimate_parasitics -placement
+# Extracted parasitics, read once for each corner. The resizer then times
+# the nets that it changes without wire (EST-0027). A placement estimate
+# made before the extraction is read is no cure: the resizer estimated
+# every net of a resized cell from placement again, so round one read
+# +5.0 ps where its extraction read -90.5 ps, and round two stopped with
+# EST-0104 after its threshold-voltage swaps (run C9).
 foreach corner [sta::scenes] {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
 }
