@@ -475,10 +475,11 @@ request reaches reqresp's pin at up to 644.4 ps at SS (run F8), which is the
 top's 587 ps, its port buffer (45.2 ps on the worst bit) and its wire
 (11.2 ps). reqresp's req\_ maximum is therefore 650 ps, which leaves 5.6 ps
 for a rebuilt top. S0 holds only the request registers, so the path from a
-req\_ pin to its S0 flop is an input buffer and hold padding and needs far
-less than the 385 ps that remain of the cycle. The hold padding for the
--30 ps minimum therefore sits on each S0 flop's own input, and no net that
-it delays feeds other logic.
+req\_ pin to its S0 flop is an input buffer and hold padding, within the
+385 ps that remain of the cycle. The hold padding for the -30 ps minimum
+sits on each S0 flop's own input, and no net that it delays feeds other
+logic. Its size sets this path. Padding of 73 ps at FF took three HB4xp67
+and 287 ps at SS in run C9, which left +0.8 ps at 650 ps.
 
 reserve\_ and reqresp's scan_in come from the top's registers across the top
 and get 650 ps. This needs the top's registers to be clocked with the
@@ -580,7 +581,9 @@ input buffer (61 ps), within the 448 ps that the request budget left. S0 now
 holds only the request registers, as in section 2. The pairs of S0 requests
 are compared in S1 from the S0 flops, beside the existing compares of replay
 heads with S0 requests, which have the same depth and run in parallel, so
-S1 gains no logic depth. The page offset VA[11:0] is no longer carried to
+S1 gains no logic depth. It gains load, however. Each S0 field now drives
+five more compares, and reqresp's routed setup fell from -49.4 ps to
+-77.1 ps on paths from the S0 registers to the slot flops (run C9). The page offset VA[11:0] is no longer carried to
 reqresp, whose request port is now req_vpn (VA[47:12] of each port), because
 nothing in reqresp read it. Latency, throughput and the behaviour at the
 ports are unchanged, so the interface, the protocol models and the testbench

@@ -65,6 +65,10 @@ C6    dtlb_reqresp   GDS, sign-off   +2.2      0         +5.3      0          0 
 C6    dtlb_top       GDS, sign-off   +16.1     0         +5.4      0          0     824            c5_release.rst
 F8    flat, all      final           -46.9     -547      +5.4      \-         \-    \-             c5_release.rst
 C7    dtlb_top       ECO, report     +24.8     0         +6.4      0          0     803            c5_release.rst
+C8    dtlb_bank      GDS, sign-off   +17.9     0         +7.0      0          0     2,818          c8_request_stage.rst
+C8    dtlb_reqresp   global route    +0.1      0         +10.2     791        \-    4,747          c8_request_stage.rst
+C9    dtlb_bank      GDS, sign-off   +17.9     0         +7.0      0          0     2,818          c8_request_stage.rst
+C9    dtlb_reqresp   ECO round 1     -90.5     -13,304   +5.6      0          0     4,669          c8_request_stage.rst
 ===== ============== =============== ========= ========= ========= ========== ===== ============== =========================
 
 Hold is the worst of SS and FF. In P1 and T1 it is read before clock tree
@@ -129,6 +133,11 @@ every level flat on C6's final databases. C7 is the top without the
 request ports' buffers, in a third build folder on C1's partitions, read
 in the flow's report after both ECO rounds; its sign-off failed the
 port-buffer rule and was stopped.
+C8 and C9 are make signoff from empty build folders at commits 9a090b0
+and 1c8ce2b, with the request stage reduced to its S0 registers. C8's
+reqresp row gives the tree stage, after which global routing stopped on its
+overflow. C9's reqresp row gives the flow's report after the first ECO
+round. Its second round stopped with an error, so the top was not built.
 
 A repair stage on the bank's routed database (setup -10.3 ps and two slew
 pins in the flow's timing) was tried in the same session: the detailed

@@ -26,6 +26,15 @@ signed off**, because the project's flat timing across the levels misses
 setup by 46.9 ps on the request ports into reqresp (run F8). Every other
 project check passes.
 
+Since release 1.0 the request stage has been reduced to its S0 registers,
+with the same-page compare of S0 pairs moved to S1, to close the flat
+timing miss at its cause (doc/spec.rst, section 11). This version has not
+been signed off. In run C9 (`make signoff` from an empty build folder at
+commit 1c8ce2b) the bank signed off again, but reqresp routed at -77.1 ps
+on its new S0-to-S1 paths, its second ECO round stopped, and the top was
+not built (runs/c8_request_stage.rst). The figures below are those of
+release 1.0.
+
 Run C6 is `make signoff` on an empty build folder at commit 16633d2. It
 rebuilt every level from the checkout in 4 hours 20 minutes on 15 cores
 and signed off each one. The bank gives setup +17.9 ps and hold +7.0 ps,
@@ -77,7 +86,10 @@ level from an empty build folder in run C6; the sign-off of every level
 across the hierarchy; the hand-off views (`make handoff`, checked by
 `make handoff-check`) and the integration notes (doc/integration.rst).
 
-Open, with its figure and cause in `signoff/pending`: flat timing (F8),
+Open, with its figure and cause in `signoff/pending`: reqresp's setup
+after the request stage change (C9, -90.5 ps after the first ECO round, on
+the paths from the S0 registers through the pair compare), and flat timing
+(F8),
 whose req\_ ports into reqresp miss setup by 46.9 ps. The budgets give the
 whole request path to the core (587 ps) and to reqresp, while the top's
 port buffer and wire take about 56 ps of it, reqresp pads hold on the same
@@ -86,9 +98,10 @@ clocked about 63 ps after reqresp's capturing registers once derated. The
 attempts are listed in `signoff/pending`. The last, run C7, took out the
 request ports' buffers and reached -12.4 ps, but the top's sign-off does
 not allow a port that meets logic without a buffer, so it was not taken
-into the flow. What remains lies in reqresp's request stage, which must
-close against a budget that takes in the top's port path. The design as a
-whole is not signed off.
+into the flow. The sixth, the request stage reduced to its S0 registers
+(C8, C9), takes the compare off the request path, but its hold padding of
+three HB4xp67 costs 287 ps at SS and leaves reqresp's own request path
++0.8 ps, and its S1 paths miss. The design as a whole is not signed off.
 
 ## Layout of the repository
 
