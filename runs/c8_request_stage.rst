@@ -138,8 +138,8 @@ slot choice to a lookup\_ flop:
 
 Each S0 field now feeds the compares of five other S0 requests as well as
 the six replay heads, the replay entries of its port and the candidate
-multiplexer, so the S0 registers sit between widely spread loads. On this
-path the register's buffer tree spends 81 ps on one wire with a 245 ps slew
+multiplexer, while the placer keeps the S0 registers beside their pins.
+On this path the register's buffer tree spends 81 ps on one wire with a 245 ps slew
 before the compare starts. The pair compare has the depth of the head
 compares, as planned, but its loads lengthen the wires into every compare.
 C6 computed these flags from the pins, where the same loads hung on the
@@ -230,6 +230,7 @@ remains the released design.
 runs/pictures/dtlb_reqresp_route_c9.png shows reqresp's routed database
 of C9 before its ECO rounds, made with scripts/dump_layout.tcl and
 scripts/layout_picture.py. Registers are orange and logic blue, with the
-request pins on the west edge. The S0 registers no longer gather at the
-west edge, where the same-page compare held them in C6, and spread towards
-the loads of S1.
+request pins on the west edge. After the tree, 367 of the 372 request
+registers of S0 lie within 12 um of the west edge, beside their pins (262
+of 387 in C6), so their wires to the compares and the slot choice of S1
+cross much of the partition.
