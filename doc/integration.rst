@@ -119,7 +119,10 @@ The west edge carries 444 request inputs and the six req_ready outputs. In
 C6 every request input reached a reqresp pin through a port buffer. The
 page offset VA[11:0] of each port (req_va[48p+11:48p], 72 inputs) now ends
 at the top's ports with no port buffer and no partition pin, so 372 request
-inputs reach reqresp through port buffers.
+inputs reach reqresp through port buffers. The request ports are ordered
+by bit from south to north: bit b of each field for ports 0 to 5 side by
+side, then bit b + 1, the fields in the order req_valid, req_ready,
+req_user, req_vmid, req_asid and req_vpn (bits 12 and up of req_va).
 
 Pins use every second routing track and reach 0.192 um in from the edge.
 The following table gives their shapes.

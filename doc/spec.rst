@@ -208,7 +208,12 @@ partitions are arranged around the inner corner of the L as drawn below.
 reqresp is placed in the south-west quarter against the spine, with its
 north-east corner at the inner corner, where both notch edges begin. The
 strip between reqresp and the west edge carries the request ports to the
-west pins of reqresp with their input buffers. Banks 0 and 1 are placed
+west pins of reqresp with their input buffers. The request pins are
+interleaved by bit: bit b of each field is pinned for ports 0 to 5 side by
+side, then bit b + 1. The S1 logic of one bit (the S0 pair compares, the
+head compares and the slot multiplexers) takes that bit of every port, so it
+sits beside its six S0 registers. The top's request ports follow the same
+order. Banks 0 and 1 are placed
 above the spine mirrored (MX) and banks 2 and 3 below it (R0), so the signal
 and clock pins of every bank lie on the edge that faces the spine. The
 lookup, result and maintenance buses run along the spine and over the banks

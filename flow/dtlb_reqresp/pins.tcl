@@ -32,9 +32,30 @@ proc bus_slice {bus slot slots} {
 }
 
 # ----------------------------------------------------------------------------
-# West: requests
+# West: requests, bit-interleaved across the six ports
 # ----------------------------------------------------------------------------
-place_edge_pins left 1.0 [expr {$height_um - 1.0}] {M4 M2} [ports_matching req_*]
+# Bit b of a field is pinned for ports 0 to 5 side by side, then bit b + 1,
+# so that the S1 logic of one bit (the S0 pair compares, the head compares
+# and the slot multiplexers, which all take bit b of every port) sits beside
+# its six S0 registers. With each port's bits in one stretch (run C9), the
+# S0 registers stayed at the edge, up to 42 um apart for one bit, and the
+# worst S1 path spent 155 ps in one buffer on the wire to the pair compare.
+# The top orders its request ports by these pins, so its straps stay
+# straight.
+set west {}
+foreach field {req_valid req_ready req_user req_vmid req_asid req_vpn} {
+    set bits [llength [ports_matching [list "$field\\\[*"]]]
+    set size [expr {$bits / 6}]
+    for {set bit 0} {$bit < $size} {incr bit} {
+        for {set port 0} {$port < 6} {incr port} {
+            lappend west "$field\[[expr {$port * $size + $bit}]\]"
+        }
+    }
+}
+if {[llength $west] != [llength [ports_matching req_*]]} {
+    error "pins: west order has [llength $west] of [llength [ports_matching req_*]] request ports"
+}
+place_edge_pins left 1.0 [expr {$height_um - 1.0}] {M4 M2} $west
 
 # ----------------------------------------------------------------------------
 # North: bank buses, bank 0 at the west end
