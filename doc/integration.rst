@@ -289,7 +289,7 @@ dtlb_bank    scan_in                                           in   700      0  
 dtlb_bank    result\_                                          out  885      0        To reqresp's crossbar
 dtlb_bank    entry\_                                           out  885      0        To the top
 dtlb_bank    scan_out                                          out  885      0
-dtlb_reqresp req_valid, req_vpn, req_asid, req_vmid, req_user  in   650      -30      Hold padded at S0
+dtlb_reqresp req_valid, req_vpn, req_asid, req_vmid, req_user  in   650      -10      Hold padded at S0
 dtlb_reqresp req_ready                                         out  587      0
 dtlb_reqresp resp\_                                            out  500      0
 dtlb_reqresp lookup\_                                          out  835      0        To bank 3
@@ -328,7 +328,7 @@ runs at 10,000 ps. scan_en, scan_in and scan_out, and reqresp's req\_ and
 resp\_ ports, have a maximum of 4,500 ps (the top's 4,000 ps and 500 ps
 for its route), and the other ports between the levels 5,234 ps. The
 minima are the functional ones, except that the banks' scan_en has 0 ps
-and reqresp's result\_ 10 ps, so reqresp's req\_ minimum is -30 ps in both
+and reqresp's result\_ 10 ps, so reqresp's req\_ minimum is -10 ps in both
 modes.
 
 4.3 Checks

@@ -481,10 +481,16 @@ top's 587 ps, its port buffer (45.2 ps on the worst bit) and its wire
 (11.2 ps). reqresp's req\_ maximum is therefore 650 ps, which leaves 5.6 ps
 for a rebuilt top. S0 holds only the request registers, so the path from a
 req\_ pin to its S0 flop is an input buffer and hold padding, within the
-385 ps that remain of the cycle. The hold padding for the -30 ps minimum
-sits on each S0 flop's own input, and no net that it delays feeds other
-logic. Its size sets this path. Padding of 73 ps at FF took three HB4xp67
-and 287 ps at SS in run C9, which left +0.8 ps at 650 ps.
+385 ps that remain of the cycle. The hold padding sits on each S0 flop's
+own input, and no net that it delays feeds other logic. Its size sets this
+path. For the minimum of -30 ps it took three HB4xp67 and 287 ps at SS in
+run C9, which left +0.8 ps at 650 ps, and flat timing adds the clock
+spread of section 8 to this path. The minimum is therefore taken from
+flat timing as well. The top's minimum is 0 ps, and the earliest request
+reached reqresp's pin at -2.1 ps at FF (run F8), after the H-tree's derate
+and the top's port buffer and wire. reqresp's req\_ minimum is -10 ps,
+which leaves 7.9 ps for a rebuilt top and takes 20 ps off the padding at
+every corner.
 
 reserve\_ and reqresp's scan_in come from the top's registers across the top
 and get 650 ps. This needs the top's registers to be clocked with the
@@ -544,7 +550,7 @@ lookup\_, maint\_, core_rst_n                       bank    between levels 5,234
 result\_, entry\_                                   bank    between levels 5,234 ps 0 ps
 scan_en, scan_in                                    reqresp top port       4,500 ps 30 ps
 scan_out                                            reqresp top port       4,500 ps 0 ps
-req\_ inputs                                        reqresp top port       4,500 ps -30 ps
+req\_ inputs                                        reqresp top port       4,500 ps -10 ps
 req_ready, resp\_                                   reqresp top port       4,500 ps 0 ps
 result\_                                            reqresp between levels 5,234 ps 10 ps
 miss_credit, refill\_, reserve\_ inputs, core_rst_n reqresp between levels 5,234 ps 30 ps
