@@ -53,13 +53,13 @@ modes     = ["shift"]
 output_ns = [0.0, 4.500]
 load_ff   = 10.0
 
-# The request inputs' maximum takes in the top's port buffer and wire, and
-# their minimum the top's capture clock through the H-tree, so that hold is
+# The request inputs' maximum and minimum take in the top's port buffer and
+# wire and the H-tree's derate, as flat timing measured them, and hold is
 # padded here at the S0 registers (doc/spec.rst section 10.2)
 [[timing.port]]
 name      = ["req_*"]
 modes     = ["func"]
-input_ns  = [-0.030, 0.650]
+input_ns  = [-0.010, 0.650]
 output_ns = [0.0, 0.587]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10.0
@@ -67,7 +67,7 @@ load_ff   = 10.0
 [[timing.port]]
 name      = ["req_*"]
 modes     = ["shift"]
-input_ns  = [-0.030, 4.500]
+input_ns  = [-0.010, 4.500]
 output_ns = [0.0, 4.500]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10.0
