@@ -6,19 +6,20 @@ set eco_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
 load_design 5_route.odb 5_route.sdc
-read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Extracted parasitics, read once for each corner. The resizer then times
-# the nets that it changes without wire (EST-0027). A placement estimate
-# made before the extraction is read is no cure: the resizer estimated
-# every net of a resized cell from placement again, so round one read
-# +5.0 ps where its extraction read -90.5 ps, and round two stopped with
-# EST-0104 after its threshold-voltage swaps (run C9).
+# Extracted parasitics, read once for each corner
 foreach corner [sta::scenes] {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
 }
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks when it is read. Read ahead of the extraction, it was
+# picked from a tree without wires, and the bank's worst slack read 9 ps
+# better than with the extracted tree.
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
 
 # A partition's Liberty view has one clock-to-output arc per pin, taken
 # from the pin's latest path, which the top then derates early for hold.
@@ -108,6 +109,19 @@ if {[info exists ::env(ECO_SWAP_ROUNDS)]} {
     eco_swap_rounds $::env(ECO_SWAP_ROUNDS) $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
 }
 
+# Resizer parasitics from the global route
+# With this source the resizer routes every net that it changes again from
+# the guides in the database and times it from that route, while every other
+# net keeps its extraction (no EST-0027). It is set after the swaps and
+# hold-buffer removal, which keep the layout and so their extraction. A
+# placement estimate is no cure: it re-estimated every net of a resized
+# cell, so round one read +5.0 ps where its extraction read -90.5 ps, and
+# round two stopped with EST-0104 after its swaps (run C9).
+if {![grt::have_routes]} {
+    error "ECO: 5_route.odb holds no global-route guides"
+}
+est::set_parasitics_src detailed_routing
+
 remove_fillers
 global_route -start_incremental
 
@@ -134,8 +148,10 @@ set setup_flags {}
 if {[info exists ::env(ECO_SETUP_FLAGS)]} {
     set setup_flags $::env(ECO_SETUP_FLAGS)
 }
+# Buffer removal is left out, because with the global-route source the
+# resizer stops on it (GRT-0013, the router cannot merge the two nets)
 if {$setup_passes ne {-max_passes 0}} {
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 {*}$setup_passes {*}$setup_flags
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal {*}$setup_passes {*}$setup_flags
 }
 unset_dont_use $delay_cells
 if {[info exists ::env(DONT_USE_CELLS)]} {
