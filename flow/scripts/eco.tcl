@@ -9,7 +9,13 @@ load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Extracted parasitics, read once for each corner
+# Extracted parasitics, read once for each corner. The resizer times the
+# nets that it changes without wire (EST-0027). A placement estimate
+# re-estimated every net of a resized cell and read far too well (run C9).
+# Timing them from their global route (est::set_parasitics_src
+# detailed_routing) was accurate in a first round on the bank, but the next
+# round stopped with RSZ-0074, because a guide that the first round left
+# no longer reached a pin of its net (run C10).
 foreach corner [sta::scenes] {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
 }
@@ -109,19 +115,6 @@ if {[info exists ::env(ECO_SWAP_ROUNDS)]} {
     eco_swap_rounds $::env(ECO_SWAP_ROUNDS) $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
 }
 
-# Resizer parasitics from the global route
-# With this source the resizer routes every net that it changes again from
-# the guides in the database and times it from that route, while every other
-# net keeps its extraction (no EST-0027). It is set after the swaps and
-# hold-buffer removal, which keep the layout and so their extraction. A
-# placement estimate is no cure: it re-estimated every net of a resized
-# cell, so round one read +5.0 ps where its extraction read -90.5 ps, and
-# round two stopped with EST-0104 after its swaps (run C9).
-if {![grt::have_routes]} {
-    error "ECO: 5_route.odb holds no global-route guides"
-}
-est::set_parasitics_src detailed_routing
-
 remove_fillers
 global_route -start_incremental
 
@@ -148,10 +141,8 @@ set setup_flags {}
 if {[info exists ::env(ECO_SETUP_FLAGS)]} {
     set setup_flags $::env(ECO_SETUP_FLAGS)
 }
-# Buffer removal is left out, because with the global-route source the
-# resizer stops on it (GRT-0013, the router cannot merge the two nets)
 if {$setup_passes ne {-max_passes 0}} {
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal {*}$setup_passes {*}$setup_flags
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 {*}$setup_passes {*}$setup_flags
 }
 unset_dont_use $delay_cells
 if {[info exists ::env(DONT_USE_CELLS)]} {
