@@ -69,6 +69,8 @@ C8    dtlb_bank      GDS, sign-off   +17.9     0         +7.0      0          0 
 C8    dtlb_reqresp   global route    +0.1      0         +10.2     791        \-    4,747          c8_request_stage.rst
 C9    dtlb_bank      GDS, sign-off   +17.9     0         +7.0      0          0     2,818          c8_request_stage.rst
 C9    dtlb_reqresp   ECO round 1     -90.5     -13,304   +5.6      0          0     4,669          c8_request_stage.rst
+C10   dtlb_bank      GDS, sign-off   +17.9     0         +7.0      0          0     2,818          c10_pin_order.rst
+C10   dtlb_reqresp   GRT repair      +35.2     \-        +10.0     0          \-    4,610          c10_pin_order.rst
 ===== ============== =============== ========= ========= ========= ========== ===== ============== =========================
 
 Hold is the worst of SS and FF. In P1 and T1 it is read before clock tree
@@ -138,6 +140,11 @@ and 1c8ce2b, with the request stage reduced to its S0 registers. C8's
 reqresp row gives the tree stage, after which global routing stopped on its
 overflow. C9's reqresp row gives the flow's report after the first ECO
 round. Its second round stopped with an error, so the top was not built.
+C10 is make signoff in a fresh clone at commits 0ebda90 and 9d53415, with
+the request pins interleaved and reqresp's request minimum at -10 ps. Its
+bank kept C9's stage key and figures. Its reqresp row gives the slack of
+the global route's repair, without its 40 ps margin, when the run was
+stopped in it, with the hold and cell area of the tree stage.
 
 A repair stage on the bank's routed database (setup -10.3 ps and two slew
 pins in the flow's timing) was tried in the same session: the detailed

@@ -32,8 +32,11 @@ timing miss at its cause (doc/spec.rst, section 11). This version has not
 been signed off. In run C9 (`make signoff` from an empty build folder at
 commit 1c8ce2b) the bank signed off again, but reqresp routed at -77.1 ps
 on its new S0-to-S1 paths, its second ECO round stopped, and the top was
-not built (runs/c8_request_stage.rst). The figures below are those of
-release 1.0.
+not built (runs/c8_request_stage.rst). Run C10 interleaved the request
+pins by bit and took reqresp's request minimum from flat timing. reqresp's
+global route reached +35.2 ps in its repair, against -29.5 ps in C9, but
+the run was stopped before detailed routing (runs/c10_pin_order.rst). The
+figures below are those of release 1.0.
 
 Run C6 is `make signoff` on an empty build folder at commit 16633d2. It
 rebuilt every level from the checkout in 4 hours 20 minutes on 15 cores
@@ -87,9 +90,9 @@ across the hierarchy; the hand-off views (`make handoff`, checked by
 `make handoff-check`) and the integration notes (doc/integration.rst).
 
 Open, with its figure and cause in `signoff/pending`: reqresp's setup
-after the request stage change (C9, -90.5 ps after the first ECO round, on
-the paths from the S0 registers through the pair compare), and flat timing
-(F8),
+after the request stage change (C9 routed at -77.1 ps on the paths from the
+S0 registers through the pair compare; C10, with interleaved request pins,
+was stopped in its global route at +35.2 ps), and flat timing (F8),
 whose req\_ ports into reqresp miss setup by 46.9 ps. The budgets give the
 whole request path to the core (587 ps) and to reqresp, while the top's
 port buffer and wire take about 56 ps of it, reqresp pads hold on the same
@@ -101,7 +104,10 @@ not allow a port that meets logic without a buffer, so it was not taken
 into the flow. The sixth, the request stage reduced to its S0 registers
 (C8, C9), takes the compare off the request path, but its hold padding of
 three HB4xp67 costs 287 ps at SS and leaves reqresp's own request path
-+0.8 ps, and its S1 paths miss. The design as a whole is not signed off.
++0.8 ps, and its S1 paths miss. The seventh (C10) interleaves the request
+pins and lowers reqresp's request minimum to the -10 ps that flat timing
+allows, which cuts that padding, and was not yet built to the top. The
+design as a whole is not signed off.
 
 ## Layout of the repository
 
