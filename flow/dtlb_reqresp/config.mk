@@ -40,6 +40,15 @@ export TNS_END_PERCENT         = 30
 # -11.3 ps on lookup_vpn[117] from its 150th move on, while each further ten
 # took up to 20 minutes and gained under 1% of the TNS.
 export GRT_REPAIR_MAX_ITERATIONS = 250
+# The resizer ends only the current endpoint at that bound, then gives each
+# further endpoint of its TNS share one more move. In run C10 the first 250
+# moves, all on the worst endpoint, took the global route from -11.9 ps to
+# +35.2 ps and the TNS against the 40 ps margin from -5,665 ps to -188 ps;
+# the next 263 moves, one an endpoint, gained no worst slack and 157 ps of
+# that TNS in about two hours, and 229 endpoints were still to come. The
+# global-route repair therefore works on the worst endpoint alone, which
+# makes the 250 moves its whole length.
+export GRT_REPAIR_TNS_END_PERCENT = 0
 
 # ----------------------------------------------------------------------------
 # Hold repair after the tree

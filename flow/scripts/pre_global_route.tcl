@@ -9,10 +9,15 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Bounded repair, where the level asks for it
+# Bounded repair, where the level asks for it: a number of moves, and the
+# share of endpoints that the repair works on (the later -repair_tns wins)
 if {[info exists ::env(GRT_REPAIR_MAX_ITERATIONS)] && [info commands flow_repair_timing_helper] eq ""} {
     rename repair_timing_helper flow_repair_timing_helper
     proc repair_timing_helper {args} {
-        flow_repair_timing_helper {*}$args -max_iterations $::env(GRT_REPAIR_MAX_ITERATIONS)
+        lappend args -max_iterations $::env(GRT_REPAIR_MAX_ITERATIONS)
+        if {[info exists ::env(GRT_REPAIR_TNS_END_PERCENT)]} {
+            lappend args -repair_tns $::env(GRT_REPAIR_TNS_END_PERCENT)
+        }
+        flow_repair_timing_helper {*}$args
     }
 }
