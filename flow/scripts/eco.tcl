@@ -9,13 +9,29 @@ load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Extracted parasitics, read once for each corner. The resizer times the
-# nets that it changes without wire (EST-0027). A placement estimate
-# re-estimated every net of a resized cell and read far too well (run C9).
-# Timing them from their global route (est::set_parasitics_src
-# detailed_routing) was accurate in a first round on the bank, but the next
-# round stopped with RSZ-0074, because a guide that the first round left
-# no longer reached a pin of its net (run C10).
+# The global-route guides of every net, from eco_guides.tcl (see Guides
+# below), read first so that a missing or damaged file stops the round at once
+if {![info exists ::env(ECO_GUIDES)] || ![file readable $::env(ECO_GUIDES)]} {
+    error "ECO: no guide file (ECO_GUIDES, written by eco_guides.tcl)"
+}
+set file [open $::env(ECO_GUIDES)]
+set guided [dict create]
+set number 0
+foreach line [split [string trim [read $file]] \n] {
+    incr number
+    if {[catch {llength $line} count] || $count != 10
+        || ![string is integer -strict [lindex $line 3]]} {
+        error "ECO: line $number of $::env(ECO_GUIDES) not understood: $line"
+    }
+    dict lappend guided [lindex $line 0] [lrange $line 1 end]
+}
+close $file
+if {![dict size $guided]} {
+    error "ECO: $::env(ECO_GUIDES) holds no guide"
+}
+
+# Extracted parasitics, read once for each corner. The nets that the
+# resizer changes are timed from their global route (see Guides below).
 foreach corner [sta::scenes] {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
 }
@@ -115,6 +131,95 @@ if {[info exists ::env(ECO_SWAP_ROUNDS)]} {
     eco_swap_rounds $::env(ECO_SWAP_ROUNDS) $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
 }
 
+# ----------------------------------------------------------------------------
+# Guides
+# ----------------------------------------------------------------------------
+# The resizer times each net that it changes from that net's global route
+# (est::set_parasitics_src detailed_routing), and every other net from the
+# extraction. Without wire parasitics it timed them bare (EST-0027): on the
+# bank at a 1,020 ps clock one round read -9.9 ps where its extraction read
+# -98.8 ps (run C10). A placement estimate re-estimated every net of a
+# resized cell and read far too well (run C9).
+# The guides in the database date from before the last detailed routing,
+# which gives new and swapped cells their pin access points. A later session
+# takes a pin from those points, at times in a gcell that the stored guides
+# do not reach, and round two on the bank stopped in repair_design with
+# RSZ-0074. The router routes no net that has wires, so every guide is laid
+# again from a global route made in a session of its own (eco_guides.tcl),
+# and the wires stay as they are. With that, three rounds on the bank read
+# -6.5, -0.43 and -0.45 ps where their extractions read -5.2, -0.45 and
+# -0.47 ps (run E1). The swaps above keep the layout, and with it their
+# extraction, so they come first. The guide file was read at the start.
+set tech [ord::get_db_tech]
+# A hold buffer that the swaps removed joined its two nets into one, which
+# takes the guides of both; they meet at the buffer's place.
+set joined [dict create]
+if {[info exists ::eco_merged_nets]} {
+    foreach pair $::eco_merged_nets {
+        lassign $pair first second
+        foreach {gone kept} [list $first $second $second $first] {
+            if {[$block findNet $gone] eq "NULL" && ![dict exists $joined $gone]} {
+                dict set joined $gone $kept
+            }
+        }
+    }
+}
+proc eco_surviving_net {block joined name} {
+    set seen {}
+    while {[$block findNet $name] eq "NULL"} {
+        if {![dict exists $joined $name] || $name in $seen} {
+            return NULL
+        }
+        lappend seen $name
+        set name [dict get $joined $name]
+    }
+    return [$block findNet $name]
+}
+set laid [dict create]
+dict for {name guides} $guided {
+    set net [eco_surviving_net $block $joined $name]
+    if {$net eq "NULL"} {
+        error "ECO: the guide file names a net '$name' that the database lacks"
+    }
+    dict lappend laid [$net getName] {*}$guides
+}
+set replaced 0
+dict for {name guides} $laid {
+    set net [$block findNet $name]
+    foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+    }
+    foreach guide $guides {
+        lassign $guide layer via x0 y0 x1 y1 congested term jumper
+        set via_layer [expr {$via eq "-" ? "NULL" : [$tech findLayer $via]}]
+        set new [odb::dbGuide_create $net [$tech findLayer $layer] $via_layer \
+                     [odb::Rect x $x0 $y0 $x1 $y1] $congested]
+        $new setIsConnectedToTerm $term
+        $new setIsJumper $jumper
+        incr replaced
+    }
+}
+# A signal net with wires and no new guide would keep stale ones
+set stale {}
+foreach net [signal_nets] {
+    if {![dict exists $laid [$net getName]] && [llength [$net getGuides]]} {
+        lappend stale [$net getName]
+    }
+}
+if {[llength $stale]} {
+    error "ECO: [llength $stale] nets keep guides that the new global route did not lay, [lrange $stale 0 4]"
+}
+puts "ECO: $replaced guides of [dict size $laid] nets laid again from $::env(ECO_GUIDES), [dict size $joined] nets joined to another by a removed buffer"
+# The router takes its routes from the new guides here; without this call
+# it had none, and repair_design stopped with RSZ-0074 on the first net
+# that it walked
+if {![grt::have_routes]} {
+    error "ECO: the global router found no routes in the new guides"
+}
+# The extraction must still hold for every net
+report_worst_slack -max
+est::set_parasitics_src detailed_routing
+
 remove_fillers
 global_route -start_incremental
 
@@ -141,8 +246,10 @@ set setup_flags {}
 if {[info exists ::env(ECO_SETUP_FLAGS)]} {
     set setup_flags $::env(ECO_SETUP_FLAGS)
 }
+# Buffer removal is left out, because with the global-route source the
+# resizer stops on it (GRT-0013, the router cannot merge the two nets)
 if {$setup_passes ne {-max_passes 0}} {
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 {*}$setup_passes {*}$setup_flags
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal {*}$setup_passes {*}$setup_flags
 }
 unset_dont_use $delay_cells
 if {[info exists ::env(DONT_USE_CELLS)]} {

@@ -56,12 +56,27 @@ proc eco_is_swappable {inst_name master_name} {
     return 1
 }
 
-# Removes one buffer by name, and fails if the resizer removed any other cell
+# Removes one buffer by name, and fails if the resizer removed any other cell.
+# The names of the buffer's two nets go to ::eco_merged_nets, because one of
+# them goes with the buffer and the other then takes both nets' guides
+# (eco.tcl).
+set ::eco_merged_nets {}
 proc eco_remove_buffer {name} {
     set block [ord::get_db_block]
     if {$name eq "" || [$block findInst $name] eq "NULL"} {
         return 0
     }
+    set nets {}
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend nets [$net getName]
+        }
+    }
+    if {[llength $nets] != 2} {
+        error "eco_swap: buffer $name has [llength $nets] signal nets, not two"
+    }
+    lappend ::eco_merged_nets $nets
     set before [llength [$block getInsts]]
     remove_buffers $name
     set after [llength [$block getInsts]]
