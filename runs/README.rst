@@ -70,7 +70,7 @@ C8    dtlb_reqresp   global route    +0.1      0         +10.2     791        \-
 C9    dtlb_bank      GDS, sign-off   +17.9     0         +7.0      0          0     2,818          c8_request_stage.rst
 C9    dtlb_reqresp   ECO round 1     -90.5     -13,304   +5.6      0          0     4,669          c8_request_stage.rst
 C10   dtlb_bank      GDS, sign-off   +17.9     0         +7.0      0          0     2,818          c10_pin_order.rst
-C10   dtlb_reqresp   GRT repair      +35.2     \-        +10.0     0          \-    4,610          c10_pin_order.rst
+C10   dtlb_reqresp   GRT repair      -4.8      \-        +10.0     0          \-    4,610          c10_pin_order.rst
 E1a   dtlb_bank      ECO, report     -5.2      -93.3     +2.1      \-         0     n/r            e1_eco_guides.rst
 E1b   dtlb_bank      ECO, report     -1.1      -1.1      +4.4      \-         0     n/r            e1_eco_guides.rst
 E1c   dtlb_bank      ECO, report     -0.5      -0.4      +5.0      \-         0     n/r            e1_eco_guides.rst
@@ -147,7 +147,8 @@ round. Its second round stopped with an error, so the top was not built.
 C10 is make signoff in a fresh clone at commits 0ebda90 and 9d53415, with
 the request pins interleaved and reqresp's request minimum at -10 ps. Its
 bank kept C9's stage key and figures. Its reqresp row gives the slack of
-the global route's repair, without its 40 ps margin, when the run was
+the global route's repair, as its table gives it (first misread as
++35.2 ps, 40 ps too good), when the run was
 stopped in it, with the hold and cell area of the tree stage.
 E1a to E1d are ECO rounds on the bank at a shortened 1,020 ps clock, a
 test of the ECO script's renewed global-route guides, read in a session

@@ -43,8 +43,16 @@ any sign-off of reqresp began.
 
 The following table gives reqresp's stages against C9. Placement is read
 in the flow's report, with placement parasitics and ideal clocks, the tree with placement
-parasitics, and global route during its repair, whose margin is 40 ps
-(figures without the margin). C9's best is its stage's final figure.
+parasitics, and global route during its repair, as its table gives them.
+C9's best is its stage's final figure.
+
+A correction, made in run C11: the repair's table gives the worst slack
+itself, not the slack less the repair's 40 ps margin. This record first
+added 40 ps to the table's figures and gave -11.9 ps and +35.2 ps; they
+are -51.9 ps and -4.8 ps. C9's start figure was derived in the same way
+from a log that is no longer kept, so it may be 40 ps too good as well.
+C11 ran the same first 250 moves and ended its global route stage at
+-8.5 ps in the flow's report (runs/c11_reqresp_route.rst).
 
 =================================== ============= =============
 reqresp                             C9            C10
@@ -56,13 +64,14 @@ TNS after the tree, before repair   -7,021 ps     -4,662 ps
 Hold cells after the tree           1,272         1,050
 Global route wirelength             391,259 um    396,058 um
 Global route overflow               0             0
-Global route, start of its repair   -54.4 ps      -11.9 ps
-Global route, best in its repair    -29.5 ps      +35.2 ps
+Global route, start of its repair   -54.4 ps      -51.9 ps
+Global route, best in its repair    -29.5 ps      -4.8 ps
 =================================== ============= =============
 
 The S0 registers still lie at the edge (365 of 372 within 12 um of it after
 the tree), but the compares of one bit now lie beside them, and the global
-route started its repair 42.5 ps better than C9's.
+route started its repair 2.5 ps better than C9's by the table (see the
+correction above).
 
 Before the restart, with the -30 ps minimum, hold after the tree read
 -74.6 ps at SS and -72.8 ps at FF before its repair. With -10 ps it read
@@ -70,9 +79,9 @@ Before the restart, with the -30 ps minimum, hold after the tree read
 the cell area).
 
 The global route's repair works on the worst 30% of the endpoints that miss
-its 40 ps margin, 492 of 1,640 here. It reached +35.2 ps without the
-margin at its 254th step. Incremental routing of its changes then moved
-slack back and forth, between +16.3 and +35.2 ps, and the repair went on
+its 40 ps margin, 492 of 1,640 here. It reached -4.8 ps at its 254th
+step. Incremental routing of its changes then moved slack back and forth,
+between -23.7 and -4.8 ps, and the repair went on
 past its 492 endpoints:
 
 .. code-block:: text

@@ -42,10 +42,10 @@ export TNS_END_PERCENT         = 30
 export GRT_REPAIR_MAX_ITERATIONS = 250
 # The resizer ends only the current endpoint at that bound, then gives each
 # further endpoint of its TNS share one more move. In run C10 the first 250
-# moves, all on the worst endpoint, took the global route from -11.9 ps to
-# +35.2 ps and the TNS against the 40 ps margin from -5,665 ps to -188 ps;
-# the next 263 moves, one an endpoint, gained no worst slack and 157 ps of
-# that TNS in about two hours, and 229 endpoints were still to come. The
+# moves, all on the worst endpoint, took the global route from -51.9 ps to
+# -4.8 ps and its TNS from -14,895 ps to -270 ps; the next 263 moves, one
+# an endpoint, gained no worst slack and took the TNS to -38 ps in about
+# two hours, and 229 endpoints were still to come. The
 # global-route repair therefore works on the worst endpoint alone, which
 # makes the 250 moves its whole length.
 export GRT_REPAIR_TNS_END_PERCENT = 0
