@@ -33,10 +33,14 @@ been signed off. In run C9 (`make signoff` from an empty build folder at
 commit 1c8ce2b) the bank signed off again, but reqresp routed at -77.1 ps
 on its new S0-to-S1 paths, its second ECO round stopped, and the top was
 not built (runs/c8_request_stage.rst). Run C10 interleaved the request
-pins by bit and took reqresp's request minimum from flat timing. reqresp's
-global route reached +35.2 ps in its repair, against -29.5 ps in C9, but
-the run was stopped before detailed routing (runs/c10_pin_order.rst). The
-figures below are those of release 1.0.
+pins by bit and took reqresp's request minimum from flat timing; it was
+stopped in reqresp's global-route repair at -4.8 ps (runs/c10_pin_order.rst).
+Run C11 bounded that repair and routed reqresp: -8.5 ps at global route,
+but -105.4 ps after detailed routing, on long crossbar nets whose extracted
+wire capacitance is 15 to 35% above the global route's estimate
+(runs/c11_reqresp_route.rst). Its ECO rounds, which now time the nets that
+they change from their global route (run E1), had not ended when this
+version was recorded. The figures below are those of release 1.0.
 
 Run C6 is `make signoff` on an empty build folder at commit 16633d2. It
 rebuilt every level from the checkout in 4 hours 20 minutes on 15 cores
@@ -91,8 +95,8 @@ across the hierarchy; the hand-off views (`make handoff`, checked by
 
 Open, with its figure and cause in `signoff/pending`: reqresp's setup
 after the request stage change (C9 routed at -77.1 ps on the paths from the
-S0 registers through the pair compare; C10, with interleaved request pins,
-was stopped in its global route at +35.2 ps), and flat timing (F8),
+S0 registers through the pair compare; C11, with interleaved request pins,
+routed at -105.4 ps before its ECO rounds), and flat timing (F8),
 whose req\_ ports into reqresp miss setup by 46.9 ps. The budgets give the
 whole request path to the core (587 ps) and to reqresp, while the top's
 port buffer and wire take about 56 ps of it, reqresp pads hold on the same
