@@ -97,6 +97,28 @@ the platform's layer values. This is the cause to work on next: the repairs
 before routing see the long nets of the crossbar 15 to 35% lighter than
 they route, and the route then loses 97 ps on them.
 
+A check of that cause on the same netlist: the global-route database was
+timed again with the platform's layer capacitances of M2 to M5 scaled by
+1.15 (the measured ratio on nets above 2 fF), and then with their
+resistances scaled by 1.3 as well (a trial figure, not measured). Nothing
+else changed.
+
+========================== =========== ============ ======================
+Estimate                   Worst slack TNS          lookup_asid[54] path
+========================== =========== ============ ======================
+Platform values            -8.5 ps     -335 ps      +8.9 ps
+Capacitance x 1.15         -45.2 ps    -12,383 ps   -30.6 ps
+Also resistance x 1.3      -85.6 ps    -42,334 ps   -65.8 ps
+Extracted, routed          -105.4 ps   -31,093 ps   -105.4 ps
+========================== =========== ============ ======================
+
+The capacitance alone accounts for about 37 ps of the 97 ps, and the TNS
+of the extraction lies between the two scaled estimates. The next attempt
+is to time the repairs before routing with layer values calibrated against
+this extraction (capacitance measured, resistance still to be measured per
+layer), so that placement, the tree and the global route repair the
+crossbar's long nets for the delay that they route with.
+
 runs/pictures/dtlb_reqresp_route_c11.png shows the routed reqresp (made
 with scripts/dump_layout.tcl and scripts/layout_picture.py). Registers are
 orange and logic blue. The S0 registers line the west edge, the lookup\_
