@@ -131,7 +131,9 @@ line is cut short, and without ECO_GUIDES. It stopped at once in both:
    Error: eco.tcl, 27 ECO: line 2 of .../tests/cases/eco_bad.guides not understood: _07592_ M2 M2 39900 46740 41040
    Error: eco.tcl, 16 ECO: no guide file (ECO_GUIDES, written by eco_guides.tcl)
 
-``make eco-guides-case`` repeats the first on the bank's final database.
+``make eco-guides-case`` repeats the first on the bank's final database. In
+run C11's clone it printed the same error and then "eco.tcl rejected the
+damaged guide file" (19 s).
 
 6 Not run
 =========
@@ -139,5 +141,8 @@ line is cut short, and without ECO_GUIDES. It stopped at once in both:
 * The top's ECO rounds (flow/Makefile.top) now run eco_guides.tcl too, with
   the top's PRE_GLOBAL_ROUTE_TCL. This was not run on a top in E1; the next
   full build is its first test.
-* reqresp's rounds with the new script run in run C11.
+* reqresp's rounds with the new script run in run C11. Its first round
+  spent 25 minutes in 25 swap rounds (941 cells to SLVT, setup from
+  -105.4 to -50.7 ps) and then over 90 minutes in the resizer on 235
+  endpoints, far longer than the bank's rounds here.
 * No E1 database was signed off; the clock was shortened for the test.
