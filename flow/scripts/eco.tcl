@@ -289,7 +289,11 @@ foreach net [signal_nets] {
     }
 }
 puts "ECO: [llength $changed] nets to route again"
-global_route -end_incremental
+# The changed nets are routed globally even where their gcells overflow,
+# and the detailed router settles them. On reqresp, whose M2 and M3 are
+# 73% used, the first round's 150 changed nets stopped here with GRT-0116
+# after the resizer had reached +0.2 ps (run C11).
+global_route -end_incremental -allow_congestion
 
 # ----------------------------------------------------------------------------
 # Routing and fill
