@@ -73,6 +73,7 @@ C10   dtlb_bank      GDS, sign-off   +17.9     0         +7.0      0          0 
 C10   dtlb_reqresp   GRT repair      -4.8      \-        +10.0     0          \-    4,610          c10_pin_order.rst
 C11   dtlb_reqresp   global route    -8.5      -334.8    +10.0     0          \-    4,630          c11_reqresp_route.rst
 C11   dtlb_reqresp   final report    -105.4    -31,093   +3.7      \-         0     4,630          c11_reqresp_route.rst
+C11   dtlb_reqresp   ECO round 1     +0.2 est  \-        +6.6 est  \-         \-    n/r            c11_reqresp_route.rst
 E1a   dtlb_bank      ECO, report     -5.2      -93.3     +2.1      \-         0     n/r            e1_eco_guides.rst
 E1b   dtlb_bank      ECO, report     -1.1      -1.1      +4.4      \-         0     n/r            e1_eco_guides.rst
 E1c   dtlb_bank      ECO, report     -0.5      -0.4      +5.0      \-         0     n/r            e1_eco_guides.rst
@@ -155,7 +156,8 @@ stopped in it, with the hold and cell area of the tree stage.
 C11 is reqresp continued from C10's tree database with the bounded
 global-route repair and the new ECO script, stage by stage in a copy of
 C10's clone; its rows give the flow's report after global routing and
-after detailed routing, before the ECO rounds.
+after detailed routing, before the ECO rounds, and the resizer's own
+estimate in the first ECO round, which stopped before it wrote a database.
 E1a to E1d are ECO rounds on the bank at a shortened 1,020 ps clock, a
 test of the ECO script's renewed global-route guides, read in a session
 that loaded each final database with its extraction and the shortened

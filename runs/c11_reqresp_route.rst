@@ -125,7 +125,49 @@ orange and logic blue. The S0 registers line the west edge, the lookup\_
 and replay registers lie along the other edges, and the compare and slot
 logic fills the centre, so the worst paths cross the block.
 
-4 ECO rounds
-============
+4 First ECO round
+=================
 
-(ECO figures follow.)
+The first round (eco1) ran the new script (commit 0c496ba) on the routed
+database. The guide session routed 32,213 nets with no overflow in about
+a minute. In the ECO session:
+
+.. code-block:: text
+
+   worst slack max -105.36
+   ECO swap: round 1, 1133 endpoints within the margin, 629 cells swapped to SLVT, 0 hold buffers removed, setup -57.6 ps, hold 3.7 ps
+   ECO swap: round 25, 259 endpoints within the margin, 0 cells swapped to SLVT, 0 hold buffers removed, setup -50.7 ps, hold 3.7 ps
+   ECO swap: 941 cells swapped to SLVT, 0 hold buffers removed
+   ECO: 366004 guides of 32213 nets laid again from .../eco1/5_route.guides, 0 nets joined to another by a removed buffer
+   worst slack max -50.68
+   [INFO RSZ-0038] Inserted 7 buffers in 7 nets.
+   [INFO RSZ-0099] Repairing 235 out of 235 (100.00%) violating endpoints...
+          0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -27.413 |    -1007.3 |    -1277.0 |    235 | u_replay_buffer.g_port\[3\].head_entry\[31\]$_DFFE_PP
+        final |       0 |     215 |        5 |      1 |    14 |    +0.0% |    0.192 |        0.0 |        0.0 |     11 | u_replay_buffer.g_port\[4\].head_entry\[30\]$_DFFE_PP
+   [INFO RSZ-0032] Inserted 2 hold buffers.
+   worst slack max 0.19
+   worst slack min 6.55
+   ECO: 150 nets to route again
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The threshold-voltage swaps took setup from -105.4 to -50.7 ps in 25 swap
+rounds (25 minutes). The seven slew buffers of repair_design moved it to
+-27.4 ps at the start of the resizer, which was not examined further. The
+resizer then reached +0.19 ps in its own timing after 1 hour 28 minutes,
+with 215 cells resized (181 of them to another threshold voltage), five
+buffers and one clone. The round then stopped: the incremental global
+route of the 150 changed nets ended with overflow (GRT-0116), so no
+database was written, and the run ended there after 1 hour 55 minutes.
+
+The ECO script now routes the changed nets globally with -allow_congestion
+and leaves the overflow to the detailed router, whose violations still
+stop the round (commit 3b00381). It was not run again on reqresp in
+this run: the first round alone takes about two hours on reqresp.
+
+5 Not run
+=========
+
+reqresp's ECO rounds two and three, its views and sign-off, the top, flat
+timing and the project checks were not reached in C11. The resizer's
++0.19 ps is its own estimate, with changed nets timed from their global
+route; no extraction of an ECO result of reqresp exists yet.

@@ -38,9 +38,10 @@ stopped in reqresp's global-route repair at -4.8 ps (runs/c10_pin_order.rst).
 Run C11 bounded that repair and routed reqresp: -8.5 ps at global route,
 but -105.4 ps after detailed routing, on long crossbar nets whose extracted
 wire capacitance is 15 to 35% above the global route's estimate
-(runs/c11_reqresp_route.rst). Its ECO rounds, which now time the nets that
-they change from their global route (run E1), had not ended when this
-version was recorded. The figures below are those of release 1.0.
+(runs/c11_reqresp_route.rst). Its first ECO round, which now times the
+nets that it changes from their global route (run E1), reached +0.19 ps in
+its own estimate but stopped when it routed its changed nets globally
+(GRT-0116), a stop that the ECO script now routes through. The figures below are those of release 1.0.
 
 Run C6 is `make signoff` on an empty build folder at commit 16633d2. It
 rebuilt every level from the checkout in 4 hours 20 minutes on 15 cores
