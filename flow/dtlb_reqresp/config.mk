@@ -27,6 +27,11 @@ export CORE_UTILIZATION        = 50
 export CORE_ASPECT_RATIO       = 1.0
 
 # ----------------------------------------------------------------------------
+# Wire estimates
+# ----------------------------------------------------------------------------
+export LAYER_PARASITICS_FILE   = $(DESIGN_DIR)/layer_rc.tcl
+
+# ----------------------------------------------------------------------------
 # Repair margin
 # ----------------------------------------------------------------------------
 # Setup is repaired 40 ps beyond zero at global routing, because routed
