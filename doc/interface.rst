@@ -42,6 +42,9 @@ scan_in        in    12     Scan chain inputs
 scan_out       out   12     Scan chain outputs
 ============== ===== ====== ===============================================
 
+Both clocks run at their rated frequencies, at any phase to each other.
+fabric_clk may stop while no AHB-Lite transfer is in progress.
+
 Each reset pin must be held low for at least four cycles of its own clock.
 Both are synchronized inside the block. The core domain's outputs follow
 core_rst_n within six core_clk cycles, both when it falls and when it rises,
@@ -145,9 +148,11 @@ A transfer takes place in a cycle with miss_valid and miss_ready both high.
 While miss_valid is high and miss_ready low, the miss\_ outputs hold. The L2
 TLB must answer every miss with exactly one refill that repeats miss_vpn,
 miss_asid and miss_vmid exactly. Refills may return in any order. The L2 TLB
-must be reset together with core_rst_n, and must send no refill for a miss
-that it accepted before that reset, because the reset clears the stale marks
-that would otherwise drop such a refill.
+sends no refill that answers no miss, because a refill is taken as the answer
+to any sent miss with the same VPN, ASID and VMID, also one that the L2 TLB
+has not yet accepted. The L2 TLB must be reset together with core_rst_n, and
+must send no refill for a miss that it accepted before that reset, because
+the reset clears the stale marks that would otherwise drop such a refill.
 
 2.6 Refill port (refill\_)
 --------------------------
@@ -229,8 +234,9 @@ stall whenever no bank sees more than two distinct pages.
 
 A bank's slots go first to a maintenance operation that reserved them, then
 to lookups that contain a replayed request, lower port number first, and then
-to new lookups, lower port number first. A lookup that gets no slot is
-replayed from a per-port replay buffer in a later cycle.
+to new lookups, lower port number first. A merged lookup counts as replayed
+when any of its requests is replayed, and ranks by its lowest port. A lookup
+that gets no slot is replayed from a per-port replay buffer in a later cycle.
 
 3.3 Replay and req_ready
 ------------------------
@@ -246,9 +252,10 @@ S0 during cycle t (if any) was issued in cycle t. A conflict therefore stalls
 only the ports that lost, for a few cycles. This rule admits at most two
 waiting requests per port, so the twelve entries never overflow.
 
-A request accepted in cycle t and issued without conflict is answered in
-cycle t+6. A request that loses arbitration k times is answered in cycle
-t+6+k.
+A request is answered five cycles after it is issued. A request accepted in
+cycle t is issued in cycle t+1 and answered in cycle t+6, unless it or an
+older request of its port waits for a slot. Each cycle of such waiting adds
+one cycle.
 
 3.4 Misses
 ----------
@@ -283,6 +290,12 @@ performed in that cycle's S3 stage, so a maintenance operation and a lookup
 never meet in a bank. A lookup in the same bank and cycle as an invalidation
 or entry read (slot 1) sees the entries as they were before the operation.
 
+An accepted refill is written within 24 core_clk cycles. The bound is
+reached by a refill accepted in the cycle after another refill was taken,
+which waits 5 cycles for the rest of that refill, 8 for an entry read taken
+in turn and 6 for the refill accepted ahead of it, and is written 5 cycles
+after it is taken.
+
 4.2 Refill
 ----------
 
@@ -291,10 +304,12 @@ VPN, ASID and VMID and is not stale. The entry is then freed. Otherwise the
 refill is dropped, and a matching stale entry is freed.
 
 A 4 KB page is written into bank VPN[1:0]. A 2 MB or 1 GB page is written
-into all four banks. In the refill cycle a bank serves no lookup. It looks
-up the refill's own VPN, ASID and VMID, and overwrites the matching entry if
-there is one. Otherwise it writes the lowest-numbered invalid entry, and if
-every entry is valid, the pseudo-LRU victim.
+into all four banks. A 4 KB refill takes both slots of its own bank, a 2 MB
+or 1 GB refill both slots of every bank, and a dropped refill none. In the
+refill cycle a bank serves no lookup. It looks up the refill's own VPN, ASID
+and VMID, and overwrites the matching entry if there is one. Otherwise it
+writes the lowest-numbered invalid entry, and if every entry is valid, the
+pseudo-LRU victim.
 
 When the refill is written, every unsent miss queue entry that the page
 covers is removed, and every lookup of a covered page that is still in
@@ -304,12 +319,15 @@ covers are kept until their own refills return.
 4.3 Pseudo-LRU
 --------------
 
-Each bank keeps a binary tree of ENTRIES-1 bits over its entries. A hit or a
-write of entry i sets every node on the path to i to point away from i. Both
-compare ports of a cycle update the tree, port 0 first. A hit updates the
-tree in the cycle after its match, so a refill in the next cycle chooses its
-victim without that hit. The victim is found by following the nodes from the
-root.
+Each bank keeps a binary tree of ENTRIES-1 bits over its entries. With fewer
+than 32 entries, the tree is the 32-entry tree without the nodes whose upper
+half holds no entry. A hit or a write of entry i sets every node on the path
+to i to point away from i. Both compare ports of a cycle update the tree,
+port 0 first. A hit updates the tree in the cycle after its match, so a
+refill in the next cycle chooses its victim without that hit. A refill's
+write updates the tree in the cycle after the refill cycle. A lookup whose
+matched entry fails its parity check updates the tree as a hit does. The
+victim is found by following the nodes from the root.
 
 4.4 Invalidation
 ----------------
@@ -357,9 +375,12 @@ high, also during reset, so a transfer started in the first cycle after
 fabric_rst_n rises waits and is then performed. A command already handed to
 the core domain is completed there and its result is dropped.
 
-A transfer that needs the core domain (section 6) while the core domain is
-in reset ends with an ERROR response. So does such a transfer during which
-the core domain enters reset. A core domain command may then have taken
+STATUS[0] follows core_rst_n within three fabric_clk cycles. A transfer that
+needs the core domain (section 6) while the core domain is in reset ends with
+an ERROR response. So does such a transfer during which the core domain
+enters reset, unless the core domain had already performed its command and
+its answer reached the fabric side no later than the reset. The transfer
+then ends OKAY with the command's result. Otherwise the command may have taken
 effect or not. Every such command can be repeated without harm. Each command
 carries a tag bit that the fabric side toggles for every new command and
 that the core side returns with its answer, so an answer that arrives late
@@ -398,10 +419,12 @@ Offset Name          Type  Core Fields
 
 Unused bits read as 0, and unused write data bits are ignored. The RW
 registers are 0 after fabric reset. ENTRY_TAG_LO to ENTRY_PPN_HI hold the
-result of the last entry read, and are 0 after fabric reset. A read of a WO
-register returns 0. A write to an RO register, an access to an offset that
-is not listed, and a transfer with ahb_hsize other than 2 end with an ERROR
-response.
+result of the last entry read, and are 0 after fabric reset. An entry read
+returns the VPN and PPN as the refill gave them, also the bits below the size
+of a large page. Every field of an invalid entry other than its valid bit is
+undefined. A read of a WO register returns 0. A write to an RO register, an
+access to an offset that is not listed, and a transfer with ahb_hsize other
+than 2 end with an ERROR response.
 
 6.2 Transfer timing
 -------------------
@@ -410,8 +433,9 @@ A register that is not marked core completes with one wait state. A WO
 register that is read needs no core domain and returns 0 also while the core
 domain is in reset. A core register completes when the core domain has
 performed the command, typically within 8 fabric_clk cycles. An ERROR
-response takes two cycles, as AHB-Lite requires. ahb_hrdata is valid in the cycle in which ahb_hreadyout is high
-for a read.
+response takes two cycles, as AHB-Lite requires. A decode error (section 6.1)
+ends with ERROR after one wait state. ahb_hrdata is valid in the cycle in
+which ahb_hreadyout is high for a read.
 
 6.3 Invalidation and entry read
 -------------------------------
@@ -465,7 +489,7 @@ An entry read and a refill of that entry     Performed in the order taken, so th
 A miss and an arriving refill                The miss is dropped if the accepted refill covers it, and the core retries and hits after the write
 Two misses to one page                       One walk, because the later miss is dropped while the first is queued
 A refill for a page that is already held     The bank overwrites the matching entry, so no page is held twice
-A core reset alone                           Core state cleared, no req or refill transfer accepted until reset ends, and AHB core commands end with ERROR
+A core reset alone                           Core state cleared, no req or refill transfer accepted until reset ends, and AHB core commands end with ERROR unless already performed and answered before the reset (section 5)
 A fabric reset alone                         AHB-Lite waits until reset ends, and a core command in flight completes with its result dropped
 ============================================ ==================================================================
 
@@ -525,6 +549,12 @@ alone performs an invalidation or an entry read, and markers on both slots
 perform a refill. In S3 the bank performs the operation that maint_op
 names. Entry read data are registered at the end of S4, with the result
 flops.
+
+Counted from the cycle in which core_rst_n changes (cycle 0), result_hit,
+entry_valid and entry_error are low from cycle 3 of a reset, and the inputs
+of cycle 1 after core_rst_n rises are the first that the bank uses. The
+registered reset clears the S3 flops at the end of cycle 1, and the outputs
+are registered from them at the end of cycle 2.
 
 9.2 dtlb_reqresp
 ----------------

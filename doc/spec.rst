@@ -52,11 +52,11 @@ S4    bank      SRAM read, hit, tag parity check, bank result flops
 S5    reqresp   Transport back, response crossbar, permission check, output flops
 ===== ========= ===================================================================
 
-A request accepted in cycle t is answered in cycle t+6, which is the
-specified maximum, so no stage can be added. S3 is the critical stage. It
-holds a 32-entry masked compare on two compare ports, the priority select,
-the index encode and the SRAM address setup. Its operand mux for
-maintenance operations is placed in front of the S2 flops, where the
+A request accepted in cycle t and issued in the next cycle is answered in
+cycle t+6, which is the specified maximum, so no stage can be added. S3 is
+the critical stage. It holds a 32-entry masked compare on two compare ports,
+the priority select, the index encode and the SRAM address setup. Its operand
+mux for maintenance operations is placed in front of the S2 flops, where the
 transport cycle has slack.
 
 Misses leave S5 into a miss stage (S6) in reqresp, where they are checked
