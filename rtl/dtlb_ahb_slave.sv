@@ -83,6 +83,8 @@ module dtlb_ahb_slave #(
     logic [7:0]  transfer_address;
     logic        transfer_write;
     logic [2:0]  transfer_size;
+    logic        transfer_waits;
+    logic        transfer_cut;
 
     logic        command_wait;
     logic        serve;
@@ -120,11 +122,18 @@ module dtlb_ahb_slave #(
 
     // The capture has no reset and runs during reset too, so that a transfer
     // started while the synchronized reset is still active waits and is then
-    // performed. A transfer that the reset cut short is cleared by the idle
-    // address phase that the reset master drives with HREADY high.
+    // performed. A transfer whose data phase had begun before the reset is
+    // marked cut instead. It is never served again and ends with ERROR once
+    // the reset is over, because the reset has cleared command_wait and the
+    // registers that it would act on.
     always_ff @(posedge fabric_clk) begin
         if (ahb_hready) begin
             transfer_valid <= ahb_hsel & ahb_htrans[1];
+            transfer_waits <= ~fabric_rst_n;
+            transfer_cut   <= 1'b0;
+        end else begin
+            transfer_waits <= transfer_waits & ~fabric_rst_n;
+            transfer_cut   <= transfer_cut | (~fabric_rst_n & transfer_valid & ~transfer_waits);
         end
     end
 
@@ -225,7 +234,8 @@ module dtlb_ahb_slave #(
     // ------------------------------------------------------------------------
 
     // First data phase cycle and completion
-    assign serve          = fabric_rst_n & transfer_valid & ~ahb_hreadyout & ~ahb_hresp & ~command_wait;
+    assign serve          = fabric_rst_n & transfer_valid & ~transfer_cut & ~ahb_hreadyout & ~ahb_hresp
+                          & ~command_wait;
     assign error_second   = transfer_valid & ~ahb_hreadyout & ahb_hresp;
     assign register_write = serve & ~illegal & ~core_command & transfer_write;
     assign register_read  = serve & ~illegal & ~core_command & ~transfer_write;
@@ -245,7 +255,8 @@ module dtlb_ahb_slave #(
                 ahb_hresp     <= 1'b0;
             end else if (transfer_valid & ~ahb_hreadyout) begin
                 ahb_hreadyout <= finish;
-                ahb_hresp     <= ahb_hresp | (serve & illegal) | (command_done & command_error);
+                ahb_hresp     <= ahb_hresp | transfer_cut | (serve & illegal)
+                               | (command_done & command_error);
             end else begin
                 ahb_hreadyout <= 1'b1;
                 ahb_hresp     <= 1'b0;
