@@ -3,45 +3,65 @@
 // ============================================================================
 
 module dtlb_cdc_bridge (
+    input  logic        scan_en,
+
     // Fabric side
-    input  logic       fabric_clk,
-    input  logic       fabric_rst_n,
-    input  logic       command_start,
-    input  logic [1:0] command_opcode,
-    input  logic [1:0] command_argument,
-    output logic       command_done,
-    output logic       command_error,
-    output logic       core_ready,
+    input  logic        fabric_clk,
+    input  logic        fabric_rst_n,
+    input  logic        command_start,
+    input  logic [1:0]  command_opcode,
+    input  logic [1:0]  command_argument,
+    input  logic [35:0] command_vpn,
+    input  logic [15:0] command_asid,
+    input  logic [7:0]  command_vmid,
+    input  logic [1:0]  command_bank,
+    input  logic [4:0]  command_index,
+    output logic        command_done,
+    output logic        command_error,
+    output logic        core_ready,
 
     // Core side
-    input  logic       core_clk,
-    input  logic       core_rst_n,
-    output logic       core_command_valid,
-    output logic [1:0] core_command_opcode,
-    output logic [1:0] core_command_argument,
-    input  logic       core_command_accept,
-    input  logic       core_command_done
+    input  logic        core_clk,
+    input  logic        core_rst_n,
+    output logic        core_command_valid,
+    output logic [1:0]  core_command_opcode,
+    output logic [1:0]  core_command_argument,
+    output logic [35:0] core_command_vpn,
+    output logic [15:0] core_command_asid,
+    output logic [7:0]  core_command_vmid,
+    output logic [1:0]  core_command_bank,
+    output logic [4:0]  core_command_index,
+    input  logic        core_command_accept,
+    input  logic        core_command_done
 );
 
-    logic       request;
-    logic       command_held;
-    logic [1:0] held_opcode;
-    logic [1:0] held_argument;
-    logic       held_tag;
-    logic       fabric_acknowledge;
-    logic       tag_match;
-    logic       stale_acknowledge;
-    logic       launch;
+    logic        request;
+    logic        command_held;
+    logic [1:0]  held_opcode;
+    logic [1:0]  held_argument;
+    logic [35:0] held_vpn;
+    logic [15:0] held_asid;
+    logic [7:0]  held_vmid;
+    logic [1:0]  held_bank;
+    logic [4:0]  held_index;
+    logic        held_tag;
+    logic        fabric_acknowledge;
+    logic        tag_match;
+    logic        stale_acknowledge;
+    logic        launch;
+    logic        held_clk;
 
-    logic       core_request;
-    logic       pending;
-    logic       busy;
-    logic       cancelled;
-    logic       acknowledge;
-    logic       core_tag;
-    logic       acknowledge_tag;
-    logic       idle;
-    logic       in_flight;
+    logic        core_request;
+    logic        pending;
+    logic        busy;
+    logic        cancelled;
+    logic        acknowledge;
+    logic        core_tag;
+    logic        acknowledge_tag;
+    logic        idle;
+    logic        in_flight;
+    logic        command_load;
+    logic        command_clk;
 
     // ------------------------------------------------------------------------
     // Fabric side
@@ -94,11 +114,27 @@ module dtlb_cdc_bridge (
         end
     end
 
-    always_ff @(posedge fabric_clk) begin
-        if (command_start) begin
-            held_opcode   <= command_opcode;
-            held_argument <= command_argument;
-        end
+    // Held command
+    // The fabric reset does not clear these fields, so a command that the
+    // core half has not loaded yet keeps its operands. The next command
+    // loads them at least four fabric_clk cycles after the reset lowered the
+    // request, and the core half loads them no later than three core_clk
+    // cycles after that fall, so at the specified clocks the two never meet.
+    dtlb_clock_gate u_held_gate (
+        .clk       (fabric_clk),
+        .enable    (command_start),
+        .scan_en   (scan_en),
+        .gated_clk (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+        held_opcode   <= command_opcode;
+        held_argument <= command_argument;
+        held_vpn      <= command_vpn;
+        held_asid     <= command_asid;
+        held_vmid     <= command_vmid;
+        held_bank     <= command_bank;
+        held_index    <= command_index;
     end
 
     // ------------------------------------------------------------------------
@@ -134,13 +170,27 @@ module dtlb_cdc_bridge (
         end
     end
 
-    // Opcode, argument and tag have been held for two core cycles by now.
-    always_ff @(posedge core_clk) begin
-        if (idle & core_request) begin
-            core_command_opcode   <= held_opcode;
-            core_command_argument <= held_argument;
-            core_tag              <= held_tag;
-        end
+    // The held fields have been stable for two core cycles by now. They are
+    // loaded together with the tag, so the core side never acts on the
+    // operands of one command with the opcode of another.
+    assign command_load = idle & core_request;
+
+    dtlb_clock_gate u_command_gate (
+        .clk       (core_clk),
+        .enable    (command_load),
+        .scan_en   (scan_en),
+        .gated_clk (command_clk)
+    );
+
+    always_ff @(posedge command_clk) begin
+        core_command_opcode   <= held_opcode;
+        core_command_argument <= held_argument;
+        core_command_vpn      <= held_vpn;
+        core_command_asid     <= held_asid;
+        core_command_vmid     <= held_vmid;
+        core_command_bank     <= held_bank;
+        core_command_index    <= held_index;
+        core_tag              <= held_tag;
     end
 
     // Returned tag

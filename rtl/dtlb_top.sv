@@ -145,6 +145,11 @@ module dtlb_top (
     logic             core_command_valid;
     logic [1:0]       core_command_opcode;
     logic [1:0]       core_command_argument;
+    logic [35:0]      core_command_vpn;
+    logic [15:0]      core_command_asid;
+    logic [7:0]       core_command_vmid;
+    logic [1:0]       core_command_bank;
+    logic [4:0]       core_command_index;
     logic             core_command_accept;
     logic             core_command_done;
 
@@ -461,11 +466,11 @@ module dtlb_top (
         .command_valid      (core_command_valid),
         .command_opcode     (core_command_opcode),
         .command_argument   (core_command_argument),
-        .command_vpn        (invalidate_vpn),
-        .command_asid       (invalidate_asid),
-        .command_vmid       (invalidate_vmid),
-        .command_bank       (entry_bank),
-        .command_index      (entry_index),
+        .command_vpn        (core_command_vpn),
+        .command_asid       (core_command_asid),
+        .command_vmid       (core_command_vmid),
+        .command_bank       (core_command_bank),
+        .command_index      (core_command_index),
         .command_accept     (core_command_accept),
         .command_done       (core_command_done),
         .response_tag_valid (response_tag_valid),
@@ -513,11 +518,17 @@ module dtlb_top (
     // ------------------------------------------------------------------------
 
     dtlb_cdc_bridge u_cdc_bridge (
+        .scan_en               (scan_en),
         .fabric_clk            (fabric_clk),
         .fabric_rst_n          (fabric_reset_n),
         .command_start         (command_start),
         .command_opcode        (command_opcode),
         .command_argument      (command_argument),
+        .command_vpn           (invalidate_vpn),
+        .command_asid          (invalidate_asid),
+        .command_vmid          (invalidate_vmid),
+        .command_bank          (entry_bank),
+        .command_index         (entry_index),
         .command_done          (command_done),
         .command_error         (command_error),
         .core_ready            (core_ready),
@@ -526,6 +537,11 @@ module dtlb_top (
         .core_command_valid    (core_command_valid),
         .core_command_opcode   (core_command_opcode),
         .core_command_argument (core_command_argument),
+        .core_command_vpn      (core_command_vpn),
+        .core_command_asid     (core_command_asid),
+        .core_command_vmid     (core_command_vmid),
+        .core_command_bank     (core_command_bank),
+        .core_command_index    (core_command_index),
         .core_command_accept   (core_command_accept),
         .core_command_done     (core_command_done)
     );
