@@ -79,9 +79,10 @@ module dtlb_cdc_bridge (
         .q   (core_ready)
     );
 
-    // An acknowledge with the other tag answers a command that already ended
-    // with ERROR after a core reset. It is dropped: the request falls and is
-    // raised again for the same command once the acknowledge has fallen.
+    // An acknowledge with the other tag answers a command that has already
+    // ended, with ERROR after a core reset or cut by a fabric reset. It is
+    // dropped: the request falls and is raised again for the same command
+    // once the acknowledge has fallen.
     assign tag_match         = acknowledge_tag == held_tag;
     assign stale_acknowledge = request & fabric_acknowledge & ~tag_match & core_ready;
     assign launch            = (command_start | command_held) & ~request;
@@ -103,23 +104,14 @@ module dtlb_cdc_bridge (
         end
     end
 
-    // The tag may restart at 0 after a fabric reset, because the reset holds
-    // the request low far longer than the core side takes to drop any command
-    // of the old tag.
-    always_ff @(posedge fabric_clk) begin
-        if (!fabric_rst_n) begin
-            held_tag <= 1'b0;
-        end else if (command_start) begin
-            held_tag <= ~held_tag;
-        end
-    end
-
     // Held command
     // The fabric reset does not clear these fields, so a command that the
-    // core half has not loaded yet keeps its operands. The next command
-    // loads them at least four fabric_clk cycles after the reset lowered the
-    // request, and the core half loads them no later than three core_clk
-    // cycles after that fall, so at the specified clocks the two never meet.
+    // core half has not loaded yet keeps its operands and tag. The next
+    // command loads them at least four fabric_clk cycles after the reset
+    // lowered the request, and the core half loads them no later than three
+    // core_clk cycles after that fall, so at the specified clocks the two
+    // never meet. The tag too keeps its value through the reset, so a late
+    // answer to the cut command never matches the next one.
     dtlb_clock_gate u_held_gate (
         .clk       (fabric_clk),
         .enable    (command_start),
@@ -135,6 +127,7 @@ module dtlb_cdc_bridge (
         held_vmid     <= command_vmid;
         held_bank     <= command_bank;
         held_index    <= command_index;
+        held_tag      <= ~held_tag;
     end
 
     // ------------------------------------------------------------------------
