@@ -71,9 +71,9 @@ reason = "the fabric half sees the core domain's reset state through a synchroni
 [[crossing]]
 scheme = "qualified"
 from   = ["u_cdc_bridge.held_tag", "u_cdc_bridge.held_opcode", "u_cdc_bridge.held_argument",
-          "u_ahb_slave.entry_bank", "u_ahb_slave.entry_index", "u_ahb_slave.invalidate_asid",
-          "u_ahb_slave.invalidate_vmid", "u_ahb_slave.invalidate_vpn_high", "u_ahb_slave.invalidate_vpn_low"]
-reason = "command fields held in fabric_clk flops from the request's rise until the acknowledge; the core half loads them on the synchronized request"
+          "u_cdc_bridge.held_vpn", "u_cdc_bridge.held_asid", "u_cdc_bridge.held_vmid",
+          "u_cdc_bridge.held_bank", "u_cdc_bridge.held_index"]
+reason = "command fields held in fabric_clk flops that the fabric reset does not clear, from the request's rise until the core half has loaded them; the core half loads them on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
