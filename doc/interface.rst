@@ -354,17 +354,42 @@ While the fabric domain is in reset, and for the two fabric_clk cycles of its
 synchronizer after fabric_rst_n rises, ahb_hreadyout is low and ahb_hresp is
 OKAY. The address phase of a transfer is captured whenever ahb_hready is
 high, also during reset, so a transfer started in the first cycle after
-fabric_rst_n rises waits and is then performed. A command already handed to
-the core domain is completed there and its result is dropped.
+fabric_rst_n rises waits and is then performed.
+
+A transfer whose data phase has begun but not ended when the fabric domain
+enters reset is cut, and nothing of it is performed after the reset. If the
+master holds the data phase through the reset (ahb_hready low), the transfer
+ends with an ERROR response that begins on the third fabric_clk edge after
+fabric_rst_n rises. If ahb_hready is high during the reset, the address
+phase then on the bus is captured in place of the cut transfer, which gets
+no response. The outcome of a cut transfer depends on the register, as the
+following table gives.
+
+=============================== ================================================
+Register                        Outcome of a cut transfer
+=============================== ================================================
+Not marked core, write          Not written, so the register keeps its reset
+                                value of 0
+Not marked core, read           No data
+Core                            The command is performed at most once. A
+                                command that the core domain had already taken
+                                is completed there and its result is dropped.
+                                Otherwise it is not performed
+=============================== ================================================
+
+A core command acts on the values that INV_VPN_LO, INV_VPN_HI, INV_ID and
+ENTRY_SEL held when its data phase began, also when a fabric reset clears
+these registers before the core domain takes the command.
 
 A transfer that needs the core domain (section 6) while the core domain is
 in reset ends with an ERROR response. So does such a transfer during which
 the core domain enters reset. A core domain command may then have taken
 effect or not. Every such command can be repeated without harm. Each command
 carries a tag bit that the fabric side toggles for every new command and
-that the core side returns with its answer, so an answer that arrives late
-for a command already ended with ERROR is never taken as the answer to the
-next command.
+that the core side returns with its answer. The tag keeps its value through
+a fabric reset. An answer that arrives late for a command already ended,
+with ERROR or by a fabric reset, is therefore never taken as the answer to
+the next command.
 
 6 AHB-Lite registers
 ====================

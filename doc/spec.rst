@@ -169,11 +169,27 @@ and acknowledge (two-flop synchronizers), its held command and response data
 (qualified by them), and the core domain's reset state seen by the fabric
 side (two-flop synchronizer).
 
+The bridge holds the opcode, argument, tag and operands of a command in
+fabric_clk flops that are loaded when the command starts and that the
+fabric reset does not clear. The operands are the VPN, ASID and VMID of an
+invalidation and the bank and index of an entry read. The core half loads
+all of these fields in one cycle when it takes the request, and
+dtlb_maintenance reads them from there. A new command starts only after the
+acknowledge, or after a reset has lowered the request. After a fabric reset
+it starts at least four fabric_clk cycles after the request fell, and after
+a core reset at least three (the ERROR response and the next transfer),
+while the core half loads no fields later than three core_clk cycles after
+the fall. The held fields therefore never change while the core half loads
+them, as long as the fabric_clk period exceeds the core_clk period (4,000
+against 1,067 ps). The AHB-Lite slave never serves a transfer again once
+the fabric reset has cut its data phase, and ends it with ERROR after the
+reset (interface specification, section 5).
+
 The modes are func and shift. In shift, core_clk and fabric_clk run at 10 ns
 (100 MHz), scan_en is 1, and every clock gate is open through its test
-enable. Every flop is a scan flop with a synchronous reset, because no ASAP7
-scan flop has an asynchronous reset. Chains never mix clock domains, and no
-chain ends on a synchronizer's first stage.
+enable. Every flop is a scan flop with a synchronous reset or none, because
+no ASAP7 scan flop has an asynchronous reset. Chains never mix clock
+domains, and no chain ends on a synchronizer's first stage.
 
 core_rst_n and fabric_rst_n are synchronized by two flops each in the top.
 The core reset is registered once more and sent to the partitions, which
