@@ -392,7 +392,7 @@ Not marked core, read           No data
 Core                            The command is performed at most once. A
                                 command that the core domain had already taken
                                 is completed there and its result is dropped.
-                                Otherwise it is not performed
+                                Otherwise it is not performed.
 =============================== ================================================
 
 A core command acts on the values that INV_VPN_LO, INV_VPN_HI, INV_ID and
@@ -515,7 +515,7 @@ A miss and an arriving refill                The miss is dropped if the accepted
 Two misses to one page                       One walk, because the later miss is dropped while the first is queued
 A refill for a page that is already held     The bank overwrites the matching entry, so no page is held twice
 A core reset alone                           Core state cleared, no req or refill transfer accepted until reset ends, and AHB core commands end with ERROR unless already performed and answered before the reset (section 5)
-A fabric reset alone                         AHB-Lite waits until reset ends, and a core command in flight completes with its result dropped
+A fabric reset alone                         AHB-Lite waits until reset ends, a cut transfer is performed at most once, and a core command already taken completes with its result dropped (section 5)
 ============================================ ==================================================================
 
 9 Partition ports
