@@ -254,21 +254,27 @@ t+6+k.
 ----------
 
 A lookup that misses is answered with resp_hit low, and the core repeats the
-request later. The missed page enters an eight-entry miss queue, up to two
-per cycle (lower bank and slot first), unless one of these holds:
+request later. The miss stage judges each miss in the cycle of its response.
+The missed page enters an eight-entry miss queue, up to two per cycle (lower
+bank and slot first), unless one of these holds:
 
 - the queue holds an entry with the same VPN, ASID and VMID,
-- the refill that is being installed covers the page (masked by its size,
-  ASID ignored for a global page) and has not been written yet,
+- an accepted refill covers the page (masked by its size, ASID ignored for a
+  global page) and has been neither written nor dropped. A refill accepted
+  in cycle t covers from cycle t+2, also while it waits behind other
+  refills, invalidations or entry reads. A refill of reserved size covers
+  no page,
 - a refill that covers the page was written while the lookup was in flight
   (between issue and the miss queue),
 - the queue is full, or more than two misses arrive in the cycle.
 
 In each of these cases no miss is sent, and the core's repeated request will
 hit or miss again later. The queue sends at most one miss per cycle on the
-miss\_ port, oldest first, and skips an unsent entry that the refill being
-installed covers, since that refill removes it when written. A sent entry
-stays in the queue until its own refill is accepted.
+miss\_ port, oldest first. From cycle t+2 it skips an unsent entry that the
+refill accepted in cycle t covers, and the refill removes that entry when
+written or releases it when dropped. A miss of a covered page whose response
+comes in cycle t+1 or later is therefore walked only if the refill is
+dropped. A sent entry stays in the queue until its own refill is accepted.
 
 4 Maintenance operations
 ========================

@@ -60,8 +60,8 @@ maintenance operations is placed in front of the S2 flops, where the
 transport cycle has slack.
 
 Misses leave S5 into a miss stage (S6) in reqresp, where they are checked
-against the miss queue and the refill being installed, and then wait in the
-queue for the L2 TLB.
+against the miss queue and the accepted refills, and then wait in the queue
+for the L2 TLB.
 
 3 Units
 =======
@@ -85,7 +85,7 @@ bank     dtlb_bank_datapath       SRAM access, maintenance operations, result fl
 top      dtlb_ahb_slave           AHB-Lite slave and registers on fabric_clk
 top      dtlb_cdc_bridge          Four-phase handshake with held command and response
 top      dtlb_maintenance         Refill, invalidation and entry read operations, parity log
-top      dtlb_l2_interface        Miss and refill bus flops next to the south edge
+top      dtlb_l2_interface        Miss and refill bus flops next to the south edge, refill notices
 ======== ======================== ========================================================
 
 4 Memories
@@ -122,14 +122,28 @@ bank-conflict replay of the banked L1 data array in the XiangShan DCache
 ------------------------------------
 
 A miss is sent once for each 4 KB page while its walk is outstanding. Misses
-that meet a refill of the same page (being installed or just written) are
-dropped, and the requester repeats the request. Each sent miss keeps its
-queue entry until its own refill returns, and an invalidation marks every
-sent entry stale, so a walk that started before an invalidation never
-installs its result. The rechecking of in-flight refills follows the
-refill bypass of the XiangShan L2 TLB page-table cache (the change "avoid
-duplicate memory access", PtwCache refill_bypass), where every request still
-in the cache pipeline is compared with an arriving refill and marked.
+that meet an accepted refill of the same page are dropped, and the requester
+repeats the request. This holds while the refill waits in the top's refill
+buffer or behind another maintenance operation, while it is installed, and
+for two cycles after its write. The L2 interface tells reqresp of each
+refill in the cycle after its acceptance (refill_accepted with the page,
+from the buffer entry just written), because the 480 ps refill\_ budget
+leaves no time to pass the port on to reqresp within the cycle. reqresp
+keeps the pages in the order of acceptance and removes each when the reserve
+handshake decides it. Three places suffice, because the top holds at most
+three refills that are not yet decided (two in its buffer and one in the
+maintenance unit), decides them one at a time in that order, and clears
+them in the same cycle as reqresp on a core reset. An unsent queue entry
+that an accepted refill covers is marked in the cycle after the notice, is
+not sent while marked, and is removed when the refill is written.
+
+Each sent miss keeps its queue entry until its own refill returns, and an
+invalidation marks every sent entry stale, so a walk that started before an
+invalidation never installs its result. The rechecking of in-flight refills
+follows the refill bypass of the XiangShan L2 TLB page-table cache (the
+change "avoid duplicate memory access", PtwCache refill_bypass), where every
+request still in the cache pipeline is compared with an arriving refill and
+marked.
 
 5.3 Protocol models
 -------------------

@@ -39,7 +39,15 @@ module dtlb_l2_interface (
     output logic [1:0]  refill_head_size,
     output logic [35:0] refill_head_ppn,
     output logic [9:0]  refill_head_attr,
-    input  logic        refill_take
+    input  logic        refill_take,
+
+    // Accepted refills to reqresp
+    output logic        refill_accepted,
+    output logic [35:0] refill_accepted_vpn,
+    output logic [15:0] refill_accepted_asid,
+    output logic [7:0]  refill_accepted_vmid,
+    output logic [1:0]  refill_accepted_size,
+    output logic        refill_accepted_global
 );
 
     localparam int MISS_DEPTH   = 3;
@@ -159,12 +167,20 @@ module dtlb_l2_interface (
     assign {refill_head_attr, refill_head_ppn, refill_head_size,
             refill_head_vmid, refill_head_asid, refill_head_vpn} = refill_entry[refill_read_pointer];
 
+    // reqresp learns of each refill in the cycle after its acceptance, from
+    // the entry just written, because the refill port's budget leaves no
+    // time to pass the port on within the cycle. G is attribute bit 4.
+    assign {refill_accepted_size, refill_accepted_vmid,
+            refill_accepted_asid, refill_accepted_vpn} = refill_entry[~refill_write_pointer][61:0];
+    assign refill_accepted_global                      = refill_entry[~refill_write_pointer][REFILL_WIDTH-6];
+
     always_ff @(posedge core_clk) begin
         if (!core_rst_n) begin
             refill_ready         <= 1'b0;
             refill_read_pointer  <= 1'b0;
             refill_write_pointer <= 1'b0;
             refill_count         <= '0;
+            refill_accepted      <= 1'b0;
         end else begin
             case (refill_count)
                 2'd0:    refill_ready <= 1'b1;
@@ -177,7 +193,8 @@ module dtlb_l2_interface (
             if (refill_accept) begin
                 refill_write_pointer <= ~refill_write_pointer;
             end
-            refill_count <= refill_count + 2'(refill_accept) - 2'(refill_take);
+            refill_count    <= refill_count + 2'(refill_accept) - 2'(refill_take);
+            refill_accepted <= refill_accept;
         end
     end
 

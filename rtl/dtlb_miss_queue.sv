@@ -1,5 +1,5 @@
 // ============================================================================
-// dtlb_miss_queue.sv  Miss queue, refill check and maintenance markers
+// dtlb_miss_queue.sv  Miss queue, refill checks and maintenance markers
 // ============================================================================
 
 module dtlb_miss_queue (
@@ -13,6 +13,13 @@ module dtlb_miss_queue (
     input  logic [7:0][15:0]      slot_asid,
     input  logic [7:0][7:0]       slot_vmid,
     input  logic                  marker_in_s2,
+
+    input  logic                  refill_accepted,
+    input  logic [35:0]           refill_accepted_vpn,
+    input  logic [15:0]           refill_accepted_asid,
+    input  logic [7:0]            refill_accepted_vmid,
+    input  logic [1:0]            refill_accepted_size,
+    input  logic                  refill_accepted_global,
 
     input  logic                  reserve_valid,
     input  logic [1:0]            reserve_op,
@@ -43,6 +50,10 @@ module dtlb_miss_queue (
     localparam logic [1:0]  OP_ENTRY_READ  = 2'd3;
     localparam logic [1:0]  SIZE_RESERVED  = 2'd3;
 
+    // The top holds at most three accepted refills that are not yet
+    // decided: two in its refill buffer and one in the maintenance unit.
+    localparam int          ACCEPTED       = 3;
+
     // held operation
     logic                         reserve_valid_q;
     logic [1:0]                   held_op;
@@ -55,15 +66,32 @@ module dtlb_miss_queue (
     logic                         held_clk;
     logic                         credit_q;
 
+    // accepted refills
+    logic [ACCEPTED-1:0]          accepted_valid;
+    logic [ACCEPTED-1:0][35:0]    accepted_vpn;
+    logic [ACCEPTED-1:0][15:0]    accepted_asid;
+    logic [ACCEPTED-1:0][7:0]     accepted_vmid;
+    logic [ACCEPTED-1:0][1:0]     accepted_size;
+    logic [ACCEPTED-1:0]          accepted_global;
+    logic [ACCEPTED-1:0]          accepted_write;
+    logic [ACCEPTED-1:0]          accepted_fresh;
+    logic [ACCEPTED-1:0]          accepted_clk;
+    logic [1:0]                   accepted_head;
+    logic [1:0]                   accepted_tail;
+    logic                         refill_decided;
+    logic [35:0]                  fresh_vpn;
+    logic [15:0]                  fresh_asid;
+    logic [7:0]                   fresh_vmid;
+    logic [1:0]                   fresh_size;
+    logic                         fresh_global;
+
     // operation control
     logic                         taken;
     logic                         decide;
     logic                         install;
     logic                         issue;
     logic [7:0]                   issue_slots;
-    logic                         installing;
     logic [1:0]                   recent;
-    logic                         cover_active;
     logic                         performed;
     logic                         refill_written;
     logic                         invalidated;
@@ -76,9 +104,11 @@ module dtlb_miss_queue (
     logic [ENTRIES-1:0][15:0]     entry_asid;
     logic [ENTRIES-1:0][7:0]      entry_vmid;
     logic [ENTRIES-1:0]           entry_clk;
+    logic [ENTRIES-1:0][ACCEPTED-1:0] entry_held;
     logic [ENTRIES-1:0]           older [ENTRIES];
     logic [ENTRIES-1:0]           refill_match;
-    logic [ENTRIES-1:0]           covered;
+    logic [ENTRIES-1:0]           fresh_covers;
+    logic [ENTRIES-1:0]           head_held;
     logic [ENTRIES-1:0]           freed;
     logic [ENTRIES-1:0]           sendable;
     logic [ENTRIES-1:0]           oldest;
@@ -140,17 +170,26 @@ module dtlb_miss_queue (
     assign marker_vmid = held_vmid;
 
     // ------------------------------------------------------------------------
-    // Page compares against the held refill
+    // Page compares
     // ------------------------------------------------------------------------
 
-    function automatic logic refill_covers(logic [35:0] vpn, logic [15:0] asid, logic [7:0] vmid);
+    // A refill of reserved size is dropped, so it covers no page.
+    function automatic logic page_covers(logic [1:0]  size,
+                                         logic        global_page,
+                                         logic [35:0] base_vpn,
+                                         logic [15:0] base_asid,
+                                         logic [7:0]  base_vmid,
+                                         logic [35:0] vpn,
+                                         logic [15:0] asid,
+                                         logic [7:0]  vmid);
         logic vpn_equal;
-        case (held_size)
-            2'd0:    vpn_equal = vpn == held_vpn;
-            2'd1:    vpn_equal = vpn[35:9] == held_vpn[35:9];
-            default: vpn_equal = vpn[35:18] == held_vpn[35:18];
+        case (size)
+            2'd0:    vpn_equal = vpn == base_vpn;
+            2'd1:    vpn_equal = vpn[35:9] == base_vpn[35:9];
+            2'd2:    vpn_equal = vpn[35:18] == base_vpn[35:18];
+            default: vpn_equal = 1'b0;
         endcase
-        return vpn_equal & (vmid == held_vmid) & (held_global | (asid == held_asid));
+        return vpn_equal & (vmid == base_vmid) & (global_page | (asid == base_asid));
     endfunction
 
     always_comb begin
@@ -159,7 +198,79 @@ module dtlb_miss_queue (
                             & (entry_vpn[i] == held_vpn)
                             & (entry_asid[i] == held_asid)
                             & (entry_vmid[i] == held_vmid);
-            covered[i]      = refill_covers(entry_vpn[i], entry_asid[i], entry_vmid[i]);
+            fresh_covers[i] = |accepted_fresh
+                            & page_covers(fresh_size, fresh_global, fresh_vpn, fresh_asid,
+                                          fresh_vmid, entry_vpn[i], entry_asid[i], entry_vmid[i]);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Accepted refills
+    // ------------------------------------------------------------------------
+
+    // The top decides its refills one at a time in the order of acceptance,
+    // each on the reserve handshake, so the list is kept in that order and
+    // its head is the refill that the top holds when it holds one. The
+    // list entries are the input registers of the refill_accepted_ pins.
+    assign refill_decided = reserve_ack & (held_op == OP_REFILL);
+
+    for (genvar k = 0; k < ACCEPTED; k++) begin : g_accepted
+
+        assign accepted_write[k] = refill_accepted & (accepted_tail == 2'(k));
+
+        dtlb_clock_gate u_gate (
+            .clk       (core_clk),
+            .enable    (accepted_write[k]),
+            .scan_en   (scan_en),
+            .gated_clk (accepted_clk[k])
+        );
+
+        logic [62:0] page;
+
+        always_ff @(posedge accepted_clk[k]) begin
+            page <= {refill_accepted_global, refill_accepted_size, refill_accepted_vmid,
+                     refill_accepted_asid, refill_accepted_vpn};
+        end
+
+        assign {accepted_global[k], accepted_size[k], accepted_vmid[k],
+                accepted_asid[k], accepted_vpn[k]} = page;
+
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (!reset_n) begin
+            accepted_valid <= '0;
+            accepted_fresh <= '0;
+            accepted_head  <= '0;
+            accepted_tail  <= '0;
+        end else begin
+            accepted_fresh <= accepted_write;
+            for (int k = 0; k < ACCEPTED; k++) begin
+                if (accepted_write[k])
+                    accepted_valid[k] <= 1'b1;
+                else if (refill_decided & (accepted_head == 2'(k)))
+                    accepted_valid[k] <= 1'b0;
+            end
+            if (refill_accepted)
+                accepted_tail <= (accepted_tail == 2'(ACCEPTED - 1)) ? 2'd0 : accepted_tail + 2'd1;
+            if (refill_decided)
+                accepted_head <= (accepted_head == 2'(ACCEPTED - 1)) ? 2'd0 : accepted_head + 2'd1;
+        end
+    end
+
+    // newest entry, compared with the queue in the cycle after its write
+    always_comb begin
+        fresh_vpn    = '0;
+        fresh_asid   = '0;
+        fresh_vmid   = '0;
+        fresh_size   = '0;
+        fresh_global = 1'b0;
+        for (int k = 0; k < ACCEPTED; k++) begin
+            fresh_vpn    = fresh_vpn    | ({36{accepted_fresh[k]}} & accepted_vpn[k]);
+            fresh_asid   = fresh_asid   | ({16{accepted_fresh[k]}} & accepted_asid[k]);
+            fresh_vmid   = fresh_vmid   | ({8{accepted_fresh[k]}}  & accepted_vmid[k]);
+            fresh_size   = fresh_size   | ({2{accepted_fresh[k]}}  & accepted_size[k]);
+            fresh_global = fresh_global | (accepted_fresh[k] & accepted_global[k]);
         end
     end
 
@@ -194,25 +305,18 @@ module dtlb_miss_queue (
             marker_slots    <= '0;
             reserve_ack     <= 1'b0;
             reserve_dropped <= 1'b0;
-            installing      <= 1'b0;
             recent          <= '0;
         end else begin
             taken           <= reserve_valid_q & (taken | decide);
             marker_slots    <= (decide & issue) ? issue_slots : 8'b0;
             reserve_ack     <= (decide & ~issue) | marker_in_s2;
             reserve_dropped <= decide & (held_op == OP_REFILL) & ~install;
-            installing      <= (installing & ~refill_written) | (decide & install);
             if (refill_written)
                 recent <= 2'd2;
             else if (recent != 2'd0)
                 recent <= recent - 2'd1;
         end
     end
-
-    // The held refill covers a page from its decision until two cycles
-    // after its write. A lookup that passed S3 before the write reaches the
-    // miss stage within that time.
-    assign cover_active = installing | (recent != 2'd0) | (decide & (held_op == OP_REFILL));
 
     // ------------------------------------------------------------------------
     // S5 miss pick
@@ -270,14 +374,26 @@ module dtlb_miss_queue (
         logic seen_two;
         for (int c = 0; c < 2; c++) begin
             logic queued;
+            logic covered;
             queued = 1'b0;
             for (int i = 0; i < ENTRIES; i++)
                 queued = queued | (entry_valid[i]
                                  & (entry_vpn[i] == stage_vpn[c])
                                  & (entry_asid[i] == stage_asid[c])
                                  & (entry_vmid[i] == stage_vmid[c]));
-            keep[c] = stage_valid[c] & ~queued
-                    & ~(cover_active & refill_covers(stage_vpn[c], stage_asid[c], stage_vmid[c]));
+
+            // accepted and not yet decided, or written in the last two cycles
+            covered = (recent != 2'd0)
+                    & page_covers(held_size, held_global, held_vpn, held_asid,
+                                  held_vmid, stage_vpn[c], stage_asid[c], stage_vmid[c]);
+            for (int k = 0; k < ACCEPTED; k++)
+                covered = covered
+                        | (accepted_valid[k]
+                           & page_covers(accepted_size[k], accepted_global[k], accepted_vpn[k],
+                                         accepted_asid[k], accepted_vmid[k],
+                                         stage_vpn[c], stage_asid[c], stage_vmid[c]));
+
+            keep[c] = stage_valid[c] & ~queued & ~covered;
         end
 
         seen_one = 1'b0;
@@ -302,6 +418,14 @@ module dtlb_miss_queue (
 
     assign freed = decide & (held_op == OP_REFILL) ? refill_match : '0;
 
+    always_comb begin
+        for (int i = 0; i < ENTRIES; i++) begin
+            head_held[i] = 1'b0;
+            for (int k = 0; k < ACCEPTED; k++)
+                head_held[i] = head_held[i] | (entry_held[i][k] & (accepted_head == 2'(k)));
+        end
+    end
+
     always_ff @(posedge core_clk) begin
         if (!reset_n) begin
             entry_valid <= '0;
@@ -310,7 +434,7 @@ module dtlb_miss_queue (
                 if (insert[i])
                     entry_valid[i] <= 1'b1;
                 else if (freed[i]
-                      | (refill_written & ~entry_sent[i] & covered[i])
+                      | (refill_written & ~entry_sent[i] & head_held[i])
                       | (invalidated & ~entry_sent[i]))
                     entry_valid[i] <= 1'b0;
             end
@@ -328,6 +452,25 @@ module dtlb_miss_queue (
                 if (invalidated)
                     entry_stale[i] <= 1'b1;
             end
+        end
+    end
+
+    // An unsent entry that an accepted refill covers is marked with that
+    // refill's place in the list. It is not sent while marked, and the
+    // refill removes it when written or releases it when dropped. A new
+    // entry needs no mark, because the miss stage drops a covered miss.
+    always_ff @(posedge core_clk) begin
+        if (!reset_n) begin
+            entry_held <= '0;
+        end else begin
+            for (int i = 0; i < ENTRIES; i++)
+                for (int k = 0; k < ACCEPTED; k++)
+                    if (insert[i])
+                        entry_held[i][k] <= 1'b0;
+                    else if (accepted_fresh[k])
+                        entry_held[i][k] <= entry_valid[i] & ~entry_sent[i] & fresh_covers[i];
+                    else if (refill_decided & (accepted_head == 2'(k)))
+                        entry_held[i][k] <= 1'b0;
         end
     end
 
@@ -372,11 +515,12 @@ module dtlb_miss_queue (
     // Miss port
     // ------------------------------------------------------------------------
 
-    // An entry that the held refill covers is held back, because the write
-    // removes it. No miss leaves in the invalidation cycle, which removes
-    // every unsent entry.
+    // No miss leaves in the invalidation cycle, which removes every unsent
+    // entry.
     always_comb begin
-        sendable = entry_valid & ~entry_sent & ~({ENTRIES{cover_active}} & covered);
+        sendable = entry_valid & ~entry_sent;
+        for (int i = 0; i < ENTRIES; i++)
+            sendable[i] = sendable[i] & ~|entry_held[i] & ~fresh_covers[i];
         for (int i = 0; i < ENTRIES; i++) begin
             oldest[i] = sendable[i];
             for (int j = 0; j < ENTRIES; j++) begin

@@ -99,6 +99,14 @@ module dtlb_top (
     logic [9:0]       refill_head_attr;
     logic             refill_take;
 
+    // Refills accepted
+    logic             refill_accepted;
+    logic [35:0]      refill_accepted_vpn;
+    logic [15:0]      refill_accepted_asid;
+    logic [7:0]       refill_accepted_vmid;
+    logic [1:0]       refill_accepted_size;
+    logic             refill_accepted_global;
+
     // Reservation and maintenance operands
     logic             reserve_valid;
     logic [1:0]       reserve_bank;
@@ -245,6 +253,12 @@ module dtlb_top (
         /* verilator lint_off PINCONNECTEMPTY */
         .reserve_dropped (),
         /* verilator lint_on PINCONNECTEMPTY */
+        .refill_accepted        (refill_accepted),
+        .refill_accepted_vpn    (refill_accepted_vpn),
+        .refill_accepted_asid   (refill_accepted_asid),
+        .refill_accepted_vmid   (refill_accepted_vmid),
+        .refill_accepted_size   (refill_accepted_size),
+        .refill_accepted_global (refill_accepted_global),
         .scan_en         (scan_en),
         .scan_in         (scan_in[3:2]),
         .scan_out        (scan_out[3:2])
@@ -439,7 +453,13 @@ module dtlb_top (
         .refill_head_size  (refill_head_size),
         .refill_head_ppn   (refill_head_ppn),
         .refill_head_attr  (refill_head_attr),
-        .refill_take       (refill_take)
+        .refill_take       (refill_take),
+        .refill_accepted        (refill_accepted),
+        .refill_accepted_vpn    (refill_accepted_vpn),
+        .refill_accepted_asid   (refill_accepted_asid),
+        .refill_accepted_vmid   (refill_accepted_vmid),
+        .refill_accepted_size   (refill_accepted_size),
+        .refill_accepted_global (refill_accepted_global)
     );
 
     // ------------------------------------------------------------------------
