@@ -254,9 +254,9 @@ t+6+k.
 ----------
 
 A lookup that misses is answered with resp_hit low, and the core repeats the
-request later. The miss stage judges each miss in the cycle of its response.
-The missed page enters an eight-entry miss queue, up to two per cycle (lower
-bank and slot first), unless one of these holds:
+request later. The miss stage judges each miss in the cycle of its response
+and takes at most two misses per cycle, as given below. A taken miss enters
+the eight-entry miss queue unless one of these holds:
 
 - the queue holds an entry with the same VPN, ASID and VMID,
 - an accepted refill covers the page (masked by its size, ASID ignored for a
@@ -266,7 +266,7 @@ bank and slot first), unless one of these holds:
   no page,
 - a refill that covers the page was written while the lookup was in flight
   (between issue and the miss queue),
-- the queue is full, or more than two misses arrive in the cycle.
+- no free entry is left for it.
 
 In each of these cases no miss is sent, and the core's repeated request will
 hit or miss again later. The queue sends at most one miss per cycle on the
@@ -275,6 +275,26 @@ refill accepted in cycle t covers, and the refill removes that entry when
 written or releases it when dropped. A miss of a covered page whose response
 comes in cycle t+1 or later is therefore walked only if the refill is
 dropped. A sent entry stays in the queue until its own refill is accepted.
+
+The misses of a cycle are ordered by bank and slot, lower first, except that
+a miss of the port that holds the claim (below) comes first, and the first
+two are taken. The others are dropped. Misses are taken before the checks
+above, so a miss that is then dropped as a duplicate or as covered still
+uses one of the two. The claiming port's miss takes a free entry first.
+While a port holds the claim and none of its misses is in the miss stage,
+one free entry is kept for it, and other misses may take only the rest.
+
+A port whose miss is dropped for want of room (not taken, or no free entry
+left) waits. The waiting ports receive the claim one at a time, in port
+order starting after the port that held it last, so a waiting port receives
+it after at most five other claims. A claim ends when a taken miss of its
+port passes the checks (it enters the queue, or is dropped as a duplicate or
+as covered), or after 32 cycles in which an entry was kept for it. Counting
+only cycles in which the queue has a free entry, a claim and its handover
+last at most 34 cycles. A page that misses on one port at least once in
+every 32 cycles, as the only missed page of that port, therefore enters the
+queue, or is found in it or covered, within 6 x 34 = 204 such cycles. A port
+with several missed pages gets one of them in per claim.
 
 4 Maintenance operations
 ========================

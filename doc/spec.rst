@@ -77,7 +77,7 @@ reqresp  dtlb_request_stage       S0 registers of the request ports
 reqresp  dtlb_bank_arbiter        Same-page compare, merge, two slots per bank, markers
 reqresp  dtlb_replay_buffer       Two entries per port, registered req_ready
 reqresp  dtlb_response_crossbar   Eight bank slots to six ports, permission check
-reqresp  dtlb_miss_queue          Miss stage, eight entries, drop rules, credits, refill decision
+reqresp  dtlb_miss_queue          Miss stage, eight entries, drop and admission rules, credits, refill decision
 bank     dtlb_tag_cam             Entries in flops, two compare ports, invalidation compare, parity
 bank     dtlb_priority_select     Lowest-index select and encode, one per compare port
 bank     dtlb_plru                Tree pseudo-LRU and write index
@@ -145,7 +145,23 @@ change "avoid duplicate memory access", PtwCache refill_bypass), where every
 request still in the cache pipeline is compared with an arriving refill and
 marked.
 
-5.3 Protocol models
+5.3 Miss admission
+------------------
+
+The miss stage takes two misses per cycle, and a full queue frees its
+entries as refills are decided, about one every six cycles when refills
+follow each other. Under a steady stream of new misses a freed entry goes to
+whichever miss reaches the stage next, so an order of slots alone, fixed or
+rotating, cannot bound the wait of a repeated miss, whose repeats and the
+freed entries can keep missing each other. The miss queue therefore marks
+every port that loses a miss for want of room, and the marked ports take a
+claim in turn. The claiming port's miss is taken first, and one free entry
+is kept for its next miss. The core repeats a missed request at the earliest
+seven cycles after the miss, and an entry is kept for at most 32 cycles, so
+a port that no longer misses holds an entry back for no longer than that.
+Interface section 3.4 gives the rule and its bound.
+
+5.4 Protocol models
 -------------------
 
 The replay, ordering and duplicate-miss rules, and the bridge handshake with

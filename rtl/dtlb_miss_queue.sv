@@ -1,5 +1,5 @@
 // ============================================================================
-// dtlb_miss_queue.sv  Miss queue, refill checks and maintenance markers
+// dtlb_miss_queue.sv  Miss queue, refill checks, admission and markers
 // ============================================================================
 
 module dtlb_miss_queue (
@@ -12,6 +12,7 @@ module dtlb_miss_queue (
     input  logic [7:0][35:2]      slot_vpn,
     input  logic [7:0][15:0]      slot_asid,
     input  logic [7:0][7:0]       slot_vmid,
+    input  logic [7:0][5:0]       slot_ports,
     input  logic                  marker_in_s2,
 
     input  logic                  refill_accepted,
@@ -45,6 +46,7 @@ module dtlb_miss_queue (
 );
 
     localparam int          ENTRIES        = 8;
+    localparam int          PORTS          = 6;
     localparam logic [1:0]  OP_REFILL      = 2'd1;
     localparam logic [1:0]  OP_INVALIDATE  = 2'd2;
     localparam logic [1:0]  OP_ENTRY_READ  = 2'd3;
@@ -53,6 +55,9 @@ module dtlb_miss_queue (
     // The top holds at most three accepted refills that are not yet
     // decided: two in its refill buffer and one in the maintenance unit.
     localparam int          ACCEPTED       = 3;
+
+    // Cycles for which a free entry is kept for the claiming port
+    localparam int          CLAIM_CYCLES   = 32;
 
     // held operation
     logic                         reserve_valid_q;
@@ -116,19 +121,42 @@ module dtlb_miss_queue (
     logic [2:0]                   credits;
     logic                         send_clk;
 
-    // miss stage
+    // miss pick
     logic [7:0]                   missed;
+    logic [7:0]                   favoured;
     logic [7:0]                   pick_first;
     logic [7:0]                   pick_second;
+    logic [PORTS-1:0]             pick_lost_ports;
+
+    // miss stage
     logic [1:0]                   stage_valid;
     logic [1:0][35:0]             stage_vpn;
     logic [1:0][15:0]             stage_asid;
     logic [1:0][7:0]              stage_vmid;
+    logic [1:0][PORTS-1:0]        stage_ports;
     logic [1:0]                   keep;
+    logic [1:0]                   claimed;
+    logic [1:0]                   grant;
+    logic [1:0]                   passed;
+    logic [3:0]                   free_count;
+    logic                         keep_entry;
     logic [ENTRIES-1:0]           place_first;
     logic [ENTRIES-1:0]           place_second;
     logic [ENTRIES-1:0]           insert;
     logic [ENTRIES-1:0]           insert_first;
+    logic [PORTS-1:0]             stage_lost_ports;
+    logic [PORTS-1:0]             passed_ports;
+
+    // admission
+    logic [PORTS-1:0]             waiting;
+    logic                         claim_valid;
+    logic [2:0]                   claim_port;
+    logic [PORTS-1:0]             claim_mask;
+    logic [4:0]                   claim_timer;
+    logic                         keeping;
+    logic                         claim_expired;
+    logic                         claim_end;
+    logic [2:0]                   next_port;
 
     // ------------------------------------------------------------------------
     // Input registers
@@ -322,18 +350,42 @@ module dtlb_miss_queue (
     // S5 miss pick
     // ------------------------------------------------------------------------
 
+    // The claiming port's miss goes first, then lower bank and slot first.
     always_comb begin
-        logic seen_one;
-        logic seen_two;
-        missed   = slot_lookup & ~slot_hit;
-        seen_one = 1'b0;
-        seen_two = 1'b0;
+        logic       seen_one;
+        logic       seen_two;
+        logic       seen_other;
+        logic [7:0] first_miss;
+        logic [7:0] second_miss;
+        logic [7:0] first_other;
+        logic [7:0] lost;
+
+        missed     = slot_lookup & ~slot_hit;
+        seen_one   = 1'b0;
+        seen_two   = 1'b0;
+        seen_other = 1'b0;
         for (int s = 0; s < 8; s++) begin
-            pick_first[s]  = missed[s] & ~seen_one;
-            pick_second[s] = missed[s] & seen_one & ~seen_two;
+            favoured[s]    = claim_valid & |(slot_ports[s] & claim_mask);
+            first_miss[s]  = missed[s] & ~seen_one;
+            second_miss[s] = missed[s] & seen_one & ~seen_two;
+            first_other[s] = missed[s] & ~favoured[s] & ~seen_other;
             seen_two       = seen_two | (missed[s] & seen_one);
             seen_one       = seen_one | missed[s];
+            seen_other     = seen_other | (missed[s] & ~favoured[s]);
         end
+
+        if (|(missed & favoured)) begin
+            pick_first  = missed & favoured;
+            pick_second = first_other;
+        end else begin
+            pick_first  = first_miss;
+            pick_second = second_miss;
+        end
+
+        lost            = missed & ~pick_first & ~pick_second;
+        pick_lost_ports = '0;
+        for (int s = 0; s < 8; s++)
+            pick_lost_ports = pick_lost_ports | ({PORTS{lost[s]}} & slot_ports[s]);
     end
 
     always_ff @(posedge core_clk) begin
@@ -346,22 +398,26 @@ module dtlb_miss_queue (
     // VPN[1:0] of a slot is its bank number.
     always_ff @(posedge core_clk) begin
         for (int c = 0; c < 2; c++) begin
-            logic [7:0]  pick;
-            logic [35:0] vpn;
-            logic [15:0] asid;
-            logic [7:0]  vmid;
-            pick = (c == 0) ? pick_first : pick_second;
-            vpn  = '0;
-            asid = '0;
-            vmid = '0;
+            logic [7:0]       pick;
+            logic [35:0]      vpn;
+            logic [15:0]      asid;
+            logic [7:0]       vmid;
+            logic [PORTS-1:0] ports;
+            pick  = (c == 0) ? pick_first : pick_second;
+            vpn   = '0;
+            asid  = '0;
+            vmid  = '0;
+            ports = '0;
             for (int s = 0; s < 8; s++) begin
-                vpn  = vpn  | ({36{pick[s]}} & {slot_vpn[s], 2'(s / 2)});
-                asid = asid | ({16{pick[s]}} & slot_asid[s]);
-                vmid = vmid | ({8{pick[s]}}  & slot_vmid[s]);
+                vpn   = vpn   | ({36{pick[s]}}    & {slot_vpn[s], 2'(s / 2)});
+                asid  = asid  | ({16{pick[s]}}    & slot_asid[s]);
+                vmid  = vmid  | ({8{pick[s]}}     & slot_vmid[s]);
+                ports = ports | ({PORTS{pick[s]}} & slot_ports[s]);
             end
-            stage_vpn[c]  <= vpn;
-            stage_asid[c] <= asid;
-            stage_vmid[c] <= vmid;
+            stage_vpn[c]   <= vpn;
+            stage_asid[c]  <= asid;
+            stage_vmid[c]  <= vmid;
+            stage_ports[c] <= ports;
         end
     end
 
@@ -370,8 +426,11 @@ module dtlb_miss_queue (
     // ------------------------------------------------------------------------
 
     always_comb begin
-        logic seen_one;
-        logic seen_two;
+        logic       seen_one;
+        logic       seen_two;
+        logic       leading;
+        logic [3:0] reserved;
+
         for (int c = 0; c < 2; c++) begin
             logic queued;
             logic covered;
@@ -393,23 +452,108 @@ module dtlb_miss_queue (
                                          accepted_asid[k], accepted_vmid[k],
                                          stage_vpn[c], stage_asid[c], stage_vmid[c]));
 
-            keep[c] = stage_valid[c] & ~queued & ~covered;
+            keep[c]    = stage_valid[c] & ~queued & ~covered;
+            claimed[c] = stage_valid[c] & claim_valid & |(stage_ports[c] & claim_mask);
         end
 
-        seen_one = 1'b0;
-        seen_two = 1'b0;
+        free_count = '0;
+        seen_one   = 1'b0;
+        seen_two   = 1'b0;
         for (int i = 0; i < ENTRIES; i++) begin
+            free_count      = free_count + {3'b0, ~entry_valid[i]};
             place_first[i]  = ~entry_valid[i] & ~seen_one;
             place_second[i] = ~entry_valid[i] & seen_one & ~seen_two;
             seen_two        = seen_two | (~entry_valid[i] & seen_one);
             seen_one        = seen_one | ~entry_valid[i];
         end
 
-        // The second candidate takes the first free entry if the first
-        // candidate was dropped. A full queue drops what does not fit.
-        insert_first = keep[0] ? place_first : '0;
-        insert       = insert_first
-                     | (keep[1] ? (keep[0] ? place_second : place_first) : '0);
+        // The claiming port's miss is placed first. While that port holds
+        // the claim and has no miss here, one free entry stays empty for it.
+        keep_entry = claim_valid & ~claimed[0] & ~claimed[1];
+        leading    = claimed[1];
+        reserved   = {3'b0, keep_entry};
+        grant      = '0;
+        for (int n = 0; n < 2; n++) begin
+            logic c;
+            c = (n == 0) ? leading : ~leading;
+            if (keep[c] && free_count > reserved) begin
+                grant[c] = 1'b1;
+                reserved = reserved + 4'd1;
+            end
+        end
+
+        // The second placed candidate takes the second free entry.
+        insert_first = '0;
+        insert       = '0;
+        for (int c = 0; c < 2; c++) begin
+            logic [ENTRIES-1:0] place;
+            place = (1'(c) != leading && grant[leading]) ? place_second : place_first;
+            if (grant[c])
+                insert = insert | place;
+            if (grant[c] && c == 0)
+                insert_first = place;
+        end
+
+        // A miss that is dropped as a duplicate or as covered has passed.
+        passed           = stage_valid & ~(keep & ~grant);
+        stage_lost_ports = '0;
+        passed_ports     = '0;
+        for (int c = 0; c < 2; c++) begin
+            stage_lost_ports = stage_lost_ports | ({PORTS{keep[c] & ~grant[c]}} & stage_ports[c]);
+            passed_ports     = passed_ports     | ({PORTS{passed[c]}} & stage_ports[c]);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Admission
+    // ------------------------------------------------------------------------
+
+    // A port whose miss found no room waits. The waiting ports take the
+    // claim in turn, from the port after the last claiming one. A claim
+    // ends when the port's miss passes the miss stage, or after
+    // CLAIM_CYCLES cycles in which an entry was kept for it, so that a port
+    // that no longer misses does not keep an entry for long.
+    assign claim_mask    = PORTS'(1) << claim_port;
+    assign keeping       = keep_entry & (free_count != 4'd0);
+    assign claim_expired = keeping & (claim_timer == 5'(CLAIM_CYCLES - 1));
+    assign claim_end     = |(claimed & passed) | claim_expired;
+
+    always_comb begin
+        logic found;
+        next_port = claim_port;
+        found     = 1'b0;
+        for (int step = 1; step <= PORTS; step++) begin
+            logic [3:0] port;
+            port = {1'b0, claim_port} + 4'(step);
+            if (port >= 4'(PORTS))
+                port = port - 4'(PORTS);
+            if (!found && waiting[port[2:0]]) begin
+                next_port = port[2:0];
+                found     = 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (!reset_n) begin
+            waiting     <= '0;
+            claim_valid <= 1'b0;
+            claim_port  <= 3'(PORTS - 1);
+            claim_timer <= '0;
+        end else begin
+            waiting <= (waiting & ~passed_ports & ~({PORTS{claim_expired}} & claim_mask))
+                     | pick_lost_ports | stage_lost_ports;
+            if (claim_valid) begin
+                if (claim_end)
+                    claim_valid <= 1'b0;
+                if (keeping)
+                    claim_timer <= claim_timer + 5'd1;
+            end else if (|waiting) begin
+                claim_valid <= 1'b1;
+                claim_port  <= next_port;
+                claim_timer <= '0;
+            end
+        end
     end
 
     // ------------------------------------------------------------------------

@@ -272,6 +272,7 @@ module dtlb_reqresp (
         .slot_vpn               (s5_vpn),
         .slot_asid              (s5_asid),
         .slot_vmid              (s5_vmid),
+        .slot_ports             (s5_ports),
         .marker_in_s2           (|lookup_maint),
         .refill_accepted        (refill_accepted),
         .refill_accepted_vpn    (refill_accepted_vpn),
