@@ -126,7 +126,10 @@ module dtlb_miss_queue (
     logic [7:0]                   favoured;
     logic [7:0]                   pick_first;
     logic [7:0]                   pick_second;
+    logic                         claim_missed;
+    logic                         claim_first;
     logic [PORTS-1:0]             pick_lost_ports;
+    logic [PORTS-1:0]             pick_lost_q;
 
     // miss stage
     logic [1:0]                   stage_valid;
@@ -354,71 +357,59 @@ module dtlb_miss_queue (
     always_comb begin
         logic       seen_one;
         logic       seen_two;
-        logic       seen_other;
-        logic [7:0] first_miss;
-        logic [7:0] second_miss;
-        logic [7:0] first_other;
-        logic [7:0] lost;
+        logic [7:0] chosen;
 
-        missed     = slot_lookup & ~slot_hit;
-        seen_one   = 1'b0;
-        seen_two   = 1'b0;
-        seen_other = 1'b0;
+        missed   = slot_lookup & ~slot_hit;
+        seen_one = 1'b0;
+        seen_two = 1'b0;
         for (int s = 0; s < 8; s++) begin
             favoured[s]    = claim_valid & |(slot_ports[s] & claim_mask);
-            first_miss[s]  = missed[s] & ~seen_one;
-            second_miss[s] = missed[s] & seen_one & ~seen_two;
-            first_other[s] = missed[s] & ~favoured[s] & ~seen_other;
+            pick_first[s]  = missed[s] & ~seen_one;
+            pick_second[s] = missed[s] & seen_one & ~seen_two;
             seen_two       = seen_two | (missed[s] & seen_one);
             seen_one       = seen_one | missed[s];
-            seen_other     = seen_other | (missed[s] & ~favoured[s]);
         end
+        claim_missed = |(missed & favoured);
+        claim_first  = |(pick_first & favoured);
 
-        if (|(missed & favoured)) begin
-            pick_first  = missed & favoured;
-            pick_second = first_other;
-        end else begin
-            pick_first  = first_miss;
-            pick_second = second_miss;
-        end
-
-        lost            = missed & ~pick_first & ~pick_second;
+        chosen          = pick_first | (claim_missed ? missed & favoured : '0)
+                        | ((~claim_missed | claim_first) ? pick_second : '0);
         pick_lost_ports = '0;
         for (int s = 0; s < 8; s++)
-            pick_lost_ports = pick_lost_ports | ({PORTS{lost[s]}} & slot_ports[s]);
+            pick_lost_ports = pick_lost_ports | ({PORTS{missed[s] & ~chosen[s]}} & slot_ports[s]);
     end
 
+    // The ports that lost here wait from the next cycle on, which keeps the
+    // waiting flags off the result path.
     always_ff @(posedge core_clk) begin
-        if (!reset_n)
+        if (!reset_n) begin
             stage_valid <= '0;
-        else
+            pick_lost_q <= '0;
+        end else begin
             stage_valid <= {|pick_second, |pick_first};
+            pick_lost_q <= pick_lost_ports;
+        end
     end
 
-    // VPN[1:0] of a slot is its bank number.
+    // VPN[1:0] of a slot is its bank number. The claiming slot is known
+    // from flops before the results arrive, so its page is selected early,
+    // and the claim costs the result path one multiplexer after the
+    // fixed-order selection. A claimed miss that was not the first leaves
+    // the first miss as the second candidate.
     always_ff @(posedge core_clk) begin
-        for (int c = 0; c < 2; c++) begin
-            logic [7:0]       pick;
-            logic [35:0]      vpn;
-            logic [15:0]      asid;
-            logic [7:0]       vmid;
-            logic [PORTS-1:0] ports;
-            pick  = (c == 0) ? pick_first : pick_second;
-            vpn   = '0;
-            asid  = '0;
-            vmid  = '0;
-            ports = '0;
-            for (int s = 0; s < 8; s++) begin
-                vpn   = vpn   | ({36{pick[s]}}    & {slot_vpn[s], 2'(s / 2)});
-                asid  = asid  | ({16{pick[s]}}    & slot_asid[s]);
-                vmid  = vmid  | ({8{pick[s]}}     & slot_vmid[s]);
-                ports = ports | ({PORTS{pick[s]}} & slot_ports[s]);
-            end
-            stage_vpn[c]   <= vpn;
-            stage_asid[c]  <= asid;
-            stage_vmid[c]  <= vmid;
-            stage_ports[c] <= ports;
+        logic [2:0][65:0] page;
+        for (int c = 0; c < 3; c++) begin
+            logic [7:0] pick;
+            pick    = (c == 0) ? pick_first : (c == 1) ? pick_second : favoured;
+            page[c] = '0;
+            for (int s = 0; s < 8; s++)
+                page[c] = page[c] | ({66{pick[s]}}
+                                     & {slot_ports[s], slot_vmid[s], slot_asid[s], slot_vpn[s], 2'(s / 2)});
         end
+        {stage_ports[0], stage_vmid[0], stage_asid[0], stage_vpn[0]}
+            <= claim_missed ? page[2] : page[0];
+        {stage_ports[1], stage_vmid[1], stage_asid[1], stage_vpn[1]}
+            <= (claim_missed & ~claim_first) ? page[0] : page[1];
     end
 
     // ------------------------------------------------------------------------
@@ -542,7 +533,7 @@ module dtlb_miss_queue (
             claim_timer <= '0;
         end else begin
             waiting <= (waiting & ~passed_ports & ~({PORTS{claim_expired}} & claim_mask))
-                     | pick_lost_ports | stage_lost_ports;
+                     | pick_lost_q | stage_lost_ports;
             if (claim_valid) begin
                 if (claim_end)
                     claim_valid <= 1'b0;
