@@ -60,8 +60,8 @@ mux for maintenance operations is placed in front of the S2 flops, where the
 transport cycle has slack.
 
 Misses leave S5 into a miss stage (S6) in reqresp, where they are checked
-against the miss queue and the refill being installed, and then wait in the
-queue for the L2 TLB.
+against the miss queue and the accepted refills, and then wait in the queue
+for the L2 TLB.
 
 3 Units
 =======
@@ -77,7 +77,7 @@ reqresp  dtlb_request_stage       S0 registers of the request ports
 reqresp  dtlb_bank_arbiter        Same-page compare, merge, two slots per bank, markers
 reqresp  dtlb_replay_buffer       Two entries per port, registered req_ready
 reqresp  dtlb_response_crossbar   Eight bank slots to six ports, permission check
-reqresp  dtlb_miss_queue          Miss stage, eight entries, drop rules, credits, refill decision
+reqresp  dtlb_miss_queue          Miss stage, eight entries, drop and admission rules, credits, refill decision
 bank     dtlb_tag_cam             Entries in flops, two compare ports, invalidation compare, parity
 bank     dtlb_priority_select     Lowest-index select and encode, one per compare port
 bank     dtlb_plru                Tree pseudo-LRU and write index
@@ -85,7 +85,7 @@ bank     dtlb_bank_datapath       SRAM access, maintenance operations, result fl
 top      dtlb_ahb_slave           AHB-Lite slave and registers on fabric_clk
 top      dtlb_cdc_bridge          Four-phase handshake with held command and response
 top      dtlb_maintenance         Refill, invalidation and entry read operations, parity log
-top      dtlb_l2_interface        Miss and refill bus flops next to the south edge
+top      dtlb_l2_interface        Miss and refill bus flops next to the south edge, refill notices
 ======== ======================== ========================================================
 
 4 Memories
@@ -122,16 +122,46 @@ bank-conflict replay of the banked L1 data array in the XiangShan DCache
 ------------------------------------
 
 A miss is sent once for each 4 KB page while its walk is outstanding. Misses
-that meet a refill of the same page (being installed or just written) are
-dropped, and the requester repeats the request. Each sent miss keeps its
-queue entry until its own refill returns, and an invalidation marks every
-sent entry stale, so a walk that started before an invalidation never
-installs its result. The rechecking of in-flight refills follows the
-refill bypass of the XiangShan L2 TLB page-table cache (the change "avoid
-duplicate memory access", PtwCache refill_bypass), where every request still
-in the cache pipeline is compared with an arriving refill and marked.
+that meet an accepted refill of the same page are dropped, and the requester
+repeats the request. This holds while the refill waits in the top's refill
+buffer or behind another maintenance operation, while it is installed, and
+for two cycles after its write. The L2 interface tells reqresp of each
+refill in the cycle after its acceptance (refill_accepted with the page,
+from the buffer entry just written), because the 480 ps refill\_ budget
+leaves no time to pass the port on to reqresp within the cycle. reqresp
+keeps the pages in the order of acceptance and removes each when the reserve
+handshake decides it. Three places suffice, because the top holds at most
+three refills that are not yet decided (two in its buffer and one in the
+maintenance unit), decides them one at a time in that order, and clears
+them in the same cycle as reqresp on a core reset. An unsent queue entry
+that an accepted refill covers is marked in the cycle after the notice, is
+not sent while marked, and is removed when the refill is written.
 
-5.3 Protocol models
+Each sent miss keeps its queue entry until its own refill returns, and an
+invalidation marks every sent entry stale, so a walk that started before an
+invalidation never installs its result. The rechecking of in-flight refills
+follows the refill bypass of the XiangShan L2 TLB page-table cache (the
+change "avoid duplicate memory access", PtwCache refill_bypass), where every
+request still in the cache pipeline is compared with an arriving refill and
+marked.
+
+5.3 Miss admission
+------------------
+
+The miss stage takes two misses per cycle, and a full queue frees its
+entries as refills are decided, about one every six cycles when refills
+follow each other. Under a steady stream of new misses a freed entry goes to
+whichever miss reaches the stage next, so an order of slots alone, fixed or
+rotating, cannot bound the wait of a repeated miss, whose repeats and the
+freed entries can keep missing each other. The miss queue therefore marks
+every port that loses a miss for want of room, and the marked ports take a
+claim in turn. The claiming port's miss is taken first, and one free entry
+is kept for its next miss. The core repeats a missed request at the earliest
+seven cycles after the miss, and an entry is kept for at most 32 cycles, so
+a port that no longer misses holds an entry back for no longer than that.
+Interface section 3.4 gives the rule and its bound.
+
+5.4 Protocol models
 -------------------
 
 The replay, ordering and duplicate-miss rules, and the bridge handshake with
