@@ -644,6 +644,12 @@ refill_asid          in    16     Refill ASID
 refill_vmid          in    8      Refill VMID
 refill_size          in    2      Refill page size
 refill_global        in    1      Refill G bit
+refill_accepted      in    1      One cycle: the top accepted a refill in the cycle before
+refill_accepted_vpn  in    36     Its VPN
+refill_accepted_asid in    16     Its ASID
+refill_accepted_vmid in    8      Its VMID
+refill_accepted_size in    2      Its page size
+refill_accepted_glo\ in    1      Its G bit (refill_accepted_global)
 reserve_ack          out   1      One cycle: the operation was performed or dropped
 reserve_dropped      out   1      With reserve_ack: the refill was dropped
 scan_en              in    1      Scan shift enable
