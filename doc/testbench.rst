@@ -86,6 +86,13 @@ a known flag per node. A hit updates the tree one cycle after its S3, and a
 node that a hit and a refill write both set in an uncertain order becomes
 unknown.
 
+A missed lookup may raise a walk unless an accepted refill covers its page.
+The refill covers it when the lookup's S3 comes 3 or more cycles after the
+refill's transfer at the refill port and before its write, wherever the
+refill waits in the meantime. The one exception is an invalidation begun by
+then, which may be performed first and make the refill stale, so that it is
+dropped. A walk that only covered misses can have raised is an error.
+
 Refills are matched to the walks that the testbench saw on the miss port. A walk
 is stale for an invalidation when it was offered on the miss port before the
 invalidation started, and fresh when every miss that may have raised it came
@@ -122,7 +129,8 @@ Faults                       From each port's access type and req_user, only wit
 Idle outputs                 resp\_ fields 0 outside resp_valid and on a miss
 Miss port                    Held while miss_ready is low, one walk per page, at most eight outstanding
 Miss order                   Walks leave in the order in which their misses entered the queue (directed runs)
-Walk origin                  A walk follows a miss of its page that no installed refill covered
+Walk origin                  A walk follows a miss of its page that no accepted refill covered
+                             (section 2)
 Stale walks                  A walk offered before an invalidation never installs
 Core reset                   req_ready, refill_ready, resp_valid and miss_valid low on the sixth edge
                              after core_rst_n falls, for pulses of any length from four cycles.
@@ -297,8 +305,9 @@ Clock phase                Every run but bridge keeps fabric_clk at 4.0 ns with 
                            run uses two fixed periods and chosen reset points, and has no core reset
 Large-page entry reads     The PPN bits below the page size are accepted as written or as 0, because
                            section 2.6 has the refill ignore them (the design returns them as written)
-Walks during a refill      No walk for a page whose covering refill is being installed is checked only
-                           while that refill is the sole maintenance operation in progress
+Walks during a refill      A miss covered by an accepted refill is not judged once an invalidation may
+                           have been performed before the lookup, because the refill may then be dropped
+                           as stale
 Walk order                 Checked only in the directed sequences of the walks run, where no refill or
                            invalidation can remove a queued miss
 Scenario files             AHB-Lite commands block until they end, so a scenario cannot place a reset

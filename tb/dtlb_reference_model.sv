@@ -16,8 +16,8 @@ package dtlb_reference_model;
     localparam int REFILL_EARLIEST = 2;
     localparam int REFILL_LATEST   = 24;
 
-    // A lookup whose S3 is this many cycles after the acceptance of a
-    // covering refill, with no other maintenance around, raises no walk.
+    // A lookup whose S3 is this many cycles or more after the acceptance of
+    // a covering refill, and before its write, raises no walk.
     localparam int MISS_GRACE      = 3;
 
     localparam int HISTORY_KEEP    = 600;
@@ -585,12 +585,16 @@ package dtlb_reference_model;
             late_orphans = late_orphans.find(x) with (x.key != key);
         endfunction
 
-        // A covering refill accepted well before, alone in the maintenance
-        // path, is being installed or written, so the miss must be dropped.
+        // A covering refill accepted at least MISS_GRACE cycles before the
+        // lookup's S3 drops the miss until it is written, also while it waits
+        // behind other maintenance. Only an invalidation that may come first
+        // can make it stale, so the check is skipped once such an
+        // invalidation may have been performed. Misses after the latest
+        // write cycle are left alone, since an eviction the model cannot
+        // place may have removed the entry by then.
         function automatic bit miss_blocked(page_key_t key, longint s);
             for (int r = records.size() - 1; r >= 0; r--) begin
                 install_record rec;
-                bit alone;
                 rec = records[r];
                 if (rec.accepted < s - 2 * REFILL_LATEST) begin
                     break;
@@ -601,16 +605,26 @@ package dtlb_reference_model;
                 if (!page_matches(rec.key, rec.size, rec.global, key)) begin
                     continue;
                 end
-                alone = 1'b1;
-                for (int q = r - 1; q >= 0 && records[q].written_hi >= rec.accepted; q--) begin
-                    alone = 1'b0;
+                if (s <= rec.written_hi && !stale_possible(rec, s)) begin
+                    return 1'b1;
                 end
-                foreach (operations[o]) begin
-                    if (operations[o].lo <= s && (operations[o].open || operations[o].hi >= rec.accepted)) begin
-                        alone = 1'b0;
-                    end
+            end
+            return 1'b0;
+        endfunction
+
+        // An invalidation begun by cycle s and not over before the refill's
+        // acceptance. A command cut short by a fabric reset may still be
+        // performed after its transfer ended.
+        function automatic bit stale_possible(install_record rec, longint s);
+            foreach (operations[o]) begin
+                if (operations[o].kind == OP_INVALIDATE && operations[o].lo <= s
+                    && (operations[o].open || operations[o].hi >= rec.accepted)) begin
+                    return 1'b1;
                 end
-                if (alone) begin
+            end
+            foreach (abandoned_invalidations[o]) begin
+                if (abandoned_invalidations[o].lo <= s
+                    && abandoned_invalidations[o].hi + 2 * REFILL_LATEST >= rec.accepted) begin
                     return 1'b1;
                 end
             end
