@@ -215,10 +215,21 @@ bridge           An entry read cut by a four-cycle fabric reset, followed at onc
                  fabric_clk at 0.85 ns, where the first read carries the command tag of the second,
                  and at two points of each with fabric_clk at 0.13 ns, where it carries the other
                  tag (``+fast_fabric_period_ns``)
+refill_cover     A 2 MB refill accepted in the cycle after a 4 KB refill, behind which it waits,
+                 while port 2 looks up another page of the 2 MB page from its acceptance on.
+                 That page must not be walked. Then the same with the 2 MB refill released 0 to
+                 12 cycles into an entry read, and released behind a 4 KB refill 0 to 10 cycles
+                 into an invalidation, where the page may be walked once at most
+repeated_miss    A new missed 4 KB page of bank 0 on port 0 and of bank 1 on port 1 in every
+                 cycle, L2 TLB latency 4. Port 5 repeats a page of bank 3 after every miss, which
+                 must be walked within 64 cycles of its first miss and then hit
 ================ ===================================================================================
 
 The stale and traffic runs share one entry of the run list
-(``+test=stale,traffic``), because signoff takes twelve runs at most.
+(``+test=stale,traffic``), because signoff takes twelve runs at most. For the
+same reason the cases run and the directed runs refill_cover and
+repeated_miss share one entry, and a line ``run NAME from cycle C`` places a
+failure among them. Each sweep of these runs stops at its first failing step.
 
 At 0.13 ns the fabric reset keeps the bridge's request low for less than one
 core_clk cycle, so the core half can miss the fall and answer the first read.
@@ -307,7 +318,10 @@ Large-page entry reads     The PPN bits below the page size are accepted as writ
                            section 2.6 has the refill ignore them (the design returns them as written)
 Walks during a refill      A miss covered by an accepted refill is not judged once an invalidation may
                            have been performed before the lookup, because the refill may then be dropped
-                           as stale
+                           as stale. refill_cover checks that case only by the number of walks
+Repeated misses            The bound of 64 cycles from the first miss to the walk is the bench's own
+                           (REPEATED_MISS_BOUND), since the interface gives none. The hit that follows is
+                           only required within 400 cycles, because the L2 model's refill order sets it
 Walk order                 Checked only in the directed sequences of the walks run, where no refill or
                            invalidation can remove a queued miss
 Scenario files             AHB-Lite commands block until they end, so a scenario cannot place a reset

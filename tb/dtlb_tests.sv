@@ -2200,6 +2200,261 @@ module dtlb_tests
     endtask
 
     // ------------------------------------------------------------------------
+    // Port helpers of the directed runs below
+    // ------------------------------------------------------------------------
+
+    function automatic int walks_of(page_key_t key, int start);
+        int count;
+        count = 0;
+        for (int w = start; w < dtlb_tb.u_scoreboard.walk_log.size(); w++) begin
+            count += int'(dtlb_tb.u_scoreboard.walk_log[w] == key);
+        end
+        return count;
+    endfunction
+
+    // Waits for the transfer of one page's refill at the refill port
+    task automatic wait_refill(page_key_t key, output longint accepted);
+        accepted = -1;
+        for (int waited = 0; waited < 400; waited++) begin
+            @(posedge core_clk);
+            if (dtlb_tb.refill_valid && dtlb_tb.refill_ready
+                && {dtlb_tb.refill_vmid, dtlb_tb.refill_asid, dtlb_tb.refill_vpn} == key) begin
+                accepted = current_cycle;
+                return;
+            end
+        end
+        fail($sformatf("refill of %s never transferred", key_text(key)));
+    endtask
+
+    // ------------------------------------------------------------------------
+    // refill_cover: misses of a page whose accepted refill waits its turn
+    // ------------------------------------------------------------------------
+
+    // Lookups of the covered page, one a cycle from the covering refill on
+    localparam int COVER_LOOKUPS = 30;
+
+    // The 2 MB refill of walked answers a sent miss and is accepted in the
+    // cycle after the 4 KB refill of blocker, behind which it waits. Port 2
+    // looks up covered, another 4 KB page of the 2 MB page, from the 2 MB
+    // refill's acceptance on. Every miss of covered must be dropped.
+    task automatic cover_behind_refill(page_key_t blocker, page_key_t walked, page_key_t covered);
+        longint first;
+        longint second;
+        int     start;
+        dtlb_tb.u_l2.add_region(walked, SIZE_2M, 1'b0);
+        dtlb_tb.u_l2.hold(blocker);
+        dtlb_tb.u_l2.hold(walked);
+        request(0, blocker);
+        request(1, walked);
+        drain();
+        wait_pending_walks(2);
+
+        start = dtlb_tb.u_scoreboard.walk_log.size();
+        dtlb_tb.u_l2.release_page(blocker);
+        wait_refill(blocker, first);
+        dtlb_tb.u_l2.release_page(walked);
+        repeat (COVER_LOOKUPS) request(2, covered);
+        wait_refill(walked, second);
+        if (second != first + 1) begin
+            note($sformatf("2 MB refill accepted %0d cycles after the 4 KB refill, one intended", second - first));
+        end
+        drain();
+        wait_walks(200);
+        if (walks_of(covered, start) != 0) begin
+            fail($sformatf("%s walked although the 2 MB refill of %s, accepted in cycle %0d behind a 4 KB refill, covers it (section 8)",
+                           key_text(covered), key_text(walked), second));
+        end
+        expect_hit(covered);
+    endtask
+
+    // As above with an entry read in place of the 4 KB refill. The 2 MB
+    // refill is released delay cycles into the ENTRY_CMD data phase, so
+    // that some delays find the entry read in progress in the core domain.
+    task automatic cover_behind_entry_read(int delay, page_key_t walked, page_key_t covered);
+        entry_image_t image;
+        longint       accepted;
+        int           start;
+        dtlb_tb.u_l2.add_region(walked, SIZE_2M, 1'b0);
+        dtlb_tb.u_l2.hold(walked);
+        request(1, walked);
+        drain();
+        wait_pending_walks(1);
+        dtlb_tb.u_ahb.write_register(REG_ENTRY_SEL, {22'd0, 2'd3, 3'd0, 5'd0});
+
+        start = dtlb_tb.u_scoreboard.walk_log.size();
+        fork
+            read_entry(3, 0, 1'b0, image, 1'b1, 1'b0, '0, 1'b0);
+            begin
+                wait (dtlb_tb.u_ahb.data_phase && dtlb_tb.u_ahb.current_address == REG_ENTRY_CMD);
+                cycles(delay);
+                dtlb_tb.u_l2.release_page(walked);
+                wait_refill(walked, accepted);
+                repeat (COVER_LOOKUPS) request(2, covered);
+            end
+        join
+        drain();
+        wait_walks(200);
+        if (walks_of(covered, start) != 0) begin
+            fail($sformatf("%s walked although the 2 MB refill of %s, accepted in cycle %0d, %0d cycles into an entry read, covers it (section 8)",
+                           key_text(covered), key_text(walked), accepted, delay));
+        end
+        expect_hit(covered);
+    endtask
+
+    // As cover_behind_refill, with the 4 KB refill released delay cycles
+    // into the data phase of an invalidation of a page that nobody holds.
+    // Where the invalidation is performed between the two refills, the 2 MB
+    // refill is stale and dropped, and the one walk of covered must come
+    // after that. A walk sent while the 2 MB refill waited is stale as well,
+    // so covered would be walked twice.
+    task automatic cover_behind_invalidation(int delay, page_key_t blocker, page_key_t walked, page_key_t covered);
+        page_key_t   nobody;
+        longint      first;
+        longint      second;
+        int          start;
+        nobody = make_key(36'h2a5a5a5a4, 16'h0001, 8'h01);
+        dtlb_tb.u_l2.add_region(walked, SIZE_2M, 1'b0);
+        dtlb_tb.u_l2.hold(blocker);
+        dtlb_tb.u_l2.hold(walked);
+        request(0, blocker);
+        request(1, walked);
+        drain();
+        wait_pending_walks(2);
+        dtlb_tb.u_ahb.write_register(REG_INV_VPN_LO, nobody.vpn[31:0]);
+        dtlb_tb.u_ahb.write_register(REG_INV_VPN_HI, {28'd0, nobody.vpn[35:32]});
+        dtlb_tb.u_ahb.write_register(REG_INV_ID, {8'd0, nobody.vmid, nobody.asid});
+
+        start = dtlb_tb.u_scoreboard.walk_log.size();
+        fork
+            begin
+                operation_t  op;
+                ahb_result_t result;
+                op = model().begin_invalidate(INV_BY_VA, nobody, current_cycle);
+                dtlb_tb.u_ahb.access(REG_INV_CMD, 1'b1, {30'd0, INV_BY_VA}, 0, result);
+                model().end_operation(op, current_cycle);
+            end
+            begin
+                wait (dtlb_tb.u_ahb.data_phase && dtlb_tb.u_ahb.current_address == REG_INV_CMD);
+                cycles(delay);
+                dtlb_tb.u_l2.release_page(blocker);
+                wait_refill(blocker, first);
+                dtlb_tb.u_l2.release_page(walked);
+                repeat (COVER_LOOKUPS) request(2, covered);
+                wait_refill(walked, second);
+            end
+        join
+        drain();
+        wait_walks(200);
+        touch('{covered});
+        if (walks_of(covered, start) > 1) begin
+            fail($sformatf("%s walked %0d times: a walk sent while the covering 2 MB refill of %s (accepted in cycle %0d) waited was made stale by the invalidation",
+                           key_text(covered), walks_of(covered, start), key_text(walked), second));
+        end
+    endtask
+
+    // Pages of the first sub-case, or of a 2 MB page offset pages further on
+    function automatic page_key_t cover_page(logic [35:0] vpn, int offset);
+        return make_key(vpn + {offset, 9'd0}, 16'h0001, 8'h01);
+    endfunction
+
+    task automatic run_refill_cover();
+        int failed;
+        resets_possible = 1'b0;
+        dtlb_tb.u_l2.delay_min = 4;
+        dtlb_tb.u_l2.delay_max = 4;
+        cover_behind_refill(make_key(36'h1234c0004, 16'h0001, 8'h01), cover_page(36'h2a0001011, 0),
+                            cover_page(36'h2a00011a2, 0));
+
+        failed = failures;
+        for (int delay = 0; delay <= 12 && failures == failed; delay++) begin
+            cover_behind_entry_read(delay, cover_page(36'h2a0001011, 1 + delay), cover_page(36'h2a00011a2, 1 + delay));
+        end
+
+        failed = failures;
+        for (int delay = 0; delay <= 10 && failures == failed; delay++) begin
+            cover_behind_invalidation(delay, make_key(36'h1234c0004 + 36'(4 * (delay + 1)), 16'h0001, 8'h01),
+                                      cover_page(36'h2a0001011, 20 + delay), cover_page(36'h2a00011a2, 20 + delay));
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // repeated_miss: a missed page in bank 3 behind steady misses in banks 0, 1
+    // ------------------------------------------------------------------------
+
+    // Core cycles from the first miss of a repeated request to its walk
+    localparam int REPEATED_MISS_BOUND = 64;
+
+    task automatic run_repeated_miss();
+        page_key_t repeated;
+        bit        stop;
+        longint    first_miss;
+        longint    walked;
+        longint    since;
+        int        start;
+        repeated = make_key(36'h1235ddddf, 16'h0001, 8'h01);
+        resets_possible = 1'b0;
+        dtlb_tb.u_l2.delay_min = 4;
+        dtlb_tb.u_l2.delay_max = 4;
+        dtlb_tb.u_l2.ready_mode = dtlb_tb.u_l2.READY_ALWAYS;
+        start = dtlb_tb.u_scoreboard.walk_log.size();
+        stop = 1'b0;
+        first_miss = -1;
+        walked = -1;
+        fork
+            // a new 4 KB page of bank 0 on port 0 and of bank 1 on port 1, every cycle
+            begin
+                int next;
+                next = 0;
+                while (!stop) begin
+                    if (dtlb_tb.u_lsu.depth(0) < 2 && dtlb_tb.u_lsu.depth(1) < 2) begin
+                        request(0, make_key({16'h0009, 18'(next), 2'd0}, 16'h0001, 8'h01));
+                        request(1, make_key({16'h0009, 18'(next), 2'd1}, 16'h0001, 8'h01));
+                        next++;
+                    end
+                    @(posedge core_clk);
+                end
+            end
+
+            // port 5 asks again after every miss
+            begin
+                cycles(20);
+                since = current_cycle;
+                request(5, repeated);
+                forever begin
+                    bit hit;
+                    @(posedge core_clk);
+                    if (walked < 0 && walks_of(repeated, start) > 0) begin
+                        walked = current_cycle;
+                    end
+                    if (dtlb_tb.u_scoreboard.has_result(repeated, since, hit)) begin
+                        if (hit) begin
+                            break;
+                        end
+                        if (first_miss < 0) begin
+                            first_miss = current_cycle;
+                        end
+                        since = current_cycle + 1;
+                        request(5, repeated);
+                    end
+                    if (first_miss >= 0 && walked < 0 && current_cycle - first_miss > REPEATED_MISS_BOUND) begin
+                        fail($sformatf("%s on port 5 not walked %0d cycles after its first miss, with one new miss in each of banks 0 and 1 in every cycle (bound %0d)",
+                                       key_text(repeated), current_cycle - first_miss, REPEATED_MISS_BOUND));
+                        break;
+                    end
+                    if (first_miss >= 0 && current_cycle - first_miss > 400) begin
+                        fail($sformatf("%s on port 5, walked in cycle %0d, still misses 400 cycles after its first miss",
+                                       key_text(repeated), walked));
+                        break;
+                    end
+                end
+                stop = 1'b1;
+            end
+        join
+        drain();
+        wait_walks(400);
+    endtask
+
+    // ------------------------------------------------------------------------
     // cases: directed scenario files
     // ------------------------------------------------------------------------
 
@@ -2354,6 +2609,9 @@ module dtlb_tests
                 dtlb_tb.u_l2.ready_mode = dtlb_tb.u_l2.READY_ALWAYS;
                 reset_both();
             end
+            if (names.size() > 1) begin
+                $display("run %s from cycle %0d", names[n], current_cycle);
+            end
             case (names[n])
                 "workload": fork run_workload(); join
                 "conflict": fork run_conflict(); join
@@ -2368,6 +2626,8 @@ module dtlb_tests
                 "random":   fork run_random_seeds(); join
                 "cases":    fork run_cases(); join
                 "bridge":   fork run_bridge(); join
+                "refill_cover":  fork run_refill_cover(); join
+                "repeated_miss": fork run_repeated_miss(); join
                 default:    fail($sformatf("unknown test %s", names[n]));
             endcase
         end
