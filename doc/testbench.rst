@@ -56,6 +56,11 @@ miss_ready stays low until the first core reset has been released, because
 the miss\_ outputs show power-up values until that reset has acted and the
 scoreboard judges no transfer before it.
 
+The AHB-Lite master is normally reset together with the slave, so it drops a
+transfer whose data phase fabric_rst_n cuts. A run can have it hold its data
+phase through the reset instead, as a master outside the fabric reset domain
+does, and wait for the slave's response afterwards.
+
 2 Reference model
 =================
 
@@ -223,13 +228,24 @@ refill_cover     A 2 MB refill accepted in the cycle after a 4 KB refill, behind
 repeated_miss    A new missed 4 KB page of bank 0 on port 0 and of bank 1 on port 1 in every
                  cycle, L2 TLB latency 4. Port 5 repeats a page of bank 3 after every miss, which
                  must be walked within 64 cycles of its first miss and then hit
+command_cut      INV_CMD for a page that nobody holds and ENTRY_CMD with injection for bank 2
+                 entry 5, each cut by a fabric reset 1 to 5.5 fabric cycles into its data phase
+                 for 4 to 6 cycles, while the master holds the data phase. Six ports look up two
+                 pages in each of banks 0 to 2, so an invalidation shows as a cycle in which each
+                 of these banks loses a lookup
+operand_cut      ENTRY_CMD with injection for bank 2 entry 5, cut by a fabric reset in the first
+                 cycle of its data phase for 4 to 6 cycles, while refills of port 3's misses keep
+                 the maintenance path busy. The master is reset with the slave. Port 3 starts 0
+                 to 5 core cycles after a fabric_clk edge, so the command meets the refills at
+                 every point of a refill's six cycles
 ================ ===================================================================================
 
 The stale and traffic runs share one entry of the run list
 (``+test=stale,traffic``), because signoff takes twelve runs at most. For the
-same reason the cases run and the directed runs refill_cover and
-repeated_miss share one entry, and a line ``run NAME from cycle C`` places a
-failure among them. Each sweep of these runs stops at its first failing step.
+same reason the cases run and the four directed runs refill_cover,
+repeated_miss, command_cut and operand_cut share one entry, and a line
+``run NAME from cycle C`` places a failure among them. Each sweep of these
+runs stops at its first failing step.
 
 At 0.13 ns the fabric reset keeps the bridge's request low for less than one
 core_clk cycle, so the core half can miss the fall and answer the first read.
@@ -245,6 +261,14 @@ cycles after the fabric reset, for fabric resets 4 to 6 cycles into the first
 read's data phase (21 cases). The second read must end with ERROR or return
 its own entry. The sweep catches a core half that loads its answer's tag when
 it takes a command instead of when the command ends.
+
+In command_cut and operand_cut a cut command may act once or not at all, and
+must never act on operands that the fabric reset cleared. An invalidation
+must take the slots of banks 0 to 2 in one cycle at most, and the page with
+VPN, ASID and VMID 0 in bank 0 must still hit. After an entry read, the
+ENTRY\_ registers must read 0 or bank 2 entry 5, the page at bank 0 entry 0
+must hit, and PARITY_LOG must record no error in bank 0. Either response
+ends a cut transfer that the master holds.
 
 The global page sweep at the end of the merge run reaches the G bit and the
 valid bit of every entry. After an invalidation of all entries, every entry
@@ -322,10 +346,15 @@ Walks during a refill      A miss covered by an accepted refill is not judged on
 Repeated misses            The bound of 64 cycles from the first miss to the walk is the bench's own
                            (REPEATED_MISS_BOUND), since the interface gives none. The hit that follows is
                            only required within 400 cycles, because the L2 model's refill order sets it
+Cut commands               An injection performed twice on the selected entry reads like none. How a cut
+                           transfer ends is not judged. operand_cut relies on the refill rhythm of its
+                           traffic to place the command behind a refill, and with other timing it still
+                           passes but misses its case
 Walk order                 Checked only in the directed sequences of the walks run, where no refill or
                            invalidation can remove a queued miss
 Scenario files             AHB-Lite commands block until they end, so a scenario cannot place a reset
-                           inside a command. The ahb and reset runs do that
+                           inside a command. The ahb, reset, bridge, command_cut and operand_cut runs do
+                           that
 Replay timing              replay_lost_twice.txt relies on a released refill taking its bank five cycles
                            after the release. With other timing it still passes but misses its case
 Merged lookups             A merged lookup takes the replay class of any of its requests and the lowest

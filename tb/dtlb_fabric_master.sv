@@ -37,8 +37,13 @@ module dtlb_fabric_master
 
     bit trace_transfers;
 
+    // A master that fabric_rst_n does not reset holds its data phase through
+    // the reset and waits for the slave's response after it (section 8).
+    bit hold_through_reset;
+
     initial begin
         trace_transfers = $test$plusargs("trace_ahb");
+        hold_through_reset = 1'b0;
         ahb_hsel = 1'b0;
         ahb_haddr = '0;
         ahb_htrans = HTRANS_IDLE;
@@ -215,7 +220,7 @@ module dtlb_fabric_master
         data_phase <= 1'b1;
         forever begin
             @(posedge fabric_clk);
-            if (!fabric_rst_n) begin
+            if (!fabric_rst_n && !hold_through_reset) begin
                 result.aborted = 1'b1;
                 break;
             end

@@ -80,6 +80,9 @@ module dtlb_scoreboard
     logic [5:0]    ready_history [longint];
     last_result_t  last_result [page_key_t];
 
+    // Banks in which a waiting request lost its slot, by cycle
+    bit [3:0]      lost_banks [longint];
+
     int            low_run;
     int            high_run;
 
@@ -466,6 +469,11 @@ module dtlb_scoreboard
                     measured_responses++;
                 end
                 check_stalls(p, request, issue);
+                for (longint t = request.accepted + 1; t < issue; t++) begin
+                    if (t > last_issue[p]) begin
+                        lost_banks[t][bank_of(request.key.vpn)] = 1'b1;
+                    end
+                end
                 last_issue[p] = issue;
                 foreach (timeline[p][k]) begin
                     if (timeline[p][k].issued < 0) begin
@@ -664,6 +672,9 @@ module dtlb_scoreboard
         // housekeeping
         if (issued.exists(c - 300)) begin
             issued.delete(c - 300);
+        end
+        if (lost_banks.exists(c - 300)) begin
+            lost_banks.delete(c - 300);
         end
         if (ready_history.exists(c - 64)) begin
             ready_history.delete(c - 64);

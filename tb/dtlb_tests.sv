@@ -2226,6 +2226,24 @@ module dtlb_tests
         fail($sformatf("refill of %s never transferred", key_text(key)));
     endtask
 
+    // The fabric_clk edge that ends the address phase of a transfer to address
+    task automatic address_phase_edge(logic [7:0] address);
+        wait (dtlb_tb.ahb_hsel && dtlb_tb.ahb_htrans[1] && dtlb_tb.ahb_haddr == address);
+        @(posedge fabric_clk);
+    endtask
+
+    // Each port asks for its own page in every cycle until stop is set
+    task automatic keep_requesting(page_key_t pages [PORTS], ref bit stop);
+        while (!stop) begin
+            for (int p = 0; p < PORTS; p++) begin
+                if (dtlb_tb.u_lsu.depth(p) < 2) begin
+                    request(p, pages[p]);
+                end
+            end
+            @(posedge core_clk);
+        end
+    endtask
+
     // ------------------------------------------------------------------------
     // refill_cover: misses of a page whose accepted refill waits its turn
     // ------------------------------------------------------------------------
@@ -2455,6 +2473,254 @@ module dtlb_tests
     endtask
 
     // ------------------------------------------------------------------------
+    // command_cut: a core command whose data phase a fabric reset cuts
+    // ------------------------------------------------------------------------
+
+    // Pages held for the fabric reset runs: lone at bank 0 entry 0, zero
+    // with VPN, ASID and VMID 0 (what cleared INV_ registers name) at entry
+    // 1, two more pages in each of banks 0 and 1, and six pages in bank 2,
+    // the last at entry 5. Only the two of each bank see traffic.
+    page_key_t lone;
+    page_key_t zero;
+    page_key_t bank0_pages [2];
+    page_key_t bank1_pages [2];
+    page_key_t bank2_pages [6];
+
+    task automatic place_cut_pages();
+        lone = make_key(36'h12341e800, 16'h0001, 8'h01);
+        zero = make_key(36'h0, 16'h0000, 8'h00);
+        bank0_pages[0] = make_key(36'h12341e804, 16'h0001, 8'h01);
+        bank0_pages[1] = make_key(36'h12341e808, 16'h0001, 8'h01);
+        bank1_pages[0] = make_key(36'h12341e801, 16'h0001, 8'h01);
+        bank1_pages[1] = make_key(36'h12341e805, 16'h0001, 8'h01);
+        for (int i = 0; i < 6; i++) begin
+            bank2_pages[i] = make_key(36'h12341e802 + 36'(4 * i), 16'h0001, 8'h01);
+        end
+        invalidate(INV_ALL, make_key(36'h0));
+        touch('{lone});
+        touch('{zero});
+        touch('{bank0_pages[0], bank0_pages[1]});
+        touch('{bank1_pages[0], bank1_pages[1]});
+        for (int i = 0; i < 6; i++) begin
+            touch('{bank2_pages[i]});
+        end
+        if (model().index_of(0, lone) != 0 || model().index_of(2, bank2_pages[5]) != 5) begin
+            fail($sformatf("set-up: %s at bank 0 index %0d and %s at bank 2 index %0d, 0 and 5 intended",
+                           key_text(lone), model().index_of(0, lone), key_text(bank2_pages[5]),
+                           model().index_of(2, bank2_pages[5])));
+        end
+    endtask
+
+    // The ENTRY_ registers after an entry read of bank 2 entry 5 whose
+    // result was dropped: 0 after the fabric reset, or that entry
+    task automatic check_entry_registers(string context_text);
+        logic [31:0] tag_lo;
+        logic [31:0] tag_hi;
+        logic [31:0] id;
+        page_key_t   seen;
+        dtlb_tb.u_ahb.read_register(REG_ENTRY_TAG_LO, tag_lo);
+        dtlb_tb.u_ahb.read_register(REG_ENTRY_TAG_HI, tag_hi);
+        dtlb_tb.u_ahb.read_register(REG_ENTRY_ID, id);
+        seen = make_key({tag_hi[3:0], tag_lo}, id[15:0], id[23:16]);
+        if ((tag_lo != 0 || tag_hi != 0 || id != 0) && seen != bank2_pages[5]) begin
+            fail($sformatf("%s: ENTRY_ registers return %s, neither 0 nor bank 2 entry 5 (%s)%s",
+                           context_text, key_text(seen), key_text(bank2_pages[5]),
+                           pick(seen == lone, ", which is bank 0 entry 0", "")));
+        end
+    endtask
+
+    // Bank 0 entry 0 still hits and no parity error was logged against it
+    task automatic check_lone_entry(string context_text);
+        logic [31:0] value;
+        clear_parity_log();
+        expect_hit(lone);
+        read_parity_log(value, 1'b0);
+        if (value[31] && value[6:5] == 2'd0) begin
+            fail($sformatf("%s: PARITY_LOG %08h records an error in bank 0 index %0d, which no command selected",
+                           context_text, value, value[4:0]));
+        end
+    endtask
+
+    // Six ports look up two pages in each of banks 0 to 2 while the command
+    // runs, so that an invalidation shows as a cycle in which each of these
+    // banks loses a lookup. The fabric reset falls offset_ns after the edge that ends the
+    // command's address phase and lasts length fabric cycles. The master
+    // holds its data phase through the reset.
+    task automatic cut_command(bit entry, real offset_ns, int length);
+        page_key_t     pages [PORTS];
+        longint        start;
+        bit            stop;
+        int            performed;
+        operation_t    op;
+        ahb_result_t   result;
+        string         context_text;
+        logic [7:0]    address;
+        page_key_t     nobody;
+        nobody = make_key(36'h2a5a5a5a4, 16'h0001, 8'h01);
+        address = entry ? REG_ENTRY_CMD : REG_INV_CMD;
+        context_text = $sformatf("%s cut by a fabric reset %0.2f ns into its data phase for %0d cycles",
+                                 pick(entry, "ENTRY_CMD", "INV_CMD"), offset_ns, length);
+        pages[0] = bank0_pages[0];
+        pages[1] = bank0_pages[1];
+        pages[2] = bank1_pages[0];
+        pages[3] = bank1_pages[1];
+        pages[4] = bank2_pages[0];
+        pages[5] = bank2_pages[1];
+
+        if (entry) begin
+            dtlb_tb.u_ahb.write_register(REG_ENTRY_SEL, {22'd0, 2'd2, 3'd0, 5'd5});
+        end else begin
+            dtlb_tb.u_ahb.write_register(REG_INV_VPN_LO, nobody.vpn[31:0]);
+            dtlb_tb.u_ahb.write_register(REG_INV_VPN_HI, {28'd0, nobody.vpn[35:32]});
+            dtlb_tb.u_ahb.write_register(REG_INV_ID, {8'd0, nobody.vmid, nobody.asid});
+        end
+
+        stop = 1'b0;
+        start = current_cycle;
+        fork
+            keep_requesting(pages, stop);
+            begin
+                cycles(12);
+                op = entry ? model().begin_entry_read(2, 5, 1'b1, current_cycle)
+                           : model().begin_invalidate(INV_BY_VA, nobody, current_cycle);
+                dtlb_tb.u_ahb.hold_through_reset = 1'b1;
+                fork
+                    dtlb_tb.u_ahb.access(address, 1'b1, entry ? 32'd1 : {30'd0, INV_BY_VA}, 2, result);
+                    begin
+                        address_phase_edge(address);
+                        #(offset_ns * 1ns);
+                        fabric_rst_n = 1'b0;
+                        fabric_cycles(length);
+                        @(negedge fabric_clk);
+                        fabric_rst_n = 1'b1;
+                    end
+                join
+                dtlb_tb.u_ahb.hold_through_reset = 1'b0;
+                // performed once or not at all
+                if (entry) begin
+                    model().abandon_operation(op, current_cycle);
+                end else begin
+                    model().end_operation(op, current_cycle);
+                end
+                cycles(40);
+                stop = 1'b1;
+            end
+        join
+        dtlb_tb.u_lsu.drop_all();
+        drain();
+
+        if (entry) begin
+            check_entry_registers(context_text);
+        end else begin
+            performed = 0;
+            for (longint t = start; t <= current_cycle; t++) begin
+                if (dtlb_tb.u_scoreboard.lost_banks.exists(t)) begin
+                    performed += int'(dtlb_tb.u_scoreboard.lost_banks[t][2:0] == 3'b111);
+                end
+            end
+            if (performed > 1) begin
+                fail($sformatf("%s: the invalidation took the slots of banks 0 to 2 in %0d cycles, once at most expected",
+                               context_text, performed));
+            end
+            expect_hit(zero);
+        end
+        check_lone_entry(context_text);
+        touch('{bank2_pages[5]});
+    endtask
+
+    // The reset falls 1 to 5.5 fabric cycles after the data phase began
+    task automatic run_command_cut();
+        real period;
+        int  failed;
+        resets_possible = 1'b1;
+        period = dtlb_tb.fabric_period_ns;
+        place_cut_pages();
+        for (int entry = 0; entry < 2; entry++) begin
+            failed = failures;
+            for (int half = 2; half <= 11 && failures == failed; half++) begin
+                for (int length = 4; length <= 6 && failures == failed; length++) begin
+                    cut_command(entry == 1, period * half / 2.0 + 0.1, length);
+                end
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // operand_cut: a fabric reset before the core domain takes a command
+    // ------------------------------------------------------------------------
+
+    // Port 3 misses on new pages of bank 3 in every cycle, so that refills
+    // keep the maintenance path busy, and starts lead core cycles after a
+    // fabric_clk edge. ENTRY_CMD for bank 2 entry 5 starts a fixed number of
+    // fabric cycles after that edge, so lead sets where the command meets
+    // the refills. A fabric reset falls offset_ns after the edge ending its
+    // address phase, within its first data phase cycle. The master is reset
+    // with the slave and drops the transfer.
+    task automatic cut_operands(real offset_ns, int length, int lead, inout int next);
+        entry_image_t image;
+        bit           stop;
+        string        context_text;
+        context_text = $sformatf("ENTRY_CMD cut by a fabric reset %0.2f ns into its data phase for %0d cycles, lead %0d",
+                                 offset_ns, length, lead);
+        dtlb_tb.u_ahb.write_register(REG_ENTRY_SEL, {22'd0, 2'd2, 3'd0, 5'd5});
+        fabric_cycles(1);
+        stop = 1'b0;
+        fork
+            begin
+                cycles(lead);
+                while (!stop) begin
+                    if (dtlb_tb.u_lsu.depth(3) < 2) begin
+                        request(3, make_key({16'h000a, 18'(next), 2'd3}, 16'h0001, 8'h01));
+                        next++;
+                    end
+                    @(posedge core_clk);
+                end
+            end
+            begin
+                fabric_cycles(10);
+                fork
+                    read_entry(2, 5, 1'b1, image, 1'b0, 1'b0, '0, 1'b0);
+                    begin
+                        address_phase_edge(REG_ENTRY_CMD);
+                        #(offset_ns * 1ns);
+                        fabric_rst_n = 1'b0;
+                        fabric_cycles(length);
+                        @(negedge fabric_clk);
+                        fabric_rst_n = 1'b1;
+                    end
+                join
+                cycles(40);
+                stop = 1'b1;
+            end
+        join
+        drain();
+        check_entry_registers(context_text);
+        check_lone_entry(context_text);
+        touch('{bank2_pages[5]});
+    endtask
+
+    task automatic run_operand_cut();
+        real period;
+        int  failed;
+        int  next;
+        resets_possible = 1'b1;
+        period = dtlb_tb.fabric_period_ns;
+        dtlb_tb.u_l2.delay_min = 4;
+        dtlb_tb.u_l2.delay_max = 4;
+        place_cut_pages();
+        next = 0;
+        failed = failures;
+        for (int lead = 0; lead < 6 && failures == failed; lead++) begin
+            for (int point = 1; point <= 3 && failures == failed; point += 2) begin
+                for (int length = 4; length <= 6 && failures == failed; length++) begin
+                    cut_operands(period * point / 5.0, length, lead, next);
+                end
+            end
+        end
+        wait_walks(400);
+    endtask
+
+    // ------------------------------------------------------------------------
     // cases: directed scenario files
     // ------------------------------------------------------------------------
 
@@ -2628,6 +2894,8 @@ module dtlb_tests
                 "bridge":   fork run_bridge(); join
                 "refill_cover":  fork run_refill_cover(); join
                 "repeated_miss": fork run_repeated_miss(); join
+                "command_cut":   fork run_command_cut(); join
+                "operand_cut":   fork run_operand_cut(); join
                 default:    fail($sformatf("unknown test %s", names[n]));
             endcase
         end
