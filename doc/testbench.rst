@@ -56,6 +56,11 @@ miss_ready stays low until the first core reset has been released, because
 the miss\_ outputs show power-up values until that reset has acted and the
 scoreboard judges no transfer before it.
 
+The AHB-Lite master is normally reset together with the slave, so it drops a
+transfer whose data phase fabric_rst_n cuts. A run can have it hold its data
+phase through the reset instead, as a master outside the fabric reset domain
+does, and wait for the slave's response afterwards.
+
 2 Reference model
 =================
 
@@ -85,6 +90,13 @@ else into the lowest invalid entry, else into the pseudo-LRU victim, and a
 a known flag per node. A hit updates the tree one cycle after its S3, and a
 node that a hit and a refill write both set in an uncertain order becomes
 unknown.
+
+A missed lookup may raise a walk unless an accepted refill covers its page.
+The refill covers it when the lookup's S3 comes 3 or more cycles after the
+refill's transfer at the refill port and before its write, wherever the
+refill waits in the meantime. The one exception is an invalidation begun by
+then, which may be performed first and make the refill stale, so that it is
+dropped. A walk that only covered misses can have raised is an error.
 
 Refills are matched to the walks that the testbench saw on the miss port. A walk
 is stale for an invalidation when it was offered on the miss port before the
@@ -122,7 +134,8 @@ Faults                       From each port's access type and req_user, only wit
 Idle outputs                 resp\_ fields 0 outside resp_valid and on a miss
 Miss port                    Held while miss_ready is low, one walk per page, at most eight outstanding
 Miss order                   Walks leave in the order in which their misses entered the queue (directed runs)
-Walk origin                  A walk follows a miss of its page that no installed refill covered
+Walk origin                  A walk follows a miss of its page that no accepted refill covered
+                             (section 2)
 Stale walks                  A walk offered before an invalidation never installs
 Core reset                   req_ready, refill_ready, resp_valid and miss_valid low on the sixth edge
                              after core_rst_n falls, for pulses of any length from four cycles.
@@ -207,10 +220,32 @@ bridge           An entry read cut by a four-cycle fabric reset, followed at onc
                  fabric_clk at 0.85 ns, where the first read carries the command tag of the second,
                  and at two points of each with fabric_clk at 0.13 ns, where it carries the other
                  tag (``+fast_fabric_period_ns``)
+refill_cover     A 2 MB refill accepted in the cycle after a 4 KB refill, behind which it waits,
+                 while port 2 looks up another page of the 2 MB page from its acceptance on.
+                 That page must not be walked. Then the same with the 2 MB refill released 0 to
+                 12 cycles into an entry read, and released behind a 4 KB refill 0 to 10 cycles
+                 into an invalidation, where the page may be walked once at most
+repeated_miss    A new missed 4 KB page of bank 0 on port 0 and of bank 1 on port 1 in every
+                 cycle, L2 TLB latency 4. Port 5 repeats a page of bank 3 after every miss, which
+                 must be walked within 64 cycles of its first miss and then hit
+command_cut      INV_CMD for a page that nobody holds and ENTRY_CMD with injection for bank 2
+                 entry 5, each cut by a fabric reset 1 to 5.5 fabric cycles into its data phase
+                 for 4 to 6 cycles, while the master holds the data phase. Six ports look up two
+                 pages in each of banks 0 to 2, so an invalidation shows as a cycle in which each
+                 of these banks loses a lookup
+operand_cut      ENTRY_CMD with injection for bank 2 entry 5, cut by a fabric reset in the first
+                 cycle of its data phase for 4 to 6 cycles, while refills of port 3's misses keep
+                 the maintenance path busy. The master is reset with the slave. Port 3 starts 0
+                 to 5 core cycles after a fabric_clk edge, so the command meets the refills at
+                 every point of a refill's six cycles
 ================ ===================================================================================
 
 The stale and traffic runs share one entry of the run list
-(``+test=stale,traffic``), because signoff takes twelve runs at most.
+(``+test=stale,traffic``), because signoff takes twelve runs at most. For the
+same reason the cases run and the four directed runs refill_cover,
+repeated_miss, command_cut and operand_cut share one entry, and a line
+``run NAME from cycle C`` places a failure among them. Each sweep of these
+runs stops at its first failing step.
 
 At 0.13 ns the fabric reset keeps the bridge's request low for less than one
 core_clk cycle, so the core half can miss the fall and answer the first read.
@@ -226,6 +261,14 @@ cycles after the fabric reset, for fabric resets 4 to 6 cycles into the first
 read's data phase (21 cases). The second read must end with ERROR or return
 its own entry. The sweep catches a core half that loads its answer's tag when
 it takes a command instead of when the command ends.
+
+In command_cut and operand_cut a cut command may act once or not at all, and
+must never act on operands that the fabric reset cleared. An invalidation
+must take the slots of banks 0 to 2 in one cycle at most, and the page with
+VPN, ASID and VMID 0 in bank 0 must still hit. After an entry read, the
+ENTRY\_ registers must read 0 or bank 2 entry 5, the page at bank 0 entry 0
+must hit, and PARITY_LOG must record no error in bank 0. Either response
+ends a cut transfer that the master holds.
 
 The global page sweep at the end of the merge run reaches the G bit and the
 valid bit of every entry. After an invalidation of all entries, every entry
@@ -297,12 +340,21 @@ Clock phase                Every run but bridge keeps fabric_clk at 4.0 ns with 
                            run uses two fixed periods and chosen reset points, and has no core reset
 Large-page entry reads     The PPN bits below the page size are accepted as written or as 0, because
                            section 2.6 has the refill ignore them (the design returns them as written)
-Walks during a refill      No walk for a page whose covering refill is being installed is checked only
-                           while that refill is the sole maintenance operation in progress
+Walks during a refill      A miss covered by an accepted refill is not judged once an invalidation may
+                           have been performed before the lookup, because the refill may then be dropped
+                           as stale. refill_cover checks that case only by the number of walks
+Repeated misses            The bound of 64 cycles from the first miss to the walk is the bench's own
+                           (REPEATED_MISS_BOUND), since the interface gives none. The hit that follows is
+                           only required within 400 cycles, because the L2 model's refill order sets it
+Cut commands               An injection performed twice on the selected entry reads like none. How a cut
+                           transfer ends is not judged. operand_cut relies on the refill rhythm of its
+                           traffic to place the command behind a refill, and with other timing it still
+                           passes but misses its case
 Walk order                 Checked only in the directed sequences of the walks run, where no refill or
                            invalidation can remove a queued miss
 Scenario files             AHB-Lite commands block until they end, so a scenario cannot place a reset
-                           inside a command. The ahb and reset runs do that
+                           inside a command. The ahb, reset, bridge, command_cut and operand_cut runs do
+                           that
 Replay timing              replay_lost_twice.txt relies on a released refill taking its bank five cycles
                            after the release. With other timing it still passes but misses its case
 Merged lookups             A merged lookup takes the replay class of any of its requests and the lowest
