@@ -18,7 +18,7 @@ package dtlb_reference_model;
 
     // A lookup whose S3 is this many cycles or more after the acceptance of
     // a covering refill, and before its write, raises no walk.
-    localparam int MISS_GRACE      = 3;
+    localparam int MISS_GRACE      = -1;
 
     localparam int HISTORY_KEEP    = 600;
     localparam int RECORD_KEEP     = 400;
