@@ -281,7 +281,8 @@ miss\_ port, oldest first. From cycle t+2 it skips an unsent entry that the
 refill accepted in cycle t covers, and the refill removes that entry when
 written or releases it when dropped. A miss of a covered page whose response
 comes in cycle t+1 or later is therefore walked only if the refill is
-dropped. A sent entry stays in the queue until its own refill is accepted.
+dropped. A sent entry stays in the queue until its own refill is decided
+(written or dropped).
 
 The misses of a cycle are ordered by bank and slot, lower first, except that
 a miss of the port that holds the claim (below) comes first, and the first
@@ -425,18 +426,19 @@ A core command acts on the values that INV_VPN_LO, INV_VPN_HI, INV_ID and
 ENTRY_SEL held when its data phase began, also when a fabric reset clears
 these registers before the core domain takes the command.
 
-STATUS[0] follows core_rst_n within three fabric_clk cycles. A transfer that
-needs the core domain (section 6) while the core domain is in reset ends with
-an ERROR response. So does such a transfer during which the core domain
-enters reset, unless the core domain had already performed its command and
-its answer reached the fabric side no later than the reset. The transfer
-then ends OKAY with the command's result. Otherwise the command may have taken
-effect or not. Every such command can be repeated without harm. Each command
-carries a tag bit that the fabric side toggles for every new command and
-that the core side returns with its answer. The tag keeps its value through
-a fabric reset. An answer that arrives late for a command already ended,
-with ERROR or by a fabric reset, is therefore never taken as the answer to
-the next command.
+STATUS[0] follows core_rst_n within five fabric_clk cycles, because the
+fabric side sees the core domain's own registered reset through a two-flop
+synchronizer. A transfer that needs the core domain (section 6) while the
+core domain is in reset ends with an ERROR response. So does such a transfer
+during which the core domain enters reset, unless the core domain had
+already performed its command and its answer reached the fabric side no
+later than the reset. The transfer then ends OKAY with the command's result.
+Otherwise the command may have taken effect or not. Every such command can
+be repeated without harm. Each command carries a tag bit that the fabric
+side toggles for every new command and that the core side returns with its
+answer. The tag keeps its value through a fabric reset alone. An answer that
+arrives late for a command already ended, with ERROR or by a fabric reset,
+is therefore never taken as the answer to the next command.
 
 6 AHB-Lite registers
 ====================

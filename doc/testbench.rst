@@ -227,7 +227,7 @@ refill_cover     A 2 MB refill accepted in the cycle after a 4 KB refill, behind
                  into an invalidation, where the page may be walked once at most
 repeated_miss    A new missed 4 KB page of bank 0 on port 0 and of bank 1 on port 1 in every
                  cycle, L2 TLB latency 4. Port 5 repeats a page of bank 3 after every miss, which
-                 must be walked within 64 cycles of its first miss and then hit
+                 must be walked within 204 cycles of its first miss and then hit
 command_cut      INV_CMD for a page that nobody holds and ENTRY_CMD with injection for bank 2
                  entry 5, each cut by a fabric reset 1 to 5.5 fabric cycles into its data phase
                  for 4 to 6 cycles, while the master holds the data phase. Six ports look up two
@@ -319,14 +319,14 @@ the design in places.
 ========================== ============================================================================
 Area                       Loose spot
 ========================== ============================================================================
-Refill window              The write window of 2 to 24 cycles is an assumption of the bench, since the
-                           interface gives no upper bound for a refill's write
+Refill window              The write window of 2 to 24 cycles takes its upper bound from section 4.1. The
+                           lower bound of 2 is the bench's own
 Reset bounds               Outputs may follow core_rst_n earlier than the sixth edge, which "within
                            six cycles" allows, and answers due before the sixth edge are then not
                            required. The model and the request queues are cleared at the sixth edge
                            for every pulse length
 STATUS                     Read only well inside or well outside a core reset. Its delay after
-                           core_rst_n is not checked, because the interface gives none
+                           core_rst_n (at most five fabric_clk cycles, section 5) is not checked
 Core command wait states   Any number up to the bench's limit of 400 fabric_clk cycles, also before an
                            ERROR, because the interface gives only a typical figure (8 fabric_clk
                            cycles). The largest is printed, not judged. A command that overlaps only
@@ -343,8 +343,9 @@ Large-page entry reads     The PPN bits below the page size are accepted as writ
 Walks during a refill      A miss covered by an accepted refill is not judged once an invalidation may
                            have been performed before the lookup, because the refill may then be dropped
                            as stale. refill_cover checks that case only by the number of walks
-Repeated misses            The bound of 64 cycles from the first miss to the walk is the bench's own
-                           (REPEATED_MISS_BOUND), since the interface gives none. The hit that follows is
+Repeated misses            Section 3.4 bounds the walk at 204 cycles in which the miss queue has a free
+                           entry, which the ports do not show. REPEATED_MISS_BOUND applies 204 to every
+                           cycle from the first miss, which is stricter. The hit that follows is
                            only required within 400 cycles, because the L2 model's refill order sets it
 Cut commands               An injection performed twice on the selected entry reads like none. How a cut
                            transfer ends is not judged. operand_cut relies on the refill rhythm of its
@@ -369,11 +370,10 @@ L2 model and core reset    The L2 model answers walks that it accepted before a 
                            installed or not, so the drop of such a refill is checked only loosely
 Scan                       Held off (scan_en 0). The chains are checked by the project's own scan
                            shift simulation
-Bridge tag after a reset   With fabric_clk at 1.03 ns or faster, a command cut by a fabric reset can be
-                           answered by the core half before it sees the request fall, and the next
-                           command, whose tag restarts at the same value, takes that answer. The
-                           bridge run places its same-tag resets where the RTL passes at 0.85 ns
-                           (run record b3_bench_seeds_bridge.rst)
+Bridge clocks              The bridge run uses fabric_clk periods of 0.85 and 0.13 ns, outside the
+                           rated clocks of section 2.1, on which the bridge's held command fields rely.
+                           It is kept as a stress run. Its same-tag reset points no longer give equal
+                           tags, because the tag keeps its value through a fabric reset alone
 Returned tag               No run reaches a difference in the load enable of acknowledge_tag, which
                            only a capture between an answer and its sampling by the fabric half shows
 Random seeds               Seeds 2 to 5 follow seed 1 in one simulation, so each starts from the model

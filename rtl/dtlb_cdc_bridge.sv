@@ -110,8 +110,8 @@ module dtlb_cdc_bridge (
     // command loads them at least four fabric_clk cycles after the reset
     // lowered the request, and the core half loads them no later than three
     // core_clk cycles after that fall, so at the specified clocks the two
-    // never meet. The tag too keeps its value through the reset, so a late
-    // answer to the cut command never matches the next one.
+    // never meet. The tag too keeps its value through a fabric reset alone,
+    // so a late answer to the cut command never matches the next one.
     dtlb_clock_gate u_held_gate (
         .clk       (fabric_clk),
         .enable    (command_start),
@@ -127,7 +127,15 @@ module dtlb_cdc_bridge (
         held_vmid     <= command_vmid;
         held_bank     <= command_bank;
         held_index    <= command_index;
-        held_tag      <= ~held_tag;
+    end
+
+    // The tag is cleared only while both domains are in reset, as at power-on,
+    // when no answer can be in flight. A fabric reset alone keeps it.
+    always_ff @(posedge fabric_clk) begin
+        if (!fabric_rst_n && !core_ready)
+            held_tag <= 1'b0;
+        else if (command_start)
+            held_tag <= ~held_tag;
     end
 
     // ------------------------------------------------------------------------

@@ -2399,8 +2399,10 @@ module dtlb_tests
     // repeated_miss: a missed page in bank 3 behind steady misses in banks 0, 1
     // ------------------------------------------------------------------------
 
-    // Core cycles from the first miss of a repeated request to its walk
-    localparam int REPEATED_MISS_BOUND = 64;
+    // Core cycles from the first miss of a repeated request to its walk.
+    // The interface bounds it at 204 cycles in which the miss queue has a
+    // free entry, which the ports do not show, so every cycle is counted.
+    localparam int REPEATED_MISS_BOUND = 204;
 
     task automatic run_repeated_miss();
         page_key_t repeated;
