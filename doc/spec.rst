@@ -644,8 +644,20 @@ five more compares, and reqresp's routed setup fell from -49.4 ps to
 reqresp, whose request port is now req_vpn (VA[47:12] of each port), because
 nothing in reqresp read it. Latency, throughput and the behaviour at the
 ports are unchanged, so the interface, the protocol models and the testbench
-stay as they are. The RTL is frozen again at that commit, and later changes
-to rtl/ are made as ECOs on the frozen design's database.
+stay as they are. The RTL was frozen again at that commit.
+
+It was opened a fourth time to mend four faults seen at the top's ports. A
+miss covered by an accepted refill that waited behind another maintenance
+operation was still sent, a repeated miss in a higher slot could lose the
+miss stage in every cycle, and a fabric reset during a core command's data
+phase could make the command act twice or on cleared operands. The mends add
+reqresp inputs (refill_accepted\_), the list of accepted refills and the
+claim of section 5.3 in the miss queue, and the held operands of section 6
+in the bridge. A routed partition cannot gain ports by an ECO, so every level
+is laid out again from this RTL (run C13 on). reqresp synthesizes to 30,402
+cells and 4,148 um2 (run C13), against the counts below. The RTL is frozen
+again at that commit, and later changes to rtl/ are made as ECOs on the
+frozen design's database.
 
 11.1 Cell counts
 ----------------
