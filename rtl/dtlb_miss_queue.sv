@@ -109,7 +109,10 @@ module dtlb_miss_queue (
     logic [ENTRIES-1:0][15:0]     entry_asid;
     logic [ENTRIES-1:0][7:0]      entry_vmid;
     logic [ENTRIES-1:0]           entry_clk;
-    logic [ENTRIES-1:0][ACCEPTED-1:0] entry_held;
+    // Held marks, one for each list place, entry i at ACCEPTED*i+k. A flat
+    // vector, because Icarus rejects variable indices into a 2-D packed
+    // array on the left of a non-blocking assignment.
+    logic [ENTRIES*ACCEPTED-1:0] entry_held;
     logic [ENTRIES-1:0]           older [ENTRIES];
     logic [ENTRIES-1:0]           refill_match;
     logic [ENTRIES-1:0]           fresh_covers;
@@ -557,7 +560,7 @@ module dtlb_miss_queue (
         for (int i = 0; i < ENTRIES; i++) begin
             head_held[i] = 1'b0;
             for (int k = 0; k < ACCEPTED; k++)
-                head_held[i] = head_held[i] | (entry_held[i][k] & (accepted_head == 2'(k)));
+                head_held[i] = head_held[i] | (entry_held[ACCEPTED*i+k] & (accepted_head == 2'(k)));
         end
     end
 
@@ -601,11 +604,11 @@ module dtlb_miss_queue (
             for (int i = 0; i < ENTRIES; i++)
                 for (int k = 0; k < ACCEPTED; k++)
                     if (insert[i])
-                        entry_held[i][k] <= 1'b0;
+                        entry_held[ACCEPTED*i+k] <= 1'b0;
                     else if (accepted_fresh[k])
-                        entry_held[i][k] <= entry_valid[i] & ~entry_sent[i] & fresh_covers[i];
+                        entry_held[ACCEPTED*i+k] <= entry_valid[i] & ~entry_sent[i] & fresh_covers[i];
                     else if (refill_decided & (accepted_head == 2'(k)))
-                        entry_held[i][k] <= 1'b0;
+                        entry_held[ACCEPTED*i+k] <= 1'b0;
         end
     end
 
@@ -655,7 +658,7 @@ module dtlb_miss_queue (
     always_comb begin
         sendable = entry_valid & ~entry_sent;
         for (int i = 0; i < ENTRIES; i++)
-            sendable[i] = sendable[i] & ~|entry_held[i] & ~fresh_covers[i];
+            sendable[i] = sendable[i] & ~|entry_held[ACCEPTED*i +: ACCEPTED] & ~fresh_covers[i];
         for (int i = 0; i < ENTRIES; i++) begin
             oldest[i] = sendable[i];
             for (int j = 0; j < ENTRIES; j++) begin
