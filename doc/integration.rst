@@ -645,7 +645,10 @@ the rule that the L2 TLB is reset with core_rst_n, are given in sections 5
 and 8 of the interface specification. ``make four-state`` simulates the RTL
 from an unknown state with resets of four cycles, and checks that the
 control outputs are known from the sixth core_clk cycle and the third
-fabric_clk edge on.
+fabric_clk edge on. Once both resets have ended and STATUS[0] reads 1, it
+reads PARITY_LOG over AHB-Lite. The run fails if ahb_hreadyout or ahb_hresp
+is unknown before that read completes, if ahb_hrdata is unknown when it
+completes, or if it ends with ERROR or takes more than 64 wait states.
 
 9 Open items
 ============

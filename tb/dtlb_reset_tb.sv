@@ -55,7 +55,7 @@ module dtlb_reset_tb;
     logic         ahb_hwrite   = 1'bx;
     logic [2:0]   ahb_hsize    = 'x;
     logic [31:0]  ahb_hwdata   = 'x;
-    logic         ahb_hready   = 1'b1;
+    logic         ahb_hready;
     logic         scan_en      = 1'b0;
     logic [11:0]  scan_in      = 'x;
 
@@ -192,21 +192,112 @@ module dtlb_reset_tb;
         end
     end
 
-    // Ends once both windows have passed, so that a check that never ran
-    // shows as a shortfall instead of a hang
+    // ------------------------------------------------------------------------
+    // AHB-Lite command after reset
+    // ------------------------------------------------------------------------
+
+    localparam logic [7:0] STATUS_ADDRESS     = 8'h04;
+    localparam logic [7:0] PARITY_LOG_ADDRESS = 8'h50;
+    localparam int         STATUS_READS       = 8;
+    localparam int         TRANSFER_WAITS     = 64;
+
+    logic data_phase        = 1'b0;
+    int   transfer_failures = 0;
+
+    assign ahb_hready = data_phase ? ahb_hreadyout : 1'b1;
+
+    // Called on a falling edge. The response is taken on the rising edge, as
+    // a master sees it. hreadyout and hresp are checked here only past the
+    // fixed window, which has already checked the same samples.
+    task automatic read_register(input string name, input logic [7:0] address,
+                                 output logic [31:0] data, output bit completed);
+        ahb_hsel   <= 1'b1;
+        ahb_haddr  <= address;
+        ahb_htrans <= 2'b10;
+        ahb_hwrite <= 1'b0;
+        ahb_hsize  <= 3'd2;
+        @(negedge fabric_clk);
+        ahb_hsel   <= 1'b0;
+        ahb_haddr  <= 'x;
+        ahb_htrans <= 2'b00;
+        ahb_hwrite <= 1'bx;
+        ahb_hsize  <= 'x;
+        data_phase <= 1'b1;
+
+        data      = 'x;
+        completed = 1'b0;
+        for (int waits = 0; waits <= TRANSFER_WAITS && !completed; waits++) begin
+            @(posedge fabric_clk);
+            if (fabric_cycle >= FABRIC_DEFINED + FABRIC_CHECKED) begin
+                check("ahb_hreadyout", 256'(ahb_hreadyout), 1, "fabric edge", fabric_cycle);
+                check("ahb_hresp",     256'(ahb_hresp),     1, "fabric edge", fabric_cycle);
+            end
+            if (ahb_hreadyout === 1'b1) begin
+                completed = 1'b1;
+                data      = ahb_hrdata;
+                if (ahb_hresp !== 1'b0) begin
+                    transfer_failures++;
+                    $display("FAIL %-14s read ends with ERROR after fabric edge %0d", name, fabric_cycle);
+                end else begin
+                    check("ahb_hrdata", 256'(ahb_hrdata), 32, "fabric edge", fabric_cycle);
+                end
+            end
+        end
+
+        @(negedge fabric_clk);
+        data_phase <= 1'b0;
+        if (!completed) begin
+            transfer_failures++;
+            $display("FAIL %-14s read not complete after %0d wait states", name, TRANSFER_WAITS);
+        end
+    endtask
+
+    // STATUS is polled first, because the core domain may still be in reset
+    // when the fabric reset ends. The first read starts in the cycle after
+    // fabric_rst_n rises and waits out the synchronizer.
+    bit          bus_done      = 1'b0;
+    int          command_start = 0;
+    int          command_end   = 0;
+    logic [31:0] read_data;
+    bit          read_completed;
+
     initial begin
-        wait (core_cycle > CORE_DEFINED + CORE_CHECKED && fabric_cycle > FABRIC_DEFINED + FABRIC_CHECKED);
+        wait (fabric_rst_n === 1'b1);
+
+        for (int reads = 0; reads < STATUS_READS; reads++) begin
+            read_register("STATUS", STATUS_ADDRESS, read_data, read_completed);
+            if (!read_completed || read_data[0] === 1'b1) begin
+                break;
+            end
+        end
+
+        if (read_completed && read_data[0] !== 1'b1) begin
+            transfer_failures++;
+            $display("FAIL %-14s core domain not out of reset after %0d reads", "STATUS", STATUS_READS);
+        end else if (read_completed) begin
+            command_start = fabric_cycle + 1;
+            read_register("PARITY_LOG", PARITY_LOG_ADDRESS, read_data, read_completed);
+            command_end = fabric_cycle;
+        end
+        bus_done = 1'b1;
+    end
+
+    // Ends once both windows and the AHB-Lite reads have passed, so that a
+    // check that never ran shows as a shortfall instead of a hang
+    initial begin
+        wait (core_cycle > CORE_DEFINED + CORE_CHECKED && fabric_cycle > FABRIC_DEFINED + FABRIC_CHECKED && bus_done);
         if (core_checks != CORE_CHECKED || fabric_checks != FABRIC_CHECKED) begin
             $display("RESET FAIL: %0d of %0d core and %0d of %0d fabric samples taken",
                      core_checks, CORE_CHECKED, fabric_checks, FABRIC_CHECKED);
             $fatal(1);
         end
-        if (failures == 0) begin
-            $display("RESET PASS: outputs known in core cycles %0d to %0d and after fabric edges %0d to %0d",
-                     CORE_DEFINED, CORE_DEFINED + CORE_CHECKED - 1, FABRIC_DEFINED, FABRIC_DEFINED + FABRIC_CHECKED - 1);
+        if (failures == 0 && transfer_failures == 0) begin
+            $display("RESET PASS: outputs known in core cycles %0d to %0d and after fabric edges %0d to %0d, PARITY_LOG read in edges %0d to %0d",
+                     CORE_DEFINED, CORE_DEFINED + CORE_CHECKED - 1, FABRIC_DEFINED, FABRIC_DEFINED + FABRIC_CHECKED - 1,
+                     command_start, command_end);
             $finish;
         end
-        $display("RESET FAIL: %0d unknown output samples", failures);
+        $display("RESET FAIL: %0d unknown output samples, %0d failed transfers", failures, transfer_failures);
         $fatal(1);
     end
 
