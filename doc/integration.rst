@@ -645,10 +645,16 @@ the rule that the L2 TLB is reset with core_rst_n, are given in sections 5
 and 8 of the interface specification. ``make four-state`` simulates the RTL
 from an unknown state with resets of four cycles, and checks that the
 control outputs are known from the sixth core_clk cycle and the third
-fabric_clk edge on. Once both resets have ended and STATUS[0] reads 1, it
-reads PARITY_LOG over AHB-Lite. The run fails if ahb_hreadyout or ahb_hresp
-is unknown before that read completes, if ahb_hrdata is unknown when it
-completes, or if it ends with ERROR or takes more than 64 wait states.
+fabric_clk edge on. Once both resets have ended, it reads STATUS over
+AHB-Lite until STATUS[0] reads 1. ``make four-state-command`` then also
+reads PARITY_LOG, a core command, and fails if ahb_hreadyout or ahb_hresp is
+unknown before that read completes, if ahb_hrdata is unknown when it
+completes, or if it ends with ERROR or takes more than 64 wait states. It
+fails on the RTL as it stands. At resets of four cycles the bridge's core
+half leaves reset before the fabric side has cleared its request, so the
+core half takes the unknown request into its state and the answer stays
+unknown. In silicon the request is 0 or 1 there, and a 1 starts a command
+on the unknown held fields before any entry is valid.
 
 9 Open items
 ============

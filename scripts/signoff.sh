@@ -143,7 +143,7 @@ fi
 # ----------------------------------------------------------------------------
 # They read the flows' databases only, so they run beside the top's sign-off.
 for check in check-cells-bank check-cells-reqresp check-cells-top \
-             four-state scan-shift-bank scan-shift-reqresp scan-shift-top \
+             four-state four-state-command scan-shift-bank scan-shift-reqresp scan-shift-top \
              flat-timing clock-tree; do
     step "$check" make "$check"
 done

@@ -253,7 +253,8 @@ module dtlb_reset_tb;
     endtask
 
     // STATUS is polled first, because the core domain may still be in reset
-    // when the fabric reset ends. The first read starts in the cycle after
+    // when the fabric reset ends. The PARITY_LOG read, a core command, runs
+    // with +command only. The first read starts in the cycle after
     // fabric_rst_n rises and waits out the synchronizer.
     bit          bus_done      = 1'b0;
     int          command_start = 0;
@@ -274,7 +275,7 @@ module dtlb_reset_tb;
         if (read_completed && read_data[0] !== 1'b1) begin
             transfer_failures++;
             $display("FAIL %-14s core domain not out of reset after %0d reads", "STATUS", STATUS_READS);
-        end else if (read_completed) begin
+        end else if (read_completed && $test$plusargs("command")) begin
             command_start = fabric_cycle + 1;
             read_register("PARITY_LOG", PARITY_LOG_ADDRESS, read_data, read_completed);
             command_end = fabric_cycle;
