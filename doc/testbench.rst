@@ -227,7 +227,11 @@ refill_cover     A 2 MB refill accepted in the cycle after a 4 KB refill, behind
                  into an invalidation, where the page may be walked once at most
 repeated_miss    A new missed 4 KB page of bank 0 on port 0 and of bank 1 on port 1 in every
                  cycle, L2 TLB latency 4. Port 5 repeats a page of bank 3 after every miss, which
-                 must be walked within 204 cycles of its first miss and then hit
+                 must be walked within 204 cycles of its first miss and then hit. Before that,
+                 ports 2, 3 and 5 lose one miss together behind held duplicate misses of ports 0
+                 and 4, and port 3's next miss enters in the second place just as the claim passes
+                 from port 2 to port 3, so port 5 must be walked within CLAIM_TURN_BOUND (20)
+                 cycles of that miss
 command_cut      INV_CMD for a page that nobody holds and ENTRY_CMD with injection for bank 2
                  entry 5, each cut by a fabric reset 1 to 5.5 fabric cycles into its data phase
                  for 4 to 6 cycles, while the master holds the data phase. Six ports look up two
@@ -346,7 +350,9 @@ Walks during a refill      A miss covered by an accepted refill is not judged on
 Repeated misses            Section 3.4 bounds the walk at 204 cycles in which the miss queue has a free
                            entry, which the ports do not show. REPEATED_MISS_BOUND applies 204 to every
                            cycle from the first miss, which is stricter. The hit that follows is
-                           only required within 400 cycles, because the L2 model's refill order sets it
+                           only required within 400 cycles, because the L2 model's refill order sets it.
+                           The claim handover case relies on its own request timing to meet the
+                           claim's start, and with other timing it prints a note and passes
 Cut commands               An injection performed twice on the selected entry reads like none. How a cut
                            transfer ends is not judged. operand_cut relies on the refill rhythm of its
                            traffic to place the command behind a refill, and with other timing it still

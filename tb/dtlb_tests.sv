@@ -2404,6 +2404,108 @@ module dtlb_tests
     // free entry, which the ports do not show, so every cycle is counted.
     localparam int REPEATED_MISS_BOUND = 204;
 
+    // Cycles from the response of a miss that ends a claim to the walk of
+    // the next waiting port's page. The claim ends when that miss is checked
+    // in the next cycle, the next claim follows within two cycles, the
+    // waiting port misses again within seven and its miss is then taken
+    // first. The rest allows for the queue and the miss port.
+    localparam int CLAIM_TURN_BOUND = 20;
+
+    // Ports 2, 3 and 5 lose their misses together behind the duplicate
+    // misses of ports 0 and 4, whose walks are held, and take the claim in
+    // that order. Port 2 misses again lead cycles later and enters with its
+    // claim. Port 3 misses again two cycles after that, in the second place
+    // because port 4 skips that cycle, and enters while the claim passes to
+    // it. Its claim must end there, so port 5, which repeats its page after
+    // every miss, is next and must be walked within CLAIM_TURN_BOUND.
+    task automatic claim_turn_case(int lead);
+        page_key_t held_pages [2];
+        page_key_t first;
+        page_key_t second;
+        page_key_t last;
+        longint    first_misses[$];
+        longint    second_misses[$];
+        longint    walked [page_key_t];
+        bit        stop;
+        longint    second_miss;
+
+        held_pages[0] = make_key({16'h000b, 18'(8 * lead), 2'd0}, 16'h0001, 8'h01);
+        held_pages[1] = make_key({16'h000b, 18'(8 * lead + 1), 2'd1}, 16'h0001, 8'h01);
+        first = make_key({16'h000b, 18'(8 * lead + 2), 2'd2}, 16'h0001, 8'h01);
+        second = make_key({16'h000b, 18'(8 * lead + 3), 2'd2}, 16'h0001, 8'h01);
+        last = make_key({16'h000b, 18'(8 * lead + 4), 2'd3}, 16'h0001, 8'h01);
+        dtlb_tb.u_l2.hold(held_pages[0]);
+        dtlb_tb.u_l2.hold(held_pages[1]);
+        request(0, held_pages[0]);
+        request(4, held_pages[1]);
+        drain();
+        wait_pending_walks(2);
+
+        stop = 1'b0;
+        fork
+            // port monitor
+            while (!stop) begin
+                @(posedge core_clk);
+                if (dtlb_tb.resp_valid[2] && !dtlb_tb.resp_hit[2]) begin
+                    first_misses.push_back(current_cycle);
+                end
+                if (dtlb_tb.resp_valid[3] && !dtlb_tb.resp_hit[3]) begin
+                    second_misses.push_back(current_cycle);
+                end
+                if (dtlb_tb.miss_valid && dtlb_tb.miss_ready) begin
+                    walked[{dtlb_tb.miss_vmid, dtlb_tb.miss_asid, dtlb_tb.miss_vpn}] = current_cycle;
+                end
+                if (dtlb_tb.resp_valid[5] && !dtlb_tb.resp_hit[5] && !walked.exists(last)) begin
+                    request(5, last);
+                end
+            end
+
+            // duplicate misses in banks 0 and 1, and the three waiting ports
+            begin
+                for (int step = -4; step < 120 && !walked.exists(last); step++) begin
+                    request(0, held_pages[0]);
+                    if (step != lead + 2) begin
+                        request(4, held_pages[1]);
+                    end
+                    if (step == 0 || step == lead) begin
+                        request(2, first);
+                    end
+                    if (step == 0 || step == lead + 2) begin
+                        request(3, second);
+                    end
+                    if (step == 0) begin
+                        request(5, last);
+                    end
+                    @(posedge core_clk);
+                end
+                cycles(2);
+                stop = 1'b1;
+            end
+        join
+        dtlb_tb.u_lsu.drop_all();
+        drain();
+        dtlb_tb.u_l2.release_all();
+        wait_walks(200);
+
+        if (first_misses.size() != 2 || second_misses.size() != 2 || !walked.exists(first)
+            || !walked.exists(second) || second_misses[1] != first_misses[1] + 2) begin
+            note($sformatf("claim turn, lead %0d: case not reached (port 2 %0s, port 3 %0s)", lead,
+                           pick(walked.exists(first), "walked", "not walked"),
+                           pick(walked.exists(second), "walked", "not walked")));
+            return;
+        end
+        second_miss = second_misses[1];
+        if (!walked.exists(last)) begin
+            fail($sformatf("claim turn, lead %0d: %s on port 5 never walked after port 3's miss in cycle %0d ended its claim (section 3.4)",
+                           lead, key_text(last), second_miss));
+        end else if (walked[last] - second_miss > CLAIM_TURN_BOUND) begin
+            fail($sformatf("claim turn, lead %0d: %s on port 5 walked %0d cycles after port 3's miss in cycle %0d, which ended port 3's claim (bound %0d, section 3.4)",
+                           lead, key_text(last), walked[last] - second_miss, second_miss, CLAIM_TURN_BOUND));
+        end
+        $display("claim turn, lead %0d: port 2 missed in cycle %0d, port 3 in %0d, port 5 walked in %0d",
+                 lead, first_misses[1], second_miss, walked[last]);
+    endtask
+
     task automatic run_repeated_miss();
         page_key_t repeated;
         bit        stop;
@@ -2411,11 +2513,17 @@ module dtlb_tests
         longint    walked;
         longint    since;
         int        start;
+        int        failed;
         repeated = make_key(36'h1235ddddf, 16'h0001, 8'h01);
         resets_possible = 1'b0;
         dtlb_tb.u_l2.delay_min = 4;
         dtlb_tb.u_l2.delay_max = 4;
         dtlb_tb.u_l2.ready_mode = dtlb_tb.u_l2.READY_ALWAYS;
+        failed = failures;
+        for (int lead = 3; lead <= 5 && failures == failed; lead++) begin
+            claim_turn_case(lead);
+        end
+
         start = dtlb_tb.u_scoreboard.walk_log.size();
         stop = 1'b0;
         first_miss = -1;
