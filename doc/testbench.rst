@@ -219,7 +219,10 @@ bridge           An entry read cut by a four-cycle fabric reset, followed at onc
                  points of each of the first seven core cycles of the first read's data phase with
                  fabric_clk at 0.85 ns, where the first read carries the command tag of the second,
                  and at two points of each with fabric_clk at 0.13 ns, where it carries the other
-                 tag (``+fast_fabric_period_ns``)
+                 tag (``+fast_fabric_period_ns``). At 0.13 ns the first read is also cut twice
+                 before the core domain performs it, by 12-cycle resets around a second cut read,
+                 so that a third read of bank 0 index 0 carries its tag again and must return its
+                 own entry
 refill_cover     A 2 MB refill accepted in the cycle after a 4 KB refill, behind which it waits,
                  while port 2 looks up another page of the 2 MB page from its acceptance on.
                  That page must not be walked. Then the same with the 2 MB refill released 0 to
@@ -379,7 +382,10 @@ Scan                       Held off (scan_en 0). The chains are checked by the p
 Bridge clocks              The bridge run uses fabric_clk periods of 0.85 and 0.13 ns, outside the
                            rated clocks of section 2.1, on which the bridge's held command fields rely.
                            It is kept as a stress run. Its same-tag reset points no longer give equal
-                           tags, because the tag keeps its value through a fabric reset alone
+                           tags, because the tag keeps its value through a fabric reset alone. Only
+                           the double cut at 0.13 ns reaches the core half's drop of a command whose
+                           request fell, because at the rated clocks a fabric reset keeps the request
+                           low for longer than a command is in flight
 Returned tag               No run reaches a difference in the load enable of acknowledge_tag, which
                            only a capture between an answer and its sampling by the fabric half shows
 Random seeds               Seeds 2 to 5 follow seed 1 in one simulation, so each starts from the model

@@ -2110,6 +2110,70 @@ module dtlb_tests
         end
     endtask
 
+    // Fabric reset of length cycles, from offset_ns after the present time
+    task automatic fabric_cut(real offset_ns, int length);
+        #(offset_ns * 1ns);
+        fabric_rst_n = 1'b0;
+        fabric_cycles(length);
+        @(negedge fabric_clk);
+        fabric_rst_n = 1'b1;
+    endtask
+
+    // Reset length in fast fabric cycles, over one core_clk cycle, so that
+    // the core half sees the request low
+    localparam int DOUBLE_CUT_LENGTH = 12;
+
+    // Entry read A of bank 2 index 1 is cut while the core half holds it,
+    // entry read X starts at once and is cut in turn, and entry read C
+    // starts after the second reset, all before A is performed. C carries
+    // A's command tag again, so only the core half can tell them apart: it
+    // saw the request fall and must drop A's answer. C must return its own
+    // entry (bank 0 index 0, since the reset cleared ENTRY_SEL).
+    task automatic bridge_double_case(int delay, real offset_ns);
+        entry_image_t image;
+        dtlb_tb.u_ahb.write_register(REG_ENTRY_SEL, {22'd0, 2'd2, 3'd0, 5'd1});
+        fork
+            begin
+                operation_t  op;
+                ahb_result_t result;
+                op = model().begin_entry_read(2, 1, 1'b0, current_cycle);
+                dtlb_tb.u_ahb.access(REG_ENTRY_CMD, 1'b1, 32'd0, 2, result);
+                abandoned.push_back(op);
+            end
+            begin
+                wait (dtlb_tb.u_ahb.data_phase && dtlb_tb.u_ahb.current_address == REG_ENTRY_CMD);
+                cycles(delay);
+                fabric_cut(offset_ns, DOUBLE_CUT_LENGTH);
+                fork
+                    begin
+                        operation_t  op;
+                        ahb_result_t result;
+                        op = model().begin_entry_read(0, 0, 1'b0, current_cycle);
+                        dtlb_tb.u_ahb.access(REG_ENTRY_CMD, 1'b1, 32'd0, 2, result, 3'd2, 1'b1);
+                        abandoned.push_back(op);
+                    end
+                    begin
+                        fabric_cycles(6);
+                        fabric_cut(0.02, DOUBLE_CUT_LENGTH);
+                    end
+                join
+                read_entry(0, 0, 1'b0, image, 1'b1, 1'b0, '0, 1'b0, 1'b1);
+            end
+        join
+    endtask
+
+    // First reset 1 to 5 core cycles into A's data phase, at two points of
+    // each cycle
+    task automatic bridge_double_sweep();
+        int failed;
+        failed = failures;
+        for (int delay = 1; delay <= 5 && failures == failed; delay++) begin
+            for (int k = 0; k < 2 && failures == failed; k++) begin
+                bridge_double_case(delay, 0.1 + dtlb_tb.core_period_ns * k / 2);
+            end
+        end
+    endtask
+
     // With the same tag, the core half must drop A because it saw the request
     // fall and rise. With the other tag at a fabric clock over seven times
     // faster than core_clk, the core half misses the fall and answers A, and
@@ -2130,6 +2194,7 @@ module dtlb_tests
         @(posedge fabric_clk);
         dtlb_tb.fabric_period_ns = fast_period_ns;
         bridge_sweep(1'b0, 2);
+        bridge_double_sweep();
         bridge_reset_sweep(pages);
     endtask
 
