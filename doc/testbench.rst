@@ -219,7 +219,10 @@ bridge           An entry read cut by a four-cycle fabric reset, followed at onc
                  points of each of the first seven core cycles of the first read's data phase with
                  fabric_clk at 0.85 ns, where the first read carries the command tag of the second,
                  and at two points of each with fabric_clk at 0.13 ns, where it carries the other
-                 tag (``+fast_fabric_period_ns``)
+                 tag (``+fast_fabric_period_ns``). At 0.13 ns the first read is also cut twice
+                 before the core domain performs it, by 12-cycle resets around a second cut read,
+                 so that a third read of bank 0 index 0 carries its tag again and must return its
+                 own entry
 refill_cover     A 2 MB refill accepted in the cycle after a 4 KB refill, behind which it waits,
                  while port 2 looks up another page of the 2 MB page from its acceptance on.
                  That page must not be walked. Then the same with the 2 MB refill released 0 to
@@ -227,7 +230,11 @@ refill_cover     A 2 MB refill accepted in the cycle after a 4 KB refill, behind
                  into an invalidation, where the page may be walked once at most
 repeated_miss    A new missed 4 KB page of bank 0 on port 0 and of bank 1 on port 1 in every
                  cycle, L2 TLB latency 4. Port 5 repeats a page of bank 3 after every miss, which
-                 must be walked within 204 cycles of its first miss and then hit
+                 must be walked within 204 cycles of its first miss and then hit. Before that,
+                 ports 2, 3 and 5 lose one miss together behind held duplicate misses of ports 0
+                 and 4, and port 3's next miss enters in the second place just as the claim passes
+                 from port 2 to port 3, so port 5 must be walked within CLAIM_TURN_BOUND (20)
+                 cycles of that miss
 command_cut      INV_CMD for a page that nobody holds and ENTRY_CMD with injection for bank 2
                  entry 5, each cut by a fabric reset 1 to 5.5 fabric cycles into its data phase
                  for 4 to 6 cycles, while the master holds the data phase. Six ports look up two
@@ -346,7 +353,9 @@ Walks during a refill      A miss covered by an accepted refill is not judged on
 Repeated misses            Section 3.4 bounds the walk at 204 cycles in which the miss queue has a free
                            entry, which the ports do not show. REPEATED_MISS_BOUND applies 204 to every
                            cycle from the first miss, which is stricter. The hit that follows is
-                           only required within 400 cycles, because the L2 model's refill order sets it
+                           only required within 400 cycles, because the L2 model's refill order sets it.
+                           The claim handover case relies on its own request timing to meet the
+                           claim's start, and with other timing it prints a note and passes
 Cut commands               An injection performed twice on the selected entry reads like none. How a cut
                            transfer ends is not judged. operand_cut relies on the refill rhythm of its
                            traffic to place the command behind a refill, and with other timing it still
@@ -373,7 +382,10 @@ Scan                       Held off (scan_en 0). The chains are checked by the p
 Bridge clocks              The bridge run uses fabric_clk periods of 0.85 and 0.13 ns, outside the
                            rated clocks of section 2.1, on which the bridge's held command fields rely.
                            It is kept as a stress run. Its same-tag reset points no longer give equal
-                           tags, because the tag keeps its value through a fabric reset alone
+                           tags, because the tag keeps its value through a fabric reset alone. Only
+                           the double cut at 0.13 ns reaches the core half's drop of a command whose
+                           request fell, because at the rated clocks a fabric reset keeps the request
+                           low for longer than a command is in flight
 Returned tag               No run reaches a difference in the load enable of acknowledge_tag, which
                            only a capture between an answer and its sampling by the fabric half shows
 Random seeds               Seeds 2 to 5 follow seed 1 in one simulation, so each starts from the model

@@ -2110,6 +2110,70 @@ module dtlb_tests
         end
     endtask
 
+    // Fabric reset of length cycles, from offset_ns after the present time
+    task automatic fabric_cut(real offset_ns, int length);
+        #(offset_ns * 1ns);
+        fabric_rst_n = 1'b0;
+        fabric_cycles(length);
+        @(negedge fabric_clk);
+        fabric_rst_n = 1'b1;
+    endtask
+
+    // Reset length in fast fabric cycles, over one core_clk cycle, so that
+    // the core half sees the request low
+    localparam int DOUBLE_CUT_LENGTH = 12;
+
+    // Entry read A of bank 2 index 1 is cut while the core half holds it,
+    // entry read X starts at once and is cut in turn, and entry read C
+    // starts after the second reset, all before A is performed. C carries
+    // A's command tag again, so only the core half can tell them apart: it
+    // saw the request fall and must drop A's answer. C must return its own
+    // entry (bank 0 index 0, since the reset cleared ENTRY_SEL).
+    task automatic bridge_double_case(int delay, real offset_ns);
+        entry_image_t image;
+        dtlb_tb.u_ahb.write_register(REG_ENTRY_SEL, {22'd0, 2'd2, 3'd0, 5'd1});
+        fork
+            begin
+                operation_t  op;
+                ahb_result_t result;
+                op = model().begin_entry_read(2, 1, 1'b0, current_cycle);
+                dtlb_tb.u_ahb.access(REG_ENTRY_CMD, 1'b1, 32'd0, 2, result);
+                abandoned.push_back(op);
+            end
+            begin
+                wait (dtlb_tb.u_ahb.data_phase && dtlb_tb.u_ahb.current_address == REG_ENTRY_CMD);
+                cycles(delay);
+                fabric_cut(offset_ns, DOUBLE_CUT_LENGTH);
+                fork
+                    begin
+                        operation_t  op;
+                        ahb_result_t result;
+                        op = model().begin_entry_read(0, 0, 1'b0, current_cycle);
+                        dtlb_tb.u_ahb.access(REG_ENTRY_CMD, 1'b1, 32'd0, 2, result, 3'd2, 1'b1);
+                        abandoned.push_back(op);
+                    end
+                    begin
+                        fabric_cycles(6);
+                        fabric_cut(0.02, DOUBLE_CUT_LENGTH);
+                    end
+                join
+                read_entry(0, 0, 1'b0, image, 1'b1, 1'b0, '0, 1'b0, 1'b1);
+            end
+        join
+    endtask
+
+    // First reset 1 to 5 core cycles into A's data phase, at two points of
+    // each cycle
+    task automatic bridge_double_sweep();
+        int failed;
+        failed = failures;
+        for (int delay = 1; delay <= 5 && failures == failed; delay++) begin
+            for (int k = 0; k < 2 && failures == failed; k++) begin
+                bridge_double_case(delay, 0.1 + dtlb_tb.core_period_ns * k / 2);
+            end
+        end
+    endtask
+
     // With the same tag, the core half must drop A because it saw the request
     // fall and rise. With the other tag at a fabric clock over seven times
     // faster than core_clk, the core half misses the fall and answers A, and
@@ -2130,6 +2194,7 @@ module dtlb_tests
         @(posedge fabric_clk);
         dtlb_tb.fabric_period_ns = fast_period_ns;
         bridge_sweep(1'b0, 2);
+        bridge_double_sweep();
         bridge_reset_sweep(pages);
     endtask
 
@@ -2404,6 +2469,108 @@ module dtlb_tests
     // free entry, which the ports do not show, so every cycle is counted.
     localparam int REPEATED_MISS_BOUND = 204;
 
+    // Cycles from the response of a miss that ends a claim to the walk of
+    // the next waiting port's page. The claim ends when that miss is checked
+    // in the next cycle, the next claim follows within two cycles, the
+    // waiting port misses again within seven and its miss is then taken
+    // first. The rest allows for the queue and the miss port.
+    localparam int CLAIM_TURN_BOUND = 20;
+
+    // Ports 2, 3 and 5 lose their misses together behind the duplicate
+    // misses of ports 0 and 4, whose walks are held, and take the claim in
+    // that order. Port 2 misses again lead cycles later and enters with its
+    // claim. Port 3 misses again two cycles after that, in the second place
+    // because port 4 skips that cycle, and enters while the claim passes to
+    // it. Its claim must end there, so port 5, which repeats its page after
+    // every miss, is next and must be walked within CLAIM_TURN_BOUND.
+    task automatic claim_turn_case(int lead);
+        page_key_t held_pages [2];
+        page_key_t first;
+        page_key_t second;
+        page_key_t last;
+        longint    first_misses[$];
+        longint    second_misses[$];
+        longint    walked [page_key_t];
+        bit        stop;
+        longint    second_miss;
+
+        held_pages[0] = make_key({16'h000b, 18'(8 * lead), 2'd0}, 16'h0001, 8'h01);
+        held_pages[1] = make_key({16'h000b, 18'(8 * lead + 1), 2'd1}, 16'h0001, 8'h01);
+        first = make_key({16'h000b, 18'(8 * lead + 2), 2'd2}, 16'h0001, 8'h01);
+        second = make_key({16'h000b, 18'(8 * lead + 3), 2'd2}, 16'h0001, 8'h01);
+        last = make_key({16'h000b, 18'(8 * lead + 4), 2'd3}, 16'h0001, 8'h01);
+        dtlb_tb.u_l2.hold(held_pages[0]);
+        dtlb_tb.u_l2.hold(held_pages[1]);
+        request(0, held_pages[0]);
+        request(4, held_pages[1]);
+        drain();
+        wait_pending_walks(2);
+
+        stop = 1'b0;
+        fork
+            // port monitor
+            while (!stop) begin
+                @(posedge core_clk);
+                if (dtlb_tb.resp_valid[2] && !dtlb_tb.resp_hit[2]) begin
+                    first_misses.push_back(current_cycle);
+                end
+                if (dtlb_tb.resp_valid[3] && !dtlb_tb.resp_hit[3]) begin
+                    second_misses.push_back(current_cycle);
+                end
+                if (dtlb_tb.miss_valid && dtlb_tb.miss_ready) begin
+                    walked[{dtlb_tb.miss_vmid, dtlb_tb.miss_asid, dtlb_tb.miss_vpn}] = current_cycle;
+                end
+                if (dtlb_tb.resp_valid[5] && !dtlb_tb.resp_hit[5] && !walked.exists(last)) begin
+                    request(5, last);
+                end
+            end
+
+            // duplicate misses in banks 0 and 1, and the three waiting ports
+            begin
+                for (int step = -4; step < 120 && !walked.exists(last); step++) begin
+                    request(0, held_pages[0]);
+                    if (step != lead + 2) begin
+                        request(4, held_pages[1]);
+                    end
+                    if (step == 0 || step == lead) begin
+                        request(2, first);
+                    end
+                    if (step == 0 || step == lead + 2) begin
+                        request(3, second);
+                    end
+                    if (step == 0) begin
+                        request(5, last);
+                    end
+                    @(posedge core_clk);
+                end
+                cycles(2);
+                stop = 1'b1;
+            end
+        join
+        dtlb_tb.u_lsu.drop_all();
+        drain();
+        dtlb_tb.u_l2.release_all();
+        wait_walks(200);
+
+        if (first_misses.size() != 2 || second_misses.size() != 2 || !walked.exists(first)
+            || !walked.exists(second) || second_misses[1] != first_misses[1] + 2) begin
+            note($sformatf("claim turn, lead %0d: case not reached (port 2 %0s, port 3 %0s)", lead,
+                           pick(walked.exists(first), "walked", "not walked"),
+                           pick(walked.exists(second), "walked", "not walked")));
+            return;
+        end
+        second_miss = second_misses[1];
+        if (!walked.exists(last)) begin
+            fail($sformatf("claim turn, lead %0d: %s on port 5 never walked after port 3's miss in cycle %0d ended its claim (section 3.4)",
+                           lead, key_text(last), second_miss));
+        end else if (walked[last] - second_miss > CLAIM_TURN_BOUND) begin
+            fail($sformatf("claim turn, lead %0d: %s on port 5 walked %0d cycles after port 3's miss in cycle %0d, which ended port 3's claim (bound %0d, section 3.4)",
+                           lead, key_text(last), walked[last] - second_miss, second_miss, CLAIM_TURN_BOUND));
+        end
+        $display("claim turn, lead %0d: port 2 missed in cycle %0d, port 3 in %0d, port 5 walked in %0d",
+                 lead, first_misses[1], second_miss, walked[last]);
+    endtask
+
     task automatic run_repeated_miss();
         page_key_t repeated;
         bit        stop;
@@ -2411,11 +2578,17 @@ module dtlb_tests
         longint    walked;
         longint    since;
         int        start;
+        int        failed;
         repeated = make_key(36'h1235ddddf, 16'h0001, 8'h01);
         resets_possible = 1'b0;
         dtlb_tb.u_l2.delay_min = 4;
         dtlb_tb.u_l2.delay_max = 4;
         dtlb_tb.u_l2.ready_mode = dtlb_tb.u_l2.READY_ALWAYS;
+        failed = failures;
+        for (int lead = 3; lead <= 5 && failures == failed; lead++) begin
+            claim_turn_case(lead);
+        end
+
         start = dtlb_tb.u_scoreboard.walk_log.size();
         stop = 1'b0;
         first_miss = -1;
