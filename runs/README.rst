@@ -78,6 +78,11 @@ E1a   dtlb_bank      ECO, report     -5.2      -93.3     +2.1      \-         0 
 E1b   dtlb_bank      ECO, report     -1.1      -1.1      +4.4      \-         0     n/r            e1_eco_guides.rst
 E1c   dtlb_bank      ECO, report     -0.5      -0.4      +5.0      \-         0     n/r            e1_eco_guides.rst
 E1d   dtlb_bank      ECO, report     -0.5      -0.5      +4.9      \-         0     n/r            e1_eco_guides.rst
+C12   dtlb_bank      GDS, sign-off   +17.9     0         +7.0      0          0     2,818          c12_reqresp_calibrated.rst
+C12   dtlb_reqresp   global route    -60.5     -9,906    +8.8      0          \-    4,767          c12_reqresp_calibrated.rst
+C12   dtlb_reqresp   final report    -67.2     -2,901    +2.7      \-         0     4,767          c12_reqresp_calibrated.rst
+C12a  dtlb_reqresp   ECO round 1     -7.8      -108      +2.2      \-         0     4,769          c12_reqresp_calibrated.rst
+C13   dtlb_reqresp   global route    -110.0    -81,670   -2.5      0          \-    5,416          c12_reqresp_calibrated.rst
 ===== ============== =============== ========= ========= ========= ========== ===== ============== =========================
 
 Hold is the worst of SS and FF. In P1 and T1 it is read before clock tree
@@ -158,6 +163,10 @@ global-route repair and the new ECO script, stage by stage in a copy of
 C10's clone; its rows give the flow's report after global routing and
 after detailed routing, before the ECO rounds, and the resizer's own
 estimate in the first ECO round, which stopped before it wrote a database.
+C12 to C14 are reqresp alone, stage by stage in fresh clones, with its wire
+estimates calibrated to the extraction (C12, the RTL of C11) and then with
+the miss queue's mends (C13, C14); C12's bank row is its sign-off, and its
+ECO rows give the flow's report after each round.
 E1a to E1d are ECO rounds on the bank at a shortened 1,020 ps clock, a
 test of the ECO script's renewed global-route guides, read in a session
 that loaded each final database with its extraction and the shortened
