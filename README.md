@@ -28,20 +28,21 @@ project check passes.
 
 Since release 1.0 the request stage has been reduced to its S0 registers,
 with the same-page compare of S0 pairs moved to S1, to close the flat
-timing miss at its cause (doc/spec.rst, section 11). This version has not
-been signed off. In run C9 (`make signoff` from an empty build folder at
-commit 1c8ce2b) the bank signed off again, but reqresp routed at -77.1 ps
-on its new S0-to-S1 paths, its second ECO round stopped, and the top was
-not built (runs/c8_request_stage.rst). Run C10 interleaved the request
-pins by bit and took reqresp's request minimum from flat timing; it was
-stopped in reqresp's global-route repair at -4.8 ps (runs/c10_pin_order.rst).
-Run C11 bounded that repair and routed reqresp: -8.5 ps at global route,
-but -105.4 ps after detailed routing, on long crossbar nets whose extracted
-wire capacitance is 15 to 35% above the global route's estimate
-(runs/c11_reqresp_route.rst). Its first ECO round, which now times the
-nets that it changes from their global route (run E1), reached +0.19 ps in
-its own estimate but stopped when it routed its changed nets globally
-(GRT-0116), a stop that the ECO script now routes through. The figures below are those of release 1.0.
+timing miss at its cause (doc/spec.rst, section 11), and the RTL has been
+mended where a covered miss was still sent while its refill waited, where
+a repeated miss could be kept out of the miss queue for ever, and where a
+fabric reset could make a core command act twice or on cleared operands
+(doc/interface.rst, sections 3.4 and 5). The mends add reqresp inputs, so
+every level must be laid out again, and this version has not been signed
+off. reqresp's routed setup has been the limit since the request stage
+change (C9 -77.1 ps, C11 -105.4 ps). With its wire estimates calibrated to
+the extraction, reqresp of the earlier RTL routed at -67.2 ps, 6.7 ps from
+its global route, and its first ECO round reached -7.8 ps (run C12). The
+mended RTL adds 3,536 cells to reqresp and read -110.0 ps at global route
+(run C13), where its placement estimate had shown -16.4 ps; run C14
+calibrates that estimate to the global route
+(runs/c12_reqresp_calibrated.rst). The figures below are those of release
+1.0.
 
 Run C6 is `make signoff` on an empty build folder at commit 16633d2. It
 rebuilt every level from the checkout in 4 hours 20 minutes on 15 cores
@@ -94,10 +95,15 @@ level from an empty build folder in run C6; the sign-off of every level
 across the hierarchy; the hand-off views (`make handoff`, checked by
 `make handoff-check`) and the integration notes (doc/integration.rst).
 
-Open, with its figure and cause in `signoff/pending`: reqresp's setup
+Open, with its figure and cause in `signoff/pending`: the layout and
+sign-off of every level from the mended RTL; reqresp's setup
 after the request stage change (C9 routed at -77.1 ps on the paths from the
 S0 registers through the pair compare; C11, with interleaved request pins,
-routed at -105.4 ps before its ECO rounds), and flat timing (F8),
+routed at -105.4 ps before its ECO rounds; C13, with the mended miss queue,
+-110.0 ps at global route); a core command after both resets in the
+four-state simulation (`make four-state-command`), whose answer stays
+unknown because the bridge's core half can leave reset before the fabric
+side has cleared its request; and flat timing (F8),
 whose req\_ ports into reqresp miss setup by 46.9 ps. The budgets give the
 whole request path to the core (587 ps) and to reqresp, while the top's
 port buffer and wire take about 56 ps of it, reqresp pads hold on the same
@@ -147,7 +153,7 @@ package rumur.
 | `make top-eco1`, `make top-eco` | Timing ECO on the routed top in two rounds (variants eco1 and eco, the second on the first's routed result): a global route of its own that lays every guide again (flow/scripts/eco_guides.tcl), repair with a 20 ps setup margin and the smallest hold cell with changed nets timed from their global route, legalization of the new cells, routing of the changed nets, the flow's final report and the GDS. The eco variant holds the top's final results for sign-off, flat timing and hand-off |
 | `make reqresp-eco` | reqresp's timing ECO on its routed database in three rounds (`reqresp-eco1`, `-eco2`, `-eco3`; variants eco1, eco2 and eco): threshold-voltage swaps and hold-buffer removal along failing paths, every guide laid again by a global route of its own, a bounded resizer that times changed nets from their global route, legalization and routing of the changed nets, the final report and the GDS. The eco variant holds reqresp's final results; `make reqresp-views` writes the views from it |
 | `make eco-guides-case` | After a full build: the ECO script must stop on a damaged guide file (tests/cases/eco_bad.guides) |
-| `make four-state`, `scan-shift-bank` (`-reqresp`, `-top`), `check-cells-bank` (`-reqresp`, `-top`) | The project's own checks on each level's latest database |
+| `make four-state`, `four-state-command`, `scan-shift-bank` (`-reqresp`, `-top`), `check-cells-bank` (`-reqresp`, `-top`) | The project's own checks on each level's latest database |
 | `make flat-timing`, `make clock-tree` | Flat timing of every mode and corner, and the H-tree and skew measurements, on the final databases |
 | `make handoff`, `make handoff-check` | Every level's hand-off views from its final database (abstract LEF, Liberty and SPEF at SS and FF, netlist, SDC of both modes, GDS) with a manifest in build/handoff. The check times the delivered netlists, SPEF and SDC flat and fails where a worst slack differs from flat timing on the flow's own files by more than 1 ps |
 | `make model` | Both protocol models with rumur (outside CI) |
