@@ -66,6 +66,14 @@ resized, 6 buffers). 88 nets were routed again, with 0 violations:
    FIGURE final  fast  setup_wns     73.8 ps  setup_tns        0.0 ps  hold_wns     2.2 ps  hold_tns       0.0 ps
    FIGURE final  cells 32829  cell_area 4768.9 um2  macro_area 0.0 um2  hold_buffers 1300  hold_area 125.2 um2 (2.63% of cell area)
 
+The second round swapped 17 cells to SLVT and resized 34, and its resizer
+reached +1.7 ps in its own estimate:
+
+.. code-block:: text
+
+   FIGURE final  slow  setup_wns     -4.9 ps  setup_tns      -27.5 ps  hold_wns     4.4 ps  hold_tns       0.0 ps
+   FIGURE final  fast  setup_wns     73.7 ps  setup_tns        0.0 ps  hold_wns     2.5 ps  hold_tns       0.0 ps
+
 The picture runs/pictures/dtlb_reqresp_route_c12.png shows C12's routed
 reqresp before its ECO rounds.
 
@@ -78,6 +86,7 @@ Global route TNS                -335 ps       -9,906 ps
 Routed, before ECO              -105.4 ps     -67.2 ps
 Routed TNS, before ECO          -31,093 ps    -2,901 ps
 After ECO round 1               not written   -7.8 ps
+After ECO round 2               \-            -4.9 ps
 Global route wirelength         n/r           404,750 um
 Cells, routed                   31,644        32,819
 =============================== ============= =============
@@ -122,13 +131,26 @@ Global route (C13)              -110.0 ps     -81,670 ps
 =============================== ============= =============
 
 Commit 7a840b2 takes x1.75 and x1.4 for the placement and tree estimate,
-and keeps the layer values of section 1 for the global route. Placement was
-then repaired to -50.3 ps, and the tree stage started its repair at
--110.4 ps (TNS -63,308 ps).
+and keeps the layer values of section 1 for the global route. The repairs
+before routing then saw the paths, but did not mend them:
+
+.. code-block:: text
+
+   worst slack max -50.31                                            (placement, after repair)
+   FIGURE tree   slow  setup_wns   -110.4 ps  setup_tns   -63308.3 ps (tree, before repair)
+   FIGURE cts    slow  setup_wns   -104.6 ps  setup_tns   -77627.1 ps (tree, after repair)
+   FIGURE cts    cells 38803  cell_area 5533.2 um2  hold_buffers 1086 (2.00% of cell area)
+
+The worst paths hold about 900 ps of logic between the S0 and replay
+registers and the replay entries (about 30 cells, most of them already
+SLVT), so sizing and buffering cannot recover 100 ps. This is the S1 of the
+request stage change (specification, section 11), in which the merge
+compares of the S0 pairs feed the slot choice, now spread over a core 11.7%
+larger. The next attempt is in the RTL, not in the flow.
 
 5 Not done
 ==========
 
-The ECO rounds two and three of C12 and the stages of C14 after the tree
-were still running when this record was written. No run in this record
+C12's third ECO round and C14's global route were still running when this
+record was written. No run in this record
 reached the top, flat timing or sign-off of reqresp.
