@@ -39,9 +39,10 @@ change (C9 -77.1 ps, C11 -105.4 ps). With its wire estimates calibrated to
 the extraction, reqresp of the earlier RTL routed at -67.2 ps, 6.7 ps from
 its global route, and its first ECO round reached -7.8 ps (run C12). The
 mended RTL adds 3,536 cells to reqresp and read -110.0 ps at global route
-(run C13), where its placement estimate had shown -16.4 ps; run C14
-calibrates that estimate to the global route
-(runs/c12_reqresp_calibrated.rst). The figures below are those of release
+(run C13), where its placement estimate had shown -16.4 ps. With that
+estimate calibrated to the global route, the repairs before routing left
+these paths at -104.6 ps (run C14). They hold about 900 ps of logic in S1,
+so the next attempt is in the RTL (runs/c12_reqresp_calibrated.rst). The figures below are those of release
 1.0.
 
 Run C6 is `make signoff` on an empty build folder at commit 16633d2. It
