@@ -151,6 +151,7 @@ larger. The next attempt is in the RTL, not in the flow.
 5 Not done
 ==========
 
-C12's third ECO round and C14's global route were still running when this
-record was written. No run in this record
+C14 was stopped in its global route, because the tree stage had shown that
+the flow cannot recover its paths. C12's third ECO round was still running
+when this record was written. No run in this record
 reached the top, flat timing or sign-off of reqresp.
