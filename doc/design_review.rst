@@ -29,8 +29,9 @@ R2   Two requests of one port issue in one cycle: six pages on bank 0 from all p
      new requests on ports 4 and 5 to banks 1 and 2, so two results meet at one port.                  once for each of its ports.                                                            port per cycle); pipeline model
 R3   A load on port 0 and a store on port 4 to one read-only page merge into one lookup      high     The bank returns attributes only. The fault is computed for each port in S5 from the    test=merge
      and share one fault.                                                                              attributes, the port's access type and its req_user.
-R4   Lookups of P in S3 just before its refill is written miss after the write and start a   medium   Misses that meet the refill being installed, or one written while they were in flight,  test=walks (one walk per page, no page held twice,
-     second walk; four 4 KB pages of one 2 MB page leave four copies in every bank.                    are dropped. A refill first looks up its own page and overwrites a match.              checked by entry reads); pipeline model
+R4   Lookups of P in S3 just before its refill is written miss after the write and start a   medium   Misses covered by an accepted refill from two cycles after its acceptance, or by one     test=walks (one walk per page, no page held twice,
+     second walk; four 4 KB pages of one 2 MB page leave four copies in every bank.                    written while they were in flight, are dropped. A refill first looks up its own page    checked by entry reads); pipeline model
+                                                                                                       and overwrites a match (M2 in section 3).
 R5   After one conflict on port 2, its later requests queue behind the replayed one and are  medium   req_ready[p] is low while port p has a waiting request, so the port stalls once and     test=order
      answered at t+7 for good.                                                                         then returns to six cycles.
 R6   A fabric reset during an entry read, then an invalidation: the old read's acknowledge    high     The core half starts only on a rising request seen with its acknowledge low, and       test=ahb (fabric reset during an entry read, then an
@@ -185,3 +186,46 @@ alike by both rails. The review did not check the vertical layers in the
 channel and the strip, which the M4 and M6 demand map does not show, the top's
 detailed route, or extracted parasitics, which the flat timing run after the
 routed top will give.
+
+3 Miss cover, miss admission and cut transfers
+==============================================
+
+The mends of the miss queue (sections 3.4 and 9.2 of the interface
+specification, section 5.3 of the specification) and of the AHB-Lite slave
+and the bridge (interface section 5, specification section 6) change the
+plan, so they were reviewed in the same way, from the requirements, the
+specification and the interface specification, with the RTL read to confirm
+each case. The following table gives the failing cases.
+
+==== ======================================================================================= ======== ======================================================================================= ==============================================
+#    Failing case                                                                            Severity Fix, or reason for none                                                                 Covered by
+==== ======================================================================================= ======== ======================================================================================= ==============================================
+M1   The mends add reqresp inputs (refill_accepted\_), and the routed reqresp of run C11 has high     The RTL is opened a fourth time (specification, section 11), and every level is laid    Run C13 on; make signoff
+     no such pins. An ECO on a routed partition cannot add ports, so the top could not be             out again from it.
+     built from it.
+M2   The protocol models allowed one accepted refill that was not yet decided, so the case   medium   Both models keep the top's accepted refills in order with reqresp's list of them, and   make model; test=cases (refill_cover)
+     that the mends address, a refill that waits behind another, could not arise in them,             both report a walk for a covered page under the old miss rules (model/counterexamples).
+     and neither model held the claim of the miss admission.                                          The claim is not in the message model (model/README.rst).
+M3   STATUS[0] was specified to follow core_rst_n within three fabric_clk cycles. The fabric low      Section 5 of the interface specification gives five fabric_clk cycles.                  Not checked by a run (doc/testbench.rst,
+     side sees the core domain's registered reset, four or five core_clk flops behind the                                                                                                     STATUS)
+     pin, through a two-flop synchronizer: core_rst_n falling just after a core_clk edge
+     shows on STATUS[0] about 17.3 ns later, 4.3 fabric_clk cycles.
+M4   The bridge's command tag has no reset, so in four-state simulation a core command after low      The tag is cleared while both domains are in reset and keeps its value through a fabric make four-state-command (fails on the RTL as
+     reset leaves ahb_hreadyout and ahb_hresp unknown.                                                reset alone. A second power-on unknown remains: at the shortest resets the core half    it stands)
+                                                                                                      takes the fabric side's request before the fabric reset has cleared it
+                                                                                                      (signoff/pending, four_state_command).
+M5   Section 3.4 said that a sent miss entry is freed when its refill is accepted. The       low      Section 3.4 says decided.                                                               test=cases (repeated_miss)
+     design frees it when the refill is decided, 3 to 21 cycles later, and the admission
+     bound counts on that.
+M6   The bench judged the cover of an accepted refill only for lookups whose S3 came 3       low      The reference model judges the cover from S3 one cycle before the acceptance, the       Every run under the reference model;
+     cycles after its acceptance, so a list written up to four cycles late would pass. The            earliest that section 3.4 gives, repeated_miss takes the 204 cycles of section 3.4, and test=cases (refill_cover, repeated_miss)
+     repeated-miss bound was the bench's own 64 cycles, and the bridge run's fabric_clk               the bridge run is kept as a stress run (doc/testbench.rst).
+     periods lie outside section 2.1.
+M7   Case worked and found sound. The top holds at most three accepted refills, and reqresp  none     None needed.                                                                            test=cases (refill_cover, repeated_miss,
+     lists each from t+2 until its decision, the earliest of which is t+4, in the same                                                                                                        command_cut, operand_cut)
+     order. The claim lasts at most 33 cycles with a free entry, 6 x 33 = 198 within the
+     stated 204. A cut transfer is served at most once in every phase of the reset, and the
+     held fields are stable for three core cycles after the request falls at the rated
+     clocks.
+==== ======================================================================================= ======== ======================================================================================= ==============================================
+
