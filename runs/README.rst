@@ -83,6 +83,7 @@ C12   dtlb_reqresp   global route    -60.5     -9,906    +8.8      0          \-
 C12   dtlb_reqresp   final report    -67.2     -2,901    +2.7      \-         0     4,767          c12_reqresp_calibrated.rst
 C12a  dtlb_reqresp   ECO round 1     -7.8      -108      +2.2      \-         0     4,769          c12_reqresp_calibrated.rst
 C12b  dtlb_reqresp   ECO round 2     -4.9      -27.5     +2.5      \-         0     4,769          c12_reqresp_calibrated.rst
+C12c  dtlb_reqresp   ECO round 3     +3.4      0         +2.5      \-         0     4,770          c12_reqresp_calibrated.rst
 C13   dtlb_reqresp   global route    -110.0    -81,670   -2.5      0          \-    5,416          c12_reqresp_calibrated.rst
 C14   dtlb_reqresp   clock tree      -104.6    -77,627   +10.1     \-         \-    5,533          c12_reqresp_calibrated.rst
 ===== ============== =============== ========= ========= ========= ========== ===== ============== =========================

@@ -74,6 +74,18 @@ reached +1.7 ps in its own estimate:
    FIGURE final  slow  setup_wns     -4.9 ps  setup_tns      -27.5 ps  hold_wns     4.4 ps  hold_tns       0.0 ps
    FIGURE final  fast  setup_wns     73.7 ps  setup_tns        0.0 ps  hold_wns     2.5 ps  hold_tns       0.0 ps
 
+The third round (35 SLVT swaps, 128 cells resized, 0 routing violations)
+closed setup in the flow's report:
+
+.. code-block:: text
+
+   FIGURE final  slow  setup_wns      3.4 ps  setup_tns        0.0 ps  hold_wns     4.4 ps  hold_tns       0.0 ps
+   FIGURE final  fast  setup_wns     76.3 ps  setup_tns        0.0 ps  hold_wns     2.5 ps  hold_tns       0.0 ps
+   FIGURE final  cells 32830  cell_area 4769.7 um2  macro_area 0.0 um2  hold_buffers 1300  hold_area 125.2 um2 (2.63% of cell area)
+
+So the earlier RTL closes reqresp with the calibrated estimates and the
+three ECO rounds that make signoff runs.
+
 The picture runs/pictures/dtlb_reqresp_route_c12.png shows C12's routed
 reqresp before its ECO rounds.
 
@@ -87,6 +99,7 @@ Routed, before ECO              -105.4 ps     -67.2 ps
 Routed TNS, before ECO          -31,093 ps    -2,901 ps
 After ECO round 1               not written   -7.8 ps
 After ECO round 2               \-            -4.9 ps
+After ECO round 3               \-            +3.4 ps
 Global route wirelength         n/r           404,750 um
 Cells, routed                   31,644        32,819
 =============================== ============= =============
@@ -152,6 +165,6 @@ larger. The next attempt is in the RTL, not in the flow.
 ==========
 
 C14 was stopped in its global route, because the tree stage had shown that
-the flow cannot recover its paths. C12's third ECO round was still running
-when this record was written. No run in this record
+the flow cannot recover its paths. C12's reqresp was not signed off in this
+record, and its figures are the flow's report. No run in this record
 reached the top, flat timing or sign-off of reqresp.

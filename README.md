@@ -37,7 +37,8 @@ every level must be laid out again, and this version has not been signed
 off. reqresp's routed setup has been the limit since the request stage
 change (C9 -77.1 ps, C11 -105.4 ps). With its wire estimates calibrated to
 the extraction, reqresp of the earlier RTL routed at -67.2 ps, 6.7 ps from
-its global route, and its first ECO round reached -7.8 ps (run C12). The
+its global route, and its three ECO rounds closed it at +3.4 ps in the
+flow's report (run C12, not signed off). The
 mended RTL adds 3,536 cells to reqresp and read -110.0 ps at global route
 (run C13), where its placement estimate had shown -16.4 ps. With that
 estimate calibrated to the global route, the repairs before routing left
