@@ -203,9 +203,9 @@ each case. The following table gives the failing cases.
 M1   The mends add reqresp inputs (refill_accepted\_), and the routed reqresp of run C11 has high     The RTL is opened a fourth time (specification, section 11), and every level is laid    Run C13 on; make signoff
      no such pins. An ECO on a routed partition cannot add ports, so the top could not be             out again from it.
      built from it.
-M2   The protocol models allowed one accepted refill that was not yet decided, so the case   medium   Both models keep the top's accepted refills in order with reqresp's list of them, and   make model; test=cases (refill_cover)
-     that the mends address, a refill that waits behind another, could not arise in them,             both report a walk for a covered page under the old miss rules (model/counterexamples).
-     and neither model held the claim of the miss admission.                                          The claim is not in the message model (model/README.rst).
+M2   The protocol models allowed one accepted refill that was not yet decided, so the case   medium   Open. The models still check the earlier miss rules, with one accepted refill and no    test=cases (refill_cover, repeated_miss) in
+     that the mends address, a refill that waits behind another, could not arise in them,             claim.                                                                                  place of the models
+     and neither model held the claim of the miss admission.
 M3   STATUS[0] was specified to follow core_rst_n within three fabric_clk cycles. The fabric low      Section 5 of the interface specification gives five fabric_clk cycles.                  Not checked by a run (doc/testbench.rst,
      side sees the core domain's registered reset, four or five core_clk flops behind the                                                                                                     STATUS)
      pin, through a two-flop synchronizer: core_rst_n falling just after a core_clk edge

@@ -98,7 +98,9 @@ across the hierarchy; the hand-off views (`make handoff`, checked by
 `make handoff-check`) and the integration notes (doc/integration.rst).
 
 Open, with its figure and cause in `signoff/pending`: the layout and
-sign-off of every level from the mended RTL; reqresp's setup
+sign-off of every level from the mended RTL; the protocol models, which
+still check the earlier miss rules (one accepted refill, no claim), so the
+bench's refill_cover and repeated_miss runs alone cover the new ones; reqresp's setup
 after the request stage change (C9 routed at -77.1 ps on the paths from the
 S0 registers through the pair compare; C11, with interleaved request pins,
 routed at -105.4 ps before its ECO rounds; C13, with the mended miss queue,
