@@ -167,7 +167,11 @@ Interface section 3.4 gives the rule and its bound.
 The replay, ordering and duplicate-miss rules, and the bridge handshake with
 each reset, are checked by two Murphi models in model/ (make model). Their
 scope, their omissions and their findings are described in the document
-Timbales-DTLB protocol models. The findings settled four rules of this
+Timbales-DTLB protocol models. The models check the duplicate-miss rule of
+the earlier design, in which only the refill being installed covered a miss,
+and have no claim of section 5.3, held operands or cut transfers, so the
+rules of sections 5.2, 5.3 and 6 that replaced them are covered by the
+testbench alone. The findings settled four rules of this
 specification:
 
 - The L2 TLB is reset with the core and sends no refill for a miss taken
