@@ -84,7 +84,15 @@ closed setup in the flow's report:
    FIGURE final  cells 32830  cell_area 4769.7 um2  macro_area 0.0 um2  hold_buffers 1300  hold_area 125.2 um2 (2.63% of cell area)
 
 So the earlier RTL closes reqresp with the calibrated estimates and the
-three ECO rounds that make signoff runs.
+three ECO rounds that make signoff runs. signoff run on this database (at
+commit d6c2d8e, in C12's clone, not a release run) timed func SS setup at
++4.1 ps, SS hold at +9.8 ps and FF hold at +5.6 ps. Its slack check passed
+all 31 items and failed only on that commit's pending row for reqresp's
+slack, which then had nothing left to hold. lock, placement, size, grid,
+structure, design, lvs, crossings, equiv, parasitics, electrical, corners,
+power, routing, coverage, bench, ir, rtl, gatesim, drc and mutants passed.
+The remaining checks had not ended when this record was written, so this
+is not a sign-off.
 
 The picture runs/pictures/dtlb_reqresp_route_c12.png shows C12's routed
 reqresp before its ECO rounds.
@@ -165,6 +173,6 @@ larger. The next attempt is in the RTL, not in the flow.
 ==========
 
 C14 was stopped in its global route, because the tree stage had shown that
-the flow cannot recover its paths. C12's reqresp was not signed off in this
-record, and its figures are the flow's report. No run in this record
+the flow cannot recover its paths. C12's reqresp has no complete sign-off
+in this record. No run in this record
 reached the top, flat timing or sign-off of reqresp.
