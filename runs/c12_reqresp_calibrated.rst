@@ -86,7 +86,7 @@ closed setup in the flow's report:
 So the earlier RTL closes reqresp with the calibrated estimates and the
 three ECO rounds that make signoff runs. signoff run on this database (at
 commit d6c2d8e, in C12's clone, not a release run) timed func SS setup at
-+4.1 ps, SS hold at +9.8 ps and FF hold at +5.6 ps. Its slack check passed
++4.1 ps, SS hold at +9.8 ps and FF hold at +5.7 ps. Its slack check passed
 all 31 items and failed only on that commit's pending row for reqresp's
 slack, which then had nothing left to hold. lock, placement, size, grid,
 structure, design, lvs, crossings, equiv, parasitics, electrical, corners,
