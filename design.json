@@ -8,7 +8,6 @@
     "rtl/dtlb_plru.sv",
     "rtl/dtlb_bank_datapath.sv",
     "rtl/dtlb_bank.sv",
-    "rtl/dtlb_request_stage.sv",
     "rtl/dtlb_replay_buffer.sv",
     "rtl/dtlb_bank_arbiter.sv",
     "rtl/dtlb_response_crossbar.sv",

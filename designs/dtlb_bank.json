@@ -25,7 +25,6 @@
   "bench": {
     "top": "dtlb_tb",
     "files": [
-      "rtl/dtlb_request_stage.sv",
       "rtl/dtlb_replay_buffer.sv",
       "rtl/dtlb_bank_arbiter.sv",
       "rtl/dtlb_response_crossbar.sv",

@@ -2,7 +2,6 @@
   "top": "dtlb_reqresp",
   "files": [
     "rtl/dtlb_clock_gate.sv",
-    "rtl/dtlb_request_stage.sv",
     "rtl/dtlb_replay_buffer.sv",
     "rtl/dtlb_bank_arbiter.sv",
     "rtl/dtlb_response_crossbar.sv",

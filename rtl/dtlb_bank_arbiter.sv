@@ -3,12 +3,7 @@
 // ============================================================================
 
 module dtlb_bank_arbiter (
-    input  logic [5:0]            s0_valid,
-    input  logic [5:0][35:0]      s0_vpn,
-    input  logic [5:0][15:0]      s0_asid,
-    input  logic [5:0][7:0]       s0_vmid,
-    input  logic [5:0]            s0_user,
-
+    input  logic [5:0]            candidate,
     input  logic [5:0]            pending,
     input  logic [5:0][35:0]      head_vpn,
     input  logic [5:0][15:0]      head_asid,
@@ -30,70 +25,27 @@ module dtlb_bank_arbiter (
     output logic [5:0]            issue_user
 );
 
-    logic [5:0]                   candidate;
-    logic [35:0]                  candidate_vpn  [6];
-    logic [15:0]                  candidate_asid [6];
-    logic [7:0]                   candidate_vmid [6];
     logic [5:0]                   same_page      [6];
     logic [5:0]                   leader;
     logic [5:0]                   members        [6];
     logic [5:0]                   replayed;
     logic [5:0]                   slot_select    [8];
 
-    // ------------------------------------------------------------------------
-    // Oldest request of each port
-    // ------------------------------------------------------------------------
-
-    always_comb begin
-        for (int p = 0; p < 6; p++) begin
-            candidate[p] = pending[p] | s0_valid[p];
-            if (pending[p]) begin
-                candidate_vpn[p]  = head_vpn[p];
-                candidate_asid[p] = head_asid[p];
-                candidate_vmid[p] = head_vmid[p];
-                issue_user[p]     = head_user[p];
-            end else begin
-                candidate_vpn[p]  = s0_vpn[p];
-                candidate_asid[p] = s0_asid[p];
-                candidate_vmid[p] = s0_vmid[p];
-                issue_user[p]     = s0_user[p];
-            end
-        end
-    end
+    assign issue_user = head_user;
 
     // ------------------------------------------------------------------------
     // Page groups
     // ------------------------------------------------------------------------
 
     // A group is led by its lowest port and carries the replay flag of any
-    // member. Every pair is compared straight from the S0 and replay head
-    // flops, in parallel, and the pending flags pick the comparison, so the
-    // candidate mux stays off this path.
+    // member.
     always_comb begin
         for (int p = 0; p < 6; p++) begin
             same_page[p] = '0;
-            for (int q = 0; q < 6; q++) begin
-                logic heads_equal;
-                logic head_s0_equal;
-                logic s0_head_equal;
-                logic s0_equal;
-                heads_equal   = (head_vpn[p] == head_vpn[q]) & (head_asid[p] == head_asid[q])
-                              & (head_vmid[p] == head_vmid[q]);
-                head_s0_equal = (head_vpn[p] == s0_vpn[q]) & (head_asid[p] == s0_asid[q])
-                              & (head_vmid[p] == s0_vmid[q]);
-                s0_head_equal = (s0_vpn[p] == head_vpn[q]) & (s0_asid[p] == head_asid[q])
-                              & (s0_vmid[p] == head_vmid[q]);
-                s0_equal      = (s0_vpn[p] == s0_vpn[q]) & (s0_asid[p] == s0_asid[q])
-                              & (s0_vmid[p] == s0_vmid[q]);
-                if (q > p) begin
-                    case ({pending[p], pending[q]})
-                        2'b11:   same_page[p][q] = candidate[q] & heads_equal;
-                        2'b10:   same_page[p][q] = candidate[q] & head_s0_equal;
-                        2'b01:   same_page[p][q] = candidate[q] & s0_head_equal;
-                        default: same_page[p][q] = candidate[q] & s0_equal;
-                    endcase
-                end
-            end
+            for (int q = 0; q < 6; q++)
+                if (q > p)
+                    same_page[p][q] = candidate[q] & (head_vpn[p] == head_vpn[q])
+                                    & (head_asid[p] == head_asid[q]) & (head_vmid[p] == head_vmid[q]);
         end
 
         for (int q = 0; q < 6; q++) begin
@@ -127,8 +79,8 @@ module dtlb_bank_arbiter (
             logic [5:0]  pick_second;
 
             for (int l = 0; l < 6; l++) begin
-                request[l]     = leader[l] & replayed[l]  & (candidate_vpn[l][1:0] == 2'(b));
-                request[l + 6] = leader[l] & ~replayed[l] & (candidate_vpn[l][1:0] == 2'(b));
+                request[l]     = leader[l] & replayed[l]  & (head_vpn[l][1:0] == 2'(b));
+                request[l + 6] = leader[l] & ~replayed[l] & (head_vpn[l][1:0] == 2'(b));
             end
 
             seen_one = 1'b0;
@@ -164,9 +116,9 @@ module dtlb_bank_arbiter (
             slot_vmid[s]  = {8{marker_slots[s]}}  & marker_vmid;
             for (int l = 0; l < 6; l++) begin
                 slot_ports[s] = slot_ports[s] | ({6{slot_select[s][l]}}  & members[l]);
-                slot_vpn[s]   = slot_vpn[s]   | ({36{slot_select[s][l]}} & candidate_vpn[l]);
-                slot_asid[s]  = slot_asid[s]  | ({16{slot_select[s][l]}} & candidate_asid[l]);
-                slot_vmid[s]  = slot_vmid[s]  | ({8{slot_select[s][l]}}  & candidate_vmid[l]);
+                slot_vpn[s]   = slot_vpn[s]   | ({36{slot_select[s][l]}} & head_vpn[l]);
+                slot_asid[s]  = slot_asid[s]  | ({16{slot_select[s][l]}} & head_asid[l]);
+                slot_vmid[s]  = slot_vmid[s]  | ({8{slot_select[s][l]}}  & head_vmid[l]);
             end
             issued = issued | slot_ports[s];
         end

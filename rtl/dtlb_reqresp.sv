@@ -63,12 +63,7 @@ module dtlb_reqresp (
 
     logic                         reset_n;
 
-    logic [5:0]                   s0_valid;
-    logic [5:0][35:0]             s0_vpn;
-    logic [5:0][15:0]             s0_asid;
-    logic [5:0][7:0]              s0_vmid;
-    logic [5:0]                   s0_user;
-
+    logic [5:0]                   candidate;
     logic [5:0]                   pending;
     logic [5:0][35:0]             head_vpn;
     logic [5:0][15:0]             head_asid;
@@ -121,45 +116,26 @@ module dtlb_reqresp (
     // S0 and S1
     // ------------------------------------------------------------------------
 
-    dtlb_request_stage u_request_stage (
-        .core_clk     (core_clk),
-        .reset_n      (reset_n),
-        .req_valid    (req_valid),
-        .req_ready    (req_ready),
-        .req_vpn      (req_vpn),
-        .req_asid     (req_asid),
-        .req_vmid     (req_vmid),
-        .req_user     (req_user),
-        .s0_valid     (s0_valid),
-        .s0_vpn       (s0_vpn),
-        .s0_asid      (s0_asid),
-        .s0_vmid      (s0_vmid),
-        .s0_user      (s0_user)
-    );
-
     dtlb_replay_buffer u_replay_buffer (
         .core_clk   (core_clk),
         .reset_n    (reset_n),
-        .s0_valid   (s0_valid),
-        .s0_vpn     (s0_vpn),
-        .s0_asid    (s0_asid),
-        .s0_vmid    (s0_vmid),
-        .s0_user    (s0_user),
+        .req_valid  (req_valid),
+        .req_vpn    (req_vpn),
+        .req_asid   (req_asid),
+        .req_vmid   (req_vmid),
+        .req_user   (req_user),
+        .req_ready  (req_ready),
         .issued     (issued),
+        .candidate  (candidate),
         .pending    (pending),
         .head_vpn   (head_vpn),
         .head_asid  (head_asid),
         .head_vmid  (head_vmid),
-        .head_user  (head_user),
-        .req_ready  (req_ready)
+        .head_user  (head_user)
     );
 
     dtlb_bank_arbiter u_bank_arbiter (
-        .s0_valid     (s0_valid),
-        .s0_vpn       (s0_vpn),
-        .s0_asid      (s0_asid),
-        .s0_vmid      (s0_vmid),
-        .s0_user      (s0_user),
+        .candidate    (candidate),
         .pending      (pending),
         .head_vpn     (head_vpn),
         .head_asid    (head_asid),

@@ -10,7 +10,7 @@ export DESIGN_NICKNAME         = dtlb_reqresp
 include $(PROJECT_ROOT)/flow/partition.mk
 
 export VERILOG_FILES           = $(addprefix $(PROJECT_ROOT)/rtl/, \
-                                   dtlb_clock_gate.sv dtlb_request_stage.sv \
+                                   dtlb_clock_gate.sv \
                                    dtlb_replay_buffer.sv dtlb_bank_arbiter.sv \
                                    dtlb_response_crossbar.sv dtlb_miss_queue.sv \
                                    dtlb_reqresp.sv)
