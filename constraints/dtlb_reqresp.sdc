@@ -39,15 +39,16 @@ set outside [at_mean_arrival core_clk]
 # ----------------------------------------------------------------------------
 # The maximum is the top's 587 ps plus the top's port buffer and wire in
 # front of this pin, which flat timing measured at up to 57.4 ps (run F8).
-# The 5.6 ps left over cover a rebuilt top. The path to S0 holds only
-# buffers and hold padding (doc/spec.rst section 10.2).
+# The 5.6 ps left over cover a rebuilt top. The path to a request entry
+# holds only buffers, its write multiplexer and hold padding (doc/spec.rst
+# section 10.2).
 #
 # The minimum is likewise the top's 0 ps with what the top adds on the way,
 # as flat timing measured it: the earliest request reached this pin at
 # -2.1 ps at FF (run F8), after the H-tree's derate and the top's port buffer
 # and wire. The 7.9 ps left over cover a rebuilt top. Hold is padded here,
-# at the S0 registers that capture the request, and not in the top. At -30 ps
-# the padding took 287 ps at SS on the worst branch (run C9).
+# at the request entries that capture the request, and not in the top. At
+# -30 ps the padding took 287 ps at SS on the worst branch (run C9).
 set_input_delay  {*}$outside -max 650 [get_ports {req_valid* req_vpn* req_asid* req_vmid* req_user*}]
 set_input_delay  {*}$outside -min -10 [get_ports {req_valid* req_vpn* req_asid* req_vmid* req_user*}]
 set_output_delay {*}$outside -max 587 [get_ports req_ready*]

@@ -44,7 +44,7 @@ set_output_delay {*}$outside -min 0    [get_ports scan_out*]
 # Requests and responses
 # ----------------------------------------------------------------------------
 # Straight to the top's ports like the scan chains. The request minimum is
-# the functional one, so that hold is padded at the S0 registers for both
+# the functional one, so that hold is padded at the request entries for both
 # modes.
 set_input_delay  {*}$outside -max 4500 [get_ports {req_valid* req_vpn* req_asid* req_vmid* req_user*}]
 set_input_delay  {*}$outside -min -10  [get_ports {req_valid* req_vpn* req_asid* req_vmid* req_user*}]

@@ -58,26 +58,26 @@ C3   The slave stays in reset two cycles after fabric_rst_n rises while ahb_hrea
      high, so a write in the first cycle after reset completes with OKAY and is lost.                  is captured also during reset, so the transfer waits and is then performed.            fabric_rst_n rises)
 C4   A tag bit flips so that an entry matches another page. The parity error is only         high     A parity error on the matched entry forces resp_hit low and raises a normal miss, and   test=parity
      logged, and the wrong PPN is returned as a hit.                                                   is logged. The refill that follows overwrites the entry through its own-tag lookup.
-C5   Case worked and found sound. Port 1 waits on page A, port 3 waits on page B with a new  none     None needed. same_page[1][5] comes from head_s0_equal (1) and same_page[3][5] from      test=order (the case as stated, every answer
-     request for A in S0, and port 5 has a new request for A, with A and B in one bank. Port          head_s0_equal (B against A, 0), because port 3's pending flag picks its head. Ports 1   in the cycle that sections 3.2 and 3.3 give),
-     3's S0 request equals port 5's but must wait for B.                                              and 5 take slot 0 as a replayed group led by port 1, port 3's B takes slot 1, and its A test=conflict, test=traffic, test=reset and
-                                                                                                      moves to the head and issues in the next cycle. The old flag of ports 3 and 5 was 1 and test=random (a replay head merged with a new
-                                                                                                      equally unused.                                                                         request in 7 to 40 cycles a run)
-C6   Case worked and found sound. Port 2 waits on page P and has a new request for Q in S0,  none     None needed. same_page[2][4] comes from head_s0_equal (P against Q, 0), so port 4 leads test=conflict, test=traffic, test=reset and
-     and port 4 has a new request for Q. Port 4 must not merge with port 2's Q, which may             its own lookup and is answered at t+6. Port 2 issues P, and its Q moves to the head and test=random (6 to 12 cycles a run, with the
-     issue only after P.                                                                              issues in the next cycle, in order. s0_equal (1) is used only when neither port waits,  scoreboard's merge and order checks)
-                                                                                                      as the old flag was.
-C7   Case worked and found sound. A 2 MB refill takes both slots of all four banks while six none     None needed. In these cycles every port either waits, so the head compares are used, or test=conflict and test=traffic (all slots
-     requests are in S0 and six more are accepted. The six wait, the next six queue behind            has no S0 request, so s0_equal is never selected.                                       reserved with six candidates in 5 and 19
+C5   Case worked and found sound. Port 1 waits on page A, port 3 waits on page B with a new  none     None needed. same_page[1][5] compares port 1's head entry A with port 5's A (1), and    test=order (the case as stated, every answer
+     request for A in S0, and port 5 has a new request for A, with A and B in one bank. Port          same_page[3][5] port 3's head entry B with A (0), because a port's candidate is its     in the cycle that sections 3.2 and 3.3 give),
+     3's S0 request equals port 5's but must wait for B.                                              oldest entry. Ports 1 and 5 take slot 0 as a replayed group led by port 1, port 3's B   test=conflict, test=traffic, test=reset and
+                                                                                                      takes slot 1, and port 3's read pointer moves to its A, which issues in the next cycle. test=random (a replay head merged with a new
+                                                                                                                                                                                              request in 7 to 40 cycles a run)
+C6   Case worked and found sound. Port 2 waits on page P and has a new request for Q in S0,  none     None needed. same_page[2][4] compares port 2's candidate, its head entry P, with Q (0), test=conflict, test=traffic, test=reset and
+     and port 4 has a new request for Q. Port 4 must not merge with port 2's Q, which may             so port 4 leads its own lookup and is answered at t+6. Port 2 issues P, its read        test=random (6 to 12 cycles a run, with the
+     issue only after P.                                                                              pointer moves to Q, and Q issues in the next cycle, in order.                           scoreboard's merge and order checks)
+
+C7   Case worked and found sound. A 2 MB refill takes both slots of all four banks while six none     None needed. In these cycles every port either waits, so its candidate is its oldest    test=conflict and test=traffic (all slots
+     requests are in S0 and six more are accepted. The six wait, the next six queue behind            entry, or has no new request.                                                           reserved with six candidates in 5 and 19
      them, req_ready is low for three cycles, no port holds more than two requests, and both                                                                                                  cycles). Consecutive markers cannot occur and
      batches are answered in order at t+7. The next refill's marker comes at least six                                                                                                        are in no run
      cycles later, because the top starts an operation only after the acknowledge from S3
      and an idle cycle. Markers forced into two consecutive cycles give two waiting requests
      per port and t+8.
-C8   Case worked and found sound. The core reset reaches reqresp while six requests are in   none     None needed. s0_valid and pending are 0 after reset, so stale or unknown S0 and head    test=reset (six requests in S0 at the reset,
-     S0, and six more are accepted in that cycle because req_ready is registered and falls            fields reach no leader, member or slot, before and after the change. Requests accepted  and answers at t+6 after resets of 12 and 4
+C8   Case worked and found sound. The core reset reaches reqresp while six requests are in   none     None needed. s0_valid and pending are 0 after reset, so stale or unknown request        test=reset (six requests in S0 at the reset,
+     S0, and six more are accepted in that cycle because req_ready is registered and falls            entries reach no leader, member or slot. Requests accepted                              and answers at t+6 after resets of 12 and 4
      one cycle later. All of them, every waiting request and the slots in S2 to S5 are                in the reset cycle are cleared, as section 2.1 of the interface specification states.   cycles, and after a 12-cycle reset that falls
-     cleared. The S0 fields and replay entries have no reset and keep stale values.                                                                                                           while ports wait on bank 0)
+     cleared. The request entries have no reset and keep stale values.                                                                                                                        while ports wait on bank 0)
      req_ready rises one cycle after reqresp leaves reset, and requests accepted then are
      answered at t+6.
 C9   Case worked and found sound. s0_equal of ports p < q against the old                    none     None needed. The old flag and the S0 fields were loaded from the same pins in the same  Yosys equiv_induct of both reqresp versions,

@@ -305,7 +305,7 @@ dtlb_reqresp scan_out                                          out  500      0
 ============ ================================================= ==== ======== ======== ==========================
 
 reqresp's req\_ minimum takes in the top's capture clock through the
-H-tree, so that hold is padded at reqresp's S0 registers and the top keeps
+H-tree, so that hold is padded at reqresp's request entries and the top keeps
 plain wires on those ports. The maxima of reqresp's req\_ and resp\_
 ports, reserve\_ inputs and scan_in take in the top's own path to or from
 the pin: its port buffers and wires, and the top's registers where they
@@ -317,10 +317,10 @@ against them.
 
 The req\_ maximum of 650 ps is the top's 587 ps plus the top's port buffer
 and wire in front of the pin, which F8 measured at up to 57.4 ps, with
-5.6 ps left for a rebuilt top. reqresp's request stage S0 holds only
-registers, and the same-page compare of the requests is made in S1, so the
-path from a req\_ pin to its S0 register is an input buffer and hold
-padding. C6 was built with the compare in S0 and a req\_ maximum of 587 ps,
+5.6 ps left for a rebuilt top. reqresp's request stage S0 holds only the
+request entries, and the same-page compare of the requests is made in S1, so
+the path from a req\_ pin to an entry is an input buffer, the entry's write
+multiplexer and hold padding. C6 was built with the compare in S0 and a req\_ maximum of 587 ps,
 and its request figures in this document are against that budget.
 
 In the shift SDCs (dtlb_bank_shift.sdc and dtlb_reqresp_shift.sdc) core_clk

@@ -44,7 +44,7 @@ following table lists the stages.
 ===== ========= ===================================================================
 Stage Level     Work done in the cycle that ends at the stage's flops
 ===== ========= ===================================================================
-S0    reqresp   Request ports registered next to the west edge (587 ps input budget)
+S0    reqresp   Request written into the port's request entry next to the west edge
 S1    reqresp   Bank hash of VPN[1:0], merge, choice of two slots per bank, replay writes
 S2    bank      Transport from the reqresp slot flops to the bank input flops
 S3    bank      Tag match, multi-hit priority select, SRAM address, maintenance writes
@@ -73,9 +73,8 @@ following table lists the units.
 ======== ======================== ========================================================
 Level    Unit                     Function
 ======== ======================== ========================================================
-reqresp  dtlb_request_stage       S0 registers of the request ports
 reqresp  dtlb_bank_arbiter        Same-page compare, merge, two slots per bank, markers
-reqresp  dtlb_replay_buffer       Two entries per port, registered req_ready
+reqresp  dtlb_replay_buffer       Two request entries per port, read pointer, registered req_ready
 reqresp  dtlb_response_crossbar   Eight bank slots to six ports, permission check
 reqresp  dtlb_miss_queue          Miss stage, eight entries, drop and admission rules, credits, refill decision
 bank     dtlb_tag_cam             Entries in flops, two compare ports, invalidation compare, parity
@@ -260,9 +259,9 @@ north-east corner at the inner corner, where both notch edges begin. The
 strip between reqresp and the west edge carries the request ports to the
 west pins of reqresp with their input buffers. The request pins are
 interleaved by bit: bit b of each field is pinned for ports 0 to 5 side by
-side, then bit b + 1. The S1 logic of one bit (the S0 pair compares, the
-head compares and the slot multiplexers) takes that bit of every port, so it
-sits beside its six S0 registers. The top's request ports follow the same
+side, then bit b + 1. The S1 logic of one bit (the candidate multiplexers,
+the pair compares and the slot multiplexers) takes that bit of every port, so
+it sits beside its twelve request entries. The top's request ports follow the same
 order. Banks 0 and 1 are placed
 above the spine mirrored (MX) and banks 2 and 3 below it (R0), so the signal
 and clock pins of every bank lie on the edge that faces the spine. The
@@ -456,8 +455,9 @@ tree that the two registers do not share, are seen only by flat timing. In
 run F8 they cost the request path 63 ps, because the bank 0 register from
 which the request budget is counted was clocked 25 ps (nominal) after the
 capturing S0 register. Every lookup\_ and result\_ pin arrives at least
-209 ps inside its budget in F8, so the spread costs those paths nothing. On the request path the S0 stage now holds only
-registers, so the loss is covered by the cycle (section 10.2).
+209 ps inside its budget in F8, so the spread costs those paths nothing. On
+the request path S0 holds only the request entries, so the loss is covered
+by the cycle (section 10.2).
 
 9 Power
 =======
@@ -529,10 +529,10 @@ this gives 500 ps (373 ps, and up to 103 ps in run F3). For req\_ the
 request reaches reqresp's pin at up to 644.4 ps at SS (run F8), which is the
 top's 587 ps, its port buffer (45.2 ps on the worst bit) and its wire
 (11.2 ps). reqresp's req\_ maximum is therefore 650 ps, which leaves 5.6 ps
-for a rebuilt top. S0 holds only the request registers, so the path from a
-req\_ pin to its S0 flop is an input buffer and hold padding, within the
-385 ps that remain of the cycle. The hold padding sits on each S0 flop's
-own input, and no net that it delays feeds other logic. Its size sets this
+for a rebuilt top. S0 holds only the request entries, so the path from a
+req\_ pin to an entry is an input buffer, the entry's write multiplexer and
+hold padding, within the 385 ps that remain of the cycle. The hold padding
+sits on each entry's own input, and no net that it delays feeds other logic. Its size sets this
 path. For the minimum of -30 ps it took three HB4xp67 and 287 ps at SS in
 run C9, which left +0.8 ps at 650 ps, and flat timing adds the clock
 spread of section 8 to this path. The minimum is therefore taken from
@@ -658,10 +658,20 @@ phase could make the command act twice or on cleared operands. The mends add
 reqresp inputs (refill_accepted\_), the list of accepted refills and the
 claim of section 5.3 in the miss queue, and the held operands of section 6
 in the bridge. A routed partition cannot gain ports by an ECO, so every level
-is laid out again from this RTL (run C13 on). reqresp synthesizes to 30,402
-cells and 4,148 um2 (run C13), against the counts below. The RTL is frozen
-again at that commit, and later changes to rtl/ are made as ECOs on the
-frozen design's database.
+is laid out again from this RTL (run C13 on), and reqresp synthesized to
+30,402 cells and 4,148 um2 (run C13).
+
+It was opened a fifth time because that reqresp missed the cycle by about
+105 ps in S1 (run C14). Each port's two request entries now take the request
+from the req\_ pins in the cycle of acceptance, and the entry at the port's
+read pointer is its S1 candidate. S1 therefore compares 15 pairs of
+candidates instead of four variants of each pair (S0 and replay head on
+either side), and no entry write waits for the issue decision, which now
+moves only the read pointer and the occupancy flags. The S0 data registers
+are gone. reqresp synthesizes to 23,511 cells and 3,285 um2 (run C15). The
+behaviour at the ports is unchanged. The RTL is frozen again at that
+commit, and later changes to rtl/ are made as ECOs on the frozen design's
+database.
 
 11.1 Cell counts
 ----------------

@@ -55,7 +55,7 @@ load_ff   = 10.0
 
 # The request inputs' maximum and minimum take in the top's port buffer and
 # wire and the H-tree's derate, as flat timing measured them, and hold is
-# padded here at the S0 registers (doc/spec.rst section 10.2)
+# padded here at the request entries (doc/spec.rst section 10.2)
 [[timing.port]]
 name      = ["req_*"]
 modes     = ["func"]

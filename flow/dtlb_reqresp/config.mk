@@ -58,9 +58,9 @@ export GRT_REPAIR_TNS_END_PERCENT = 0
 # ----------------------------------------------------------------------------
 # Hold repair after the tree
 # ----------------------------------------------------------------------------
-# Each request pin drives only its S0 register, so its input buffer is
-# fast, and the -30 ps minimum needed 73 ps of padding at worst, 3,308
-# BUFx2 in all. They filled the strip between the request pins and the
+# Each request pin drives only its port's two request entries, so its
+# input buffer is fast, and the -30 ps minimum needed 73 ps of padding at
+# worst, 3,308 BUFx2 in all. They filled the strip between the request pins and the
 # logic, and global routing overflowed there (791, run C8). Hold repair
 # after the tree may therefore use the HB delay cells, which give about
 # four times the delay of a BUFx2 in 1.4 times its area.

@@ -35,11 +35,12 @@ proc bus_slice {bus slot slots} {
 # West: requests, bit-interleaved across the six ports
 # ----------------------------------------------------------------------------
 # Bit b of a field is pinned for ports 0 to 5 side by side, then bit b + 1,
-# so that the S1 logic of one bit (the S0 pair compares, the head compares
-# and the slot multiplexers, which all take bit b of every port) sits beside
-# its six S0 registers. With each port's bits in one stretch (run C9), the
-# S0 registers stayed at the edge, up to 42 um apart for one bit, and the
-# worst S1 path spent 155 ps in one buffer on the wire to the pair compare.
+# so that the S1 logic of one bit (the candidate multiplexers, the pair
+# compares and the slot multiplexers, which all take bit b of every port)
+# sits beside its twelve request entries. With each port's bits in one
+# stretch (run C9), the S0 registers stayed at the edge, up to 42 um apart
+# for one bit, and the worst S1 path spent 155 ps in one buffer on the wire
+# to the pair compare.
 # The top orders its request ports by these pins, so its straps stay
 # straight.
 set west {}
