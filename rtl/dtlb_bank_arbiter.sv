@@ -30,8 +30,13 @@ module dtlb_bank_arbiter (
     logic [5:0]                   members        [6];
     logic [5:0]                   replayed;
     logic [5:0]                   slot_select    [8];
+    logic [1:0]                   bank           [6];
 
     assign issue_user = head_user;
+
+    for (genvar p = 0; p < 6; p++) begin : g_bank
+        assign bank[p] = head_vpn[p][1:0];
+    end
 
     // ------------------------------------------------------------------------
     // Page groups
@@ -79,8 +84,8 @@ module dtlb_bank_arbiter (
             logic [5:0]  pick_second;
 
             for (int l = 0; l < 6; l++) begin
-                request[l]     = leader[l] & replayed[l]  & (head_vpn[l][1:0] == 2'(b));
-                request[l + 6] = leader[l] & ~replayed[l] & (head_vpn[l][1:0] == 2'(b));
+                request[l]     = leader[l] & replayed[l]  & (bank[l] == 2'(b));
+                request[l + 6] = leader[l] & ~replayed[l] & (bank[l] == 2'(b));
             end
 
             seen_one = 1'b0;
