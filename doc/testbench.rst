@@ -179,8 +179,9 @@ order            Case C5 first, where ports 1 and 5 share one replayed lookup wh
                  ports, then new requests to banks 1 and 2), repeated 24 times, and case R5 (latency
                  after a conflict returns to 6)
 merge            Case R3: loads, stores, user and supervisor accesses to one page in one cycle
-                 for all eight R, W, U combinations, a global page from two ASIDs, and the
-                 global page sweep
+                 for all eight R, W, U combinations, the merge slot sweep (every pair of ports
+                 merged in both slots of every bank, with exact answer cycles), a global page
+                 from two ASIDs, and the global page sweep
 walks            Case R4: four 4 KB pages of one 2 MB page (one entry per bank, read back), a page
                  looked up every cycle during its walk, twelve misses with miss_ready held low,
                  random miss_ready, a refill of reserved size, multi-hits of a 2 MB page over
@@ -276,6 +277,20 @@ VPN, ASID and VMID 0 in bank 0 must still hit. After an entry read, the
 ENTRY\_ registers must read 0 or bank 2 entry 5, the page at bank 0 entry 0
 must hit, and PARITY_LOG must record no error in bank 0. Either response
 ends a cut transfer that the master holds.
+
+The merge slot sweep of the merge run places a merged pair of ports in each
+slot of each bank, for all 15 pairs of ports, so that every port is merged
+into a lookup led by each lower port in all eight slots (120 cases). The pair
+looks up a resident page of the bank from an idle design. For slot 0 the
+pair arrives alone, and both ports must answer six cycles after acceptance.
+For slot 1, the two lowest and the highest of the other four ports bring
+three more pages of the bank in the cycle before. The highest of these loses
+and takes slot 0 as a replay in the cycle in which the pair is issued, so it
+answers seven cycles after its acceptance, in the same cycle as the pair,
+which answers six cycles after its own. A member left out of its lookup
+answers one cycle late. The sweep then reports the answer cycles of every
+port, and the scoreboard's merging check reports the request as not merged
+with the lookup of its own page. The sweep stops at its first failing case.
 
 The global page sweep at the end of the merge run reaches the G bit and the
 valid bit of every entry. After an invalidation of all entries, every entry

@@ -1125,6 +1125,87 @@ module dtlb_tests
     // merge: case R3, one page from several ports with their own faults
     // ------------------------------------------------------------------------
 
+    function automatic page_key_t slot_page(int bank, int n);
+        return make_key(small_page(bank, 80 + n));
+    endfunction
+
+    // One merged pair on a resident page, from an idle design. For slot 1
+    // three other ports bring three more pages of the bank a cycle earlier,
+    // so the highest of them loses and its replay takes slot 0 in the
+    // pair's issue cycle. Answer cycles count from the first push.
+    task automatic merge_slot_case(int bank, int slot, int leader, int member);
+        int    due [PORTS];
+        int    others[$];
+        string heard [PORTS];
+        string answers;
+        string expected;
+        for (int p = 0; p < PORTS; p++) begin
+            due[p] = 0;
+            if (p != leader && p != member) begin
+                others.push_back(p);
+            end
+        end
+
+        @(posedge core_clk);
+        if (slot == 1) begin
+            request(others[0], slot_page(bank, 1));
+            request(others[1], slot_page(bank, 2));
+            request(others[3], slot_page(bank, 3));
+            due[others[0]] = 7;
+            due[others[1]] = 7;
+            due[others[3]] = 8;
+            @(posedge core_clk);
+        end
+        request(leader, slot_page(bank, 0), 1'b0);
+        request(member, slot_page(bank, 0), 1'b1);
+        due[leader] = 7 + slot;
+        due[member] = 7 + slot;
+        for (int k = slot + 1; k <= 14; k++) begin
+            @(posedge core_clk);
+            for (int p = 0; p < PORTS; p++) begin
+                if (dtlb_tb.resp_valid[p]) begin
+                    heard[p] = {heard[p], $sformatf(" %0d", k)};
+                end
+            end
+        end
+        drain();
+
+        answers = "";
+        expected = "";
+        for (int p = 0; p < PORTS; p++) begin
+            answers = {answers, p > 0 ? ", " : "", $sformatf("%0d:", p), heard[p]};
+            expected = {expected, p > 0 ? ", " : "", $sformatf("%0d:", p),
+                        due[p] > 0 ? $sformatf(" %0d", due[p]) : ""};
+        end
+        if (answers != expected) begin
+            fail($sformatf("ports %0d and %0d merged in bank %0d slot %0d answer in cycles %s, sections 3.2 and 3.3 give %s",
+                           leader, member, bank, slot, answers, expected));
+        end
+    endtask
+
+    // Every pair of ports merged in every slot of every bank
+    task automatic merge_slot_sweep();
+        page_key_t pages[$];
+        int        failed;
+        for (int b = 0; b < BANKS; b++) begin
+            for (int n = 0; n < 4; n++) begin
+                pages.push_back(slot_page(b, n));
+            end
+        end
+        touch(pages);
+
+        failed = failures;
+        for (int b = 0; b < BANKS && failures == failed; b++) begin
+            for (int slot = 0; slot < 2 && failures == failed; slot++) begin
+                for (int leader = 0; leader < PORTS - 1 && failures == failed; leader++) begin
+                    for (int member = leader + 1; member < PORTS && failures == failed; member++) begin
+                        merge_slot_case(b, slot, leader, member);
+                    end
+                end
+            end
+        end
+    endtask
+
     task automatic run_merge();
         page_key_t pages[$];
         page_key_t shared;
@@ -1161,6 +1242,8 @@ module dtlb_tests
             end
         end
         drain();
+
+        merge_slot_sweep();
 
         // a global page looked up with two ASIDs in one cycle
         shared = make_key(small_page(1, 70));
