@@ -52,10 +52,8 @@ early-top: top-synth
 # SLVT and hold-buffer shares, start utilization
 # ----------------------------------------------------------------------------
 # Each level is read at its latest stage, final if there is one, else
-# placed. The final results of the top and of reqresp are those of their
-# timing ECOs.
+# placed. The final results of the top are those of its timing ECO.
 FINAL_VARIANT_dtlb_top     = eco
-FINAL_VARIANT_dtlb_reqresp = eco
 FINAL_RESULTS = $(BUILD)/flow/$(1)/results/asap7/$(1)/$(or $(FINAL_VARIANT_$(1)),base)
 FLOW_LATEST   = $(firstword $(wildcard $(call FINAL_RESULTS,$(1))/6_final.odb) $(call FLOW_PLACED,$(1)))
 
