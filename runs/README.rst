@@ -86,6 +86,9 @@ C12b  dtlb_reqresp   ECO round 2     -4.9      -27.5     +2.5      \-         0 
 C12c  dtlb_reqresp   ECO round 3     +3.4      0         +2.5      \-         0     4,770          c12_reqresp_calibrated.rst
 C13   dtlb_reqresp   global route    -110.0    -81,670   -2.5      0          \-    5,416          c12_reqresp_calibrated.rst
 C14   dtlb_reqresp   clock tree      -104.6    -77,627   +10.1     \-         \-    5,533          c12_reqresp_calibrated.rst
+C15   dtlb_bank      GDS, sign-off   +17.9     0         +7.0      0          0     2,818          c15_request_entries.rst
+C15   dtlb_reqresp   global route    +13.4     0         +13.4     0          \-    4,362          c15_request_entries.rst
+C15   dtlb_reqresp   final report    +8.5      0         +3.0 (FF) \-         0     4,362          c15_request_entries.rst
 ===== ============== =============== ========= ========= ========= ========== ===== ============== =========================
 
 Hold is the worst of SS and FF. In P1 and T1 it is read before clock tree
@@ -170,6 +173,10 @@ C12 to C14 are reqresp alone, stage by stage in fresh clones, with its wire
 estimates calibrated to the extraction (C12, the RTL of C11) and then with
 the miss queue's mends (C13, C14); C12's bank row is its sign-off, and its
 ECO rows give the flow's report after each round.
+C15 is reqresp with the request entries, stage by stage in a fresh clone
+at 8 threads, with C12's bank copied in and signed off again; its reqresp
+rows give the flow's report after global routing and on the extracted
+database, which needed no ECO round.
 E1a to E1d are ECO rounds on the bank at a shortened 1,020 ps clock, a
 test of the ECO script's renewed global-route guides, read in a session
 that loaded each final database with its extraction and the shortened
