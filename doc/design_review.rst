@@ -229,3 +229,82 @@ M7   Case worked and found sound. The top holds at most three accepted refills, 
      clocks.
 ==== ======================================================================================= ======== ======================================================================================= ==============================================
 
+
+4 Request entries
+=================
+
+The request entries of reqresp (specification, section 11) replace the S0
+data registers and the replay FIFOs, and are meant to leave every port as it
+was. They were reviewed from the requirements, the specification and sections
+2.1, 3.2 and 3.3 of the interface specification, with the RTL worked cycle by
+cycle at the smallest sizes at which requests collide, and were checked by
+simulation and proof against the RTL before the change. The following table
+gives the failing cases.
+
+==== ======================================================================================= ======== ======================================================================================= ==============================================
+#    Failing case                                                                            Severity Fix, or reason for none                                                                 Covered by
+==== ======================================================================================= ======== ======================================================================================= ==============================================
+E1   make four-state, a step of the CI run, no longer elaborates. Icarus Verilog 13.0        medium   Open. The bank bits must be read from a whole word, for example a 36-bit local variable make four-state and make four-state-case (CI
+     rejects head_vpn[l][1:0] on lines 82 and 83 of dtlb_bank_arbiter.sv, a variable index            loaded with head_vpn[l], as the held marks of the miss queue were flattened for the     step four_state)
+     into the packed 2-D port followed by a part-select (four errors), so the reset check of          same tool. With that change a copy of the RTL elaborates and make four-state passes.
+     section 2.1 of the interface specification is not run, and make four-state-case fails
+     with it. The arbiter before the change read candidate_vpn[l][1:0] from an unpacked
+     array, and the same check passes on it.
+E2   Section 2 of the specification still lists replay writes in S1. A request that loses in low      Open. The S1 row must name the read pointer and the occupancy flags in place of the     None, a document
+     S1 is written nowhere. It stays in the entry that took it in S0, and the issue decision          replay writes.
+     only moves the read pointer and sets pending and backlog, as section 11 states.
+E3   Section 3.3 of the interface specification raises req_ready[p] for cycle t+1 when the   low      Open. Section 3.3 must name the request accepted in cycle t-1 (in S1 during cycle t)    None, a document. test=workload accepts six
+     port had no replay buffer entry at the start of cycle t and its request in S0 during             and count only waiting requests as replay buffer entries, which is what                 requests in every cycle
+     cycle t was issued in cycle t. An accepted request now occupies one of the port's two            dtlb_replay_buffer.sv computes.
+     entries from the cycle of acceptance, and section 2 of the specification makes S0 the
+     cycle that writes the entry. Port 0 accepts in cycles 10, 11 and 12, and each request
+     issues in the cycle after its acceptance. Read in the new terms, the request of cycle
+     10 holds an entry at the start of cycle 11, and the request in S0 during cycle 11 is
+     not issued in cycle 11, so req_ready would be low in cycle 12. The RTL keeps it high,
+     as before the change.
+E4   Section 11 of the specification gives reqresp of this RTL as 23,511 cells and 3,285 um2 low      Open. The record of C15 with its synthesis report must be added, or the figures         None, a record
+     from run C15. The runs folder holds no record of C15 and its table no row, although              withdrawn until a run gives them.
+     every run that decided something has a record there.
+E5   Case worked and found sound. Port 2 accepts A in cycle 10 and B in cycle 11, and A      none     None needed. A is written to entry 0 in cycle 10 and the write pointer moves to 1. In   test=conflict, test=order (R5) and test=random
+     loses its bank in cycle 11.                                                                      cycle 11 A is the candidate at read pointer 0, and B is written to entry 1, which is
+                                                                                                      free because req_ready is high only while pending and backlog are clear. After the loss
+                                                                                                      pending is set with s0_valid, req_ready is low in cycles 12 to 14, A issues in cycle 12
+                                                                                                      (read pointer to 1) and B in cycle 13, and they are answered in cycles 17 and 18, as
+                                                                                                      before the change.
+E6   Case worked and found sound. Port 2 holds A and B waiting (pending and backlog set),    none     None needed. With two requests held the write pointer equals the read pointer, and      test=conflict and test=traffic (no port over
+     and both lose for several cycles.                                                                req_ready stays low while pending is set, so neither entry is written. When A issues    two waiting requests)
+                                                                                                      only the read pointer moves, backlog clears, and B is the candidate in the next cycle.
+E7   Case worked and found sound. Port 2 holds A and B when the core reset reaches reqresp,  none     None needed. The registered reset clears s0_valid, pending, backlog, req_ready and both test=reset (a 12-cycle reset while ports wait
+     and its first request C after the reset is accepted in the first cycle with req_ready            pointers at one edge, so A and B stay in the entries as stale data but are no           on bank 0) and the four-state compare of E11
+     high.                                                                                            candidate. A request accepted in the cycle in which the registered reset falls may
+                                                                                                      still write an entry, and is dropped with the flags. C is written to entry 0, is the
+                                                                                                      candidate at read pointer 0 in the next cycle and is answered at t+6.
+E8   Case worked and found sound. Port 2 has A in S1 with req_ready high and req_valid low,  none     None needed. With req_ready high only A is held, at the read pointer, and the write     Every run with idle cycles on a ready port,
+     with unrelated or unknown data on its req\_ pins, and A loses.                                   pointer names the other entry. The pin data are written there, the write pointer stays, and the four-state compare of E11
+                                                                                                      and the next accepted request overwrites them. The loss sets pending and lowers
+                                                                                                      req_ready, so that entry is not written again until A has issued.
+E9   Case worked and found sound. Port 2 issues its S1 request A in the cycle in which it    none     None needed. Both pointers toggle, so the read pointer reaches B's entry as B becomes   test=workload (six requests a cycle) and the
+     accepts B.                                                                                       the candidate. In every transition of the reachable flag states the write pointer       induction check of E12
+                                                                                                      equals the read pointer XOR the parity of the requests held (s0_valid, pending and
+                                                                                                      backlog), and a written entry is never one that holds a request.
+E10  Case worked and found sound. Port 1 waits on page A while port 4 has a new request for  none     None needed. The compare takes each port's entry at its read pointer, so ports 1 and 4  test=order (C5), test=merge and test=random
+     A in S1. Port 2 waits on P with Q behind it while port 5 has a new request for Q.                merge into one replayed lookup led by port 1, each checked with the req_user of its own
+                                                                                                      entry. Port 5 is compared with P only and leads its own lookup, and port 2's Q issues
+                                                                                                      after P.
+E11  Case worked and found sound. After the first reset the entries hold unknown values, and none     None needed. The compare of a port without a candidate may be unknown, but the leader   Four-state compare of both reqresp versions,
+     the four-state bench drives unknown request data while req_valid is low.                         and replay terms mask it with candidate, the slot multiplexers take leaders only, and   run once and not kept. make four-state sends
+                                                                                                      the unknown req_user of a port without an issued request reaches the crossbar only      no request
+                                                                                                      behind a port_hit of 0. With E1 mended in a copy, 20,000 cycles of random requests with
+                                                                                                      unknown data whenever req_valid was low, first requests after reset and random core
+                                                                                                      resets gave no unknown on req_ready, resp\_, lookup_valid, the fields of valid lookups
+                                                                                                      or miss_valid, and the same responses, lookups and misses as reqresp before the change.
+E12  Case worked and found sound. The claim that every port behaves as before, taken as a    none     None needed. Over 200,000 random cycles, with three VPN bits, one ASID bit and one VMID Random compare and induction check, run once
+     whole: the S0 registers, replay buffer and arbiter before the change against the                 bit per port so that pages meet in every bank, req_ready, every slot field, issued and  and not kept. Bench 16 of 16 on this RTL
+     entries and arbiter after it, with the same pins, free marker inputs and a core reset            the req_user of every issued port were equal. A proof in Yosys (SBY, full widths)
+     in any cycle.                                                                                    confirms it in two parts. k-induction shows that the S0 registers and replay buffer
+                                                                                                      before the change and the entries after it, given the same issue vector, keep
+                                                                                                      req_ready, candidate, pending and each candidate's request equal from the first reset
+                                                                                                      on, and the two arbiters give equal outputs for equal candidates, so the ports agree in
+                                                                                                      every cycle. Both parts fail when the read pointer moves on replays only or a group's
+                                                                                                      replay flag is taken from its leader alone.
+==== ======================================================================================= ======== ======================================================================================= ==============================================
