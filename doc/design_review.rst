@@ -244,26 +244,26 @@ gives the failing cases.
 ==== ======================================================================================= ======== ======================================================================================= ==============================================
 #    Failing case                                                                            Severity Fix, or reason for none                                                                 Covered by
 ==== ======================================================================================= ======== ======================================================================================= ==============================================
-E1   make four-state, a step of the CI run, no longer elaborates. Icarus Verilog 13.0        medium   Open. The bank bits must be read from a whole word, for example a 36-bit local variable make four-state and make four-state-case (CI
-     rejects head_vpn[l][1:0] on lines 82 and 83 of dtlb_bank_arbiter.sv, a variable index            loaded with head_vpn[l], as the held marks of the miss queue were flattened for the     step four_state)
-     into the packed 2-D port followed by a part-select (four errors), so the reset check of          same tool. With that change a copy of the RTL elaborates and make four-state passes.
+E1   make four-state, a step of the CI run, no longer elaborates. Icarus Verilog 13.0        medium   A generate loop wires each candidate's bank bits out once (bank[p] = head_vpn[p][1:0]), make four-state and make four-state-case (CI
+     rejects head_vpn[l][1:0] on lines 82 and 83 of dtlb_bank_arbiter.sv, a variable index            and the slot choice reads bank[l]. make four-state and make four-state-case pass.       step four_state)
+     into the packed 2-D port followed by a part-select (four errors), so the reset check of
      section 2.1 of the interface specification is not run, and make four-state-case fails
      with it. The arbiter before the change read candidate_vpn[l][1:0] from an unpacked
      array, and the same check passes on it.
-E2   Section 2 of the specification still lists replay writes in S1. A request that loses in low      Open. The S1 row must name the read pointer and the occupancy flags in place of the     None, a document
-     S1 is written nowhere. It stays in the entry that took it in S0, and the issue decision          replay writes.
+E2   Section 2 of the specification still lists replay writes in S1. A request that loses in low      The S1 row names the read pointers in place of the replay writes.                       None, a document
+     S1 is written nowhere. It stays in the entry that took it in S0, and the issue decision
      only moves the read pointer and sets pending and backlog, as section 11 states.
-E3   Section 3.3 of the interface specification raises req_ready[p] for cycle t+1 when the   low      Open. Section 3.3 must name the request accepted in cycle t-1 (in S1 during cycle t)    None, a document. test=workload accepts six
-     port had no replay buffer entry at the start of cycle t and its request in S0 during             and count only waiting requests as replay buffer entries, which is what                 requests in every cycle
-     cycle t was issued in cycle t. An accepted request now occupies one of the port's two            dtlb_replay_buffer.sv computes.
+E3   Section 3.3 of the interface specification raises req_ready[p] for cycle t+1 when the   low      Section 3.3 now names a request waiting for a slot (one that lost in an earlier cycle)  None, a document. test=workload accepts six
+     port had no replay buffer entry at the start of cycle t and its request in S0 during             and the request accepted in cycle t-1, which is what dtlb_replay_buffer.sv computes,    requests in every cycle
+     cycle t was issued in cycle t. An accepted request now occupies one of the port's two            and the entries hold requests from acceptance to issue.
      entries from the cycle of acceptance, and section 2 of the specification makes S0 the
      cycle that writes the entry. Port 0 accepts in cycles 10, 11 and 12, and each request
      issues in the cycle after its acceptance. Read in the new terms, the request of cycle
      10 holds an entry at the start of cycle 11, and the request in S0 during cycle 11 is
      not issued in cycle 11, so req_ready would be low in cycle 12. The RTL keeps it high,
      as before the change.
-E4   Section 11 of the specification gives reqresp of this RTL as 23,511 cells and 3,285 um2 low      Open. The record of C15 with its synthesis report must be added, or the figures         None, a record
-     from run C15. The runs folder holds no record of C15 and its table no row, although              withdrawn until a run gives them.
+E4   Section 11 of the specification gives reqresp of this RTL as 23,511 cells and 3,285 um2 low      runs/c15_request_entries.rst records C15 (synthesis to the extracted database), with    None, a record
+     from run C15. The runs folder holds no record of C15 and its table no row, although              its rows in the runs table.
      every run that decided something has a record there.
 E5   Case worked and found sound. Port 2 accepts A in cycle 10 and B in cycle 11, and A      none     None needed. A is written to entry 0 in cycle 10 and the write pointer moves to 1. In   test=conflict, test=order (R5) and test=random
      loses its bank in cycle 11.                                                                      cycle 11 A is the candidate at read pointer 0, and B is written to entry 1, which is

@@ -236,21 +236,23 @@ A bank's slots go first to a maintenance operation that reserved them, then
 to lookups that contain a replayed request, lower port number first, and then
 to new lookups, lower port number first. A merged lookup counts as replayed
 when any of its requests is replayed, and ranks by its lowest port. A lookup
-that gets no slot is replayed from a per-port replay buffer in a later cycle.
+that gets no slot is replayed from its port's entries in a later cycle.
 
 3.3 Replay and req_ready
 ------------------------
 
-Each port has a replay buffer of two entries (twelve in all). A port's
-requests are issued in the order in which they were accepted, and at most
-one request per port is issued per cycle, so responses on a port return in
-request order and at most one response per port appears in a cycle.
+Each port holds its accepted requests in two entries (twelve in all) until
+they are issued. A port's requests are issued in the order in which they
+were accepted, and at most one request per port is issued per cycle, so
+responses on a port return in request order and at most one response per
+port appears in a cycle.
 
 req_ready[p] for cycle t+1 is high when the core domain is out of reset, port
-p had no replay buffer entry at the start of cycle t, and port p's request in
-S0 during cycle t (if any) was issued in cycle t. A conflict therefore stalls
-only the ports that lost, for a few cycles. This rule admits at most two
-waiting requests per port, so the twelve entries never overflow.
+p had no request waiting for a slot at the start of cycle t (one that lost
+in an earlier cycle), and port p's request accepted in cycle t-1 (if any)
+was issued in cycle t. A conflict therefore stalls only the ports that lost,
+for a few cycles. This rule admits at most two requests per port between
+acceptance and issue, so the twelve entries never overflow.
 
 A request is answered five cycles after it is issued. A request accepted in
 cycle t is issued in cycle t+1 and answered in cycle t+6, unless it or an

@@ -45,7 +45,7 @@ following table lists the stages.
 Stage Level     Work done in the cycle that ends at the stage's flops
 ===== ========= ===================================================================
 S0    reqresp   Request written into the port's request entry next to the west edge
-S1    reqresp   Bank hash of VPN[1:0], merge, choice of two slots per bank, replay writes
+S1    reqresp   Bank hash of VPN[1:0], merge, choice of two slots per bank, read pointers
 S2    bank      Transport from the reqresp slot flops to the bank input flops
 S3    bank      Tag match, multi-hit priority select, SRAM address, maintenance writes
 S4    bank      SRAM read, hit, tag parity check, bank result flops
