@@ -52,8 +52,10 @@ early-top: top-synth
 # SLVT and hold-buffer shares, start utilization
 # ----------------------------------------------------------------------------
 # Each level is read at its latest stage, final if there is one, else
-# placed. The final results of the top are those of its timing ECO.
+# placed. The final results of the top and of reqresp are those of their
+# timing ECOs.
 FINAL_VARIANT_dtlb_top     = eco
+FINAL_VARIANT_dtlb_reqresp = eco
 FINAL_RESULTS = $(BUILD)/flow/$(1)/results/asap7/$(1)/$(or $(FINAL_VARIANT_$(1)),base)
 FLOW_LATEST   = $(firstword $(wildcard $(call FINAL_RESULTS,$(1))/6_final.odb) $(call FLOW_PLACED,$(1)))
 
@@ -71,6 +73,16 @@ check-cells-case:
 	grep '^FAIL slvt_share' $(BUILD)/all_slvt.log
 
 .PHONY: check-cells-case
+
+# ----------------------------------------------------------------------------
+# reqresp's views after its timing ECO
+# ----------------------------------------------------------------------------
+# make reqresp-views writes them from the routed database, or from the
+# placed one in CI. The build writes them from the ECO's final database.
+reqresp-eco-views:
+	$(MAKE) --no-print-directory reqresp-views REQRESP_VIEW_ODB=$(REQRESP_ECO)/6_final.odb
+
+.PHONY: reqresp-eco-views
 
 -include model/Makefile.model
 -include flow/Makefile.flow

@@ -184,8 +184,10 @@ The views are built by make targets and are not kept in the repository.
 ``make handoff`` builds the views of every level for integration from the
 final databases in build/flow. ``make bank-views``, ``make reqresp-views``
 and ``make top-handoff-views`` write one level's flow views next to its
-results (LEF and the slow, typical and fast Liberty), each from the level's
-final database (the top's after its timing ECO). Both
+results (LEF and the slow, typical and fast Liberty). reqresp's final
+database is that of its post-route timing ECO (``make reqresp-eco``,
+variant eco), and the build writes its views from it (``make
+reqresp-eco-views``). Both
 partitions repair setup with a margin (bank 20 ps, reqresp 40 ps), and
 reqresp pads request hold itself (section 4.2).
 

@@ -82,10 +82,22 @@ After the ECO rounds            +3.4 ps       \-            not needed
 4 Consequence
 =============
 
-The routed database meets setup and hold at both corners in the flow's
-report without the three timing ECO rounds, so make signoff, the views, the
-top and sign-off now take reqresp's base/6_final (commit 6275962). The
-rounds stay as make reqresp-eco.
+The routed database met setup and hold at both corners in the flow's
+report without the three timing ECO rounds, so commit 6275962 took them out
+of the build. The release run that followed (section 5) routed reqresp
+from the synthesis of the later RTL, whose netlist differs slightly, and
+its sign-off failed by a small margin without the rounds:
+
+.. code-block:: text
+
+   FIGURE final  slow  setup_wns      1.1 ps  setup_tns        0.0 ps  hold_wns     1.1 ps  hold_tns       0.0 ps
+   fail slew/func/SS: 4 pins over; worst lookup_vpn[187]$_DFF_P_/SE 0.3264 ns (at most 0.32)
+   fail output_setup/func/SS: -0.000377 ns (at least 0), lookup_vpn[207]$_DFF_P_/QN to lookup_vpn[207]
+
+The routed database has no margin for the difference between the flow's
+estimates and sign-off, which is what the rounds repair (slew first, then
+setup and hold on the extraction). The build therefore runs them again,
+and the views come from their final database (make reqresp-eco-views).
 
 5 Not done in this record
 =========================

@@ -91,7 +91,8 @@ signoff_level() {
 # ----------------------------------------------------------------------------
 # The bank takes six threads and reqresp eight, as in the recorded runs,
 # because the results repeat exactly only with the same thread counts.
-# A partition's sign-off starts as soon as its own flow
+# reqresp's three timing ECO rounds run on its routed database before its
+# views are written. A partition's sign-off starts as soon as its own flow
 # ends, beside the flows still running. The top's timing ECO runs in two
 # rounds, eco1 and then eco (Makefile.top). The top's sign-off reads the
 # partitions' sign-offs, so it starts after them, and only on a top that
@@ -107,7 +108,7 @@ skipped() {
 step flow_bank level_flow dtlb_bank bank NUM_CORES=6 place cts route final views &
 bank_flow=$!
 step flow_reqresp level_flow dtlb_reqresp reqresp NUM_CORES=8 \
-    place cts route final views &
+    place cts route final eco1 eco2 eco3 eco-views &
 reqresp_flow=$!
 
 wait "$bank_flow"

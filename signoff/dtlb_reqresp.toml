@@ -13,8 +13,8 @@ patience = 6
 
 [files]
 synth = "build/flow/dtlb_reqresp/results/asap7/dtlb_reqresp/base/1_2_yosys.v"
-odb   = "build/flow/dtlb_reqresp/results/asap7/dtlb_reqresp/base/6_final.odb"
-gds   = "build/flow/dtlb_reqresp/results/asap7/dtlb_reqresp/base/6_final.gds"
+odb   = "build/flow/dtlb_reqresp/results/asap7/dtlb_reqresp/eco/6_final.odb"
+gds   = "build/flow/dtlb_reqresp/results/asap7/dtlb_reqresp/eco/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -98,7 +98,7 @@ lib  = { slow = "build/flow/dtlb_bank/results/asap7/dtlb_bank/base/dtlb_bank_slo
 [[macro]]
 name = "dtlb_reqresp"
 lef  = "build/flow/dtlb_reqresp/results/asap7/dtlb_reqresp/base/dtlb_reqresp.lef"
-gds  = "build/flow/dtlb_reqresp/results/asap7/dtlb_reqresp/base/6_final.gds"
+gds  = "build/flow/dtlb_reqresp/results/asap7/dtlb_reqresp/eco/6_final.gds"
 lib  = { slow = "build/flow/dtlb_reqresp/results/asap7/dtlb_reqresp/base/dtlb_reqresp_slow.lib", typical = "build/flow/dtlb_reqresp/results/asap7/dtlb_reqresp/base/dtlb_reqresp_typ.lib", fast = "build/flow/dtlb_reqresp/results/asap7/dtlb_reqresp/base/dtlb_reqresp_fast.lib" }
 
 # ----------------------------------------------------------------------------

@@ -165,9 +165,10 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export PRE_FINAL_REPORT_TCL   = $(TOP_FLOW_DIR)/pre_final_report.tcl
 export POST_FINAL_REPORT_TCL  = $(TOP_FLOW_DIR)/post_final_report.tcl
 
-# The partition GDS come from their final databases. The SRAM inside them
-# has no layout in the platform and stays an empty cell.
-REQRESP_FINAL ?= $(REPO_DIR)/build/flow/dtlb_reqresp/results/asap7/dtlb_reqresp/base
+# The partition GDS come from their final databases, reqresp's after its
+# timing ECO. The SRAM inside them has no layout in the platform and stays
+# an empty cell.
+REQRESP_FINAL ?= $(REPO_DIR)/build/flow/dtlb_reqresp/results/asap7/dtlb_reqresp/eco
 PARTITION_GDS ?= $(BANK_VIEWS)/6_final.gds $(REQRESP_FINAL)/6_final.gds
 export ADDITIONAL_GDS  = $(PARTITION_GDS)
 export GDS_ALLOW_EMPTY = fakeram_32x46|DFFHQN[VH][24].*
