@@ -301,7 +301,21 @@ global_route -end_incremental -allow_congestion
 set violations 0
 if {[llength $changed]} {
     set start [clock seconds]
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+    # The router can stop with DRT-1231 on a pin that it finds without an
+    # access point, also on a net that the ECO did not touch (reqresp's first
+    # round, on a scan flop's SE pin). Every signal wire is then taken out
+    # and routed again on its guide, which is slower but settles the pin.
+    if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+        puts "ECO: detailed routing stopped ($message), so every signal net is routed again"
+        foreach net [signal_nets] {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+    }
     set violations [detailed_route_num_drvs]
     puts "ECO: detailed routing took [expr {[clock seconds] - $start}] s"
 }
