@@ -134,12 +134,18 @@ foreach inst [$block getInsts] {
 }
 
 # Functional shift pairs, such as synchronizer stages, stay together and in
-# order, so that no chain ends on a synchronizer's first stage
+# order, so that no chain ends on a synchronizer's first stage. A pair across
+# clock domains is not kept: the top's bridge loads core_clk registers
+# straight from fabric_clk ones, and that pair put a core_clk flop into the
+# fabric_clk chain, which then did not shift.
 array unset next_of
 array unset has_previous
 array unset link_inversions
 foreach flop $flops {
     lassign [feeding_flop $flop] previous inverters
+    if {$previous ne "" && [clock_root $previous] ne [clock_root $flop]} {
+        continue
+    }
     if {$previous ne "" && $previous ne $flop && ![info exists next_of($previous)]} {
         set next_of($previous) $flop
         set has_previous($flop) 1
