@@ -74,7 +74,7 @@
       "+test=reset",
       "+test=parity",
       "+test=random +seed=1 +last_seed=5",
-      "+test=cases,refill_cover,repeated_miss,command_cut,operand_cut",
+      "+test=cases,refill_cover,repeated_miss,command_cut,operand_cut,admission",
       "+test=bridge +fabric_period_ns=0.85 +fabric_phase_ns=0.37"
     ]
   },

@@ -64,7 +64,7 @@
       "+test=reset",
       "+test=parity",
       "+test=random +seed=1",
-      "+test=cases"
+      "+test=cases,admission"
     ]
   },
   "spec": "doc/spec.rst",

@@ -246,14 +246,25 @@ operand_cut      ENTRY_CMD with injection for bank 2 entry 5, cut by a fabric re
                  the maintenance path busy. The master is reset with the slave. Port 3 starts 0
                  to 5 core cycles after a fabric_clk edge, so the command meets the refills at
                  every point of a refill's six cycles
+admission        Fair miss admission with every queue entry held by a walk, so that each released
+                 refill frees one entry. Twelve claim handovers to a lone waiting port, which
+                 cover every distance from the last holder towards even and odd port numbers.
+                 Six and then four waiting ports, where each freed entry must go to the next
+                 of them in port order after the last holder, across port 5 to port 0. An entry
+                 kept for a silent claiming port against another port's misses, which the
+                 claiming port must take with a miss 30 cycles after the freeing refill and
+                 must have lost at 86 cycles. Then three 2 MB refills and one 1 GB refill, each
+                 accepted behind two listed refills, so that every place of the list is used,
+                 over an unsent queued 4 KB page inside the large page, which is never walked
 ================ ===================================================================================
 
 The stale and traffic runs share one entry of the run list
 (``+test=stale,traffic``), because signoff takes twelve runs at most. For the
-same reason the cases run and the four directed runs refill_cover,
-repeated_miss, command_cut and operand_cut share one entry, and a line
-``run NAME from cycle C`` places a failure among them. Each sweep of these
-runs stops at its first failing step.
+same reason the cases run and the five directed runs refill_cover,
+repeated_miss, command_cut, operand_cut and admission share one entry, and a
+line ``run NAME from cycle C`` places a failure among them. Each sweep of
+these runs stops at its first failing step. The bench of the request/response
+partition (designs/dtlb_reqresp.json) runs cases and admission in one entry.
 
 At 0.13 ns the fabric reset keeps the bridge's request low for less than one
 core_clk cycle, so the core half can miss the fall and answer the first read.
@@ -371,6 +382,14 @@ Repeated misses            Section 3.4 bounds the walk at 204 cycles in which th
                            only required within 400 cycles, because the L2 model's refill order sets it.
                            The claim handover case relies on its own request timing to meet the
                            claim's start, and with other timing it prints a note and passes
+Claim timing               The admission run requires each admitted page to be walked within
+                           ADMISSION_BOUND (40) cycles of the transfer of the refill that frees its
+                           entry, from the 24 cycles of section 4.1 and a claiming port that misses in
+                           every cycle. The freed cycle itself is not seen at the ports, so the end of
+                           a kept entry's 32 cycles is checked only at 30 and 86 cycles after that
+                           transfer. The unsent page of the large refill cases stays in the queue
+                           because four misses ahead of it fill the top's miss buffer while miss_ready
+                           is low
 Cut commands               An injection performed twice on the selected entry reads like none. How a cut
                            transfer ends is not judged. operand_cut relies on the refill rhythm of its
                            traffic to place the command behind a refill, and with other timing it still

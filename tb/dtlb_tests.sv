@@ -2731,6 +2731,326 @@ module dtlb_tests
     endtask
 
     // ------------------------------------------------------------------------
+    // admission: claim order, kept entries and covered queue entries
+    // ------------------------------------------------------------------------
+
+    // Core cycles from the transfer of the refill that frees an entry to the
+    // walk of the claiming port's page. The refill is written within 24
+    // cycles (section 4.1), the claiming port misses in every cycle and its
+    // miss is then placed first.
+    localparam int ADMISSION_BOUND = 40;
+
+    // Cycles for every claim left to a port that no longer asks to end,
+    // once the queue has free entries: 32 kept cycles and a handover for
+    // each of six ports
+    localparam int CLAIM_FLUSH = 6 * 34 + 20;
+
+    // Ports that take the claim one after the other, each as the only
+    // waiting port. Between them every distance from 1 to 6 ports occurs
+    // towards an even and towards an odd port number.
+    localparam int HANDOVERS [12] = '{0, 0, 1, 0, 2, 0, 3, 0, 5, 1, 1, 5};
+
+    page_key_t admission_held[$];
+    page_key_t asking_page [PORTS];
+    bit        asking [PORTS];
+    bit        asking_stop;
+    int        admission_next;
+
+    function automatic page_key_t admission_page(int bank);
+        admission_next++;
+        return make_key({16'h000c, 18'(admission_next), 2'(bank)}, 16'h0001, 8'h01);
+    endfunction
+
+    task automatic keep_asking();
+        while (!asking_stop) begin
+            for (int p = 0; p < PORTS; p++) begin
+                if (asking[p] && dtlb_tb.u_lsu.depth(p) < 2) begin
+                    request(p, asking_page[p]);
+                end
+            end
+            @(posedge core_clk);
+        end
+    endtask
+
+    // Ports 0 and 1 use bank 0, ports 2 and 3 bank 1, ports 4 and 5 bank 2,
+    // so six asking ports take both slots of three banks in one cycle.
+    function automatic page_key_t start_asking(int p);
+        page_key_t page;
+        page = admission_page(p / 2);
+        dtlb_tb.u_l2.hold(page);
+        asking_page[p] = page;
+        asking[p] = 1'b1;
+        return page;
+    endfunction
+
+    task automatic stop_asking();
+        for (int p = 0; p < PORTS; p++) begin
+            asking[p] = 1'b0;
+        end
+        drain();
+    endtask
+
+    // Eight held walks of bank 3 pages take every queue entry
+    task automatic fill_queue();
+        for (int e = 0; e < 8; e++) begin
+            page_key_t page;
+            page = admission_page(3);
+            dtlb_tb.u_l2.hold(page);
+            admission_held.push_back(page);
+            request(0, page);
+            drain();
+        end
+        wait_pending_walks(8);
+    endtask
+
+    // Every held walk is answered. A port that lost a miss after its page
+    // was queued may still wait, and its claim ends only after 32 cycles
+    // with a free entry, so the queue is left idle for that long.
+    task automatic flush_queue();
+        stop_asking();
+        dtlb_tb.u_l2.release_all();
+        admission_held.delete();
+        wait_walks(400);
+        cycles(CLAIM_FLUSH);
+    endtask
+
+    // The refill of the oldest held walk frees one entry
+    task automatic free_one_entry(output longint accepted);
+        page_key_t page;
+        page = admission_held.pop_front();
+        dtlb_tb.u_l2.release_page(page);
+        wait_refill(page, accepted);
+    endtask
+
+    // The next walk after walk log position start must be page, no later
+    // than cycle limit
+    task automatic expect_walk(page_key_t page, int start, longint limit, string context_text);
+        while (current_cycle < limit && dtlb_tb.u_scoreboard.walk_log.size() <= start) begin
+            @(posedge core_clk);
+        end
+        if (dtlb_tb.u_scoreboard.walk_log.size() <= start) begin
+            fail($sformatf("%s: no walk by cycle %0d, %s expected (section 3.4)",
+                           context_text, limit, key_text(page)));
+        end else if (dtlb_tb.u_scoreboard.walk_log[start] != page) begin
+            fail($sformatf("%s: %s walked first, %s expected (section 3.4)", context_text,
+                           key_text(dtlb_tb.u_scoreboard.walk_log[start]), key_text(page)));
+        end else begin
+            admission_held.push_back(page);
+        end
+    endtask
+
+    // Port p misses alone while the queue is full, so it waits and receives
+    // the claim from whichever port held it last. The next free entry must
+    // take its page.
+    task automatic lone_claim(int p, string context_text);
+        page_key_t page;
+        longint    accepted;
+        int        start;
+        page = start_asking(p);
+        cycles(12);
+        start = dtlb_tb.u_scoreboard.walk_log.size();
+        free_one_entry(accepted);
+        expect_walk(page, start, accepted + ADMISSION_BOUND, context_text);
+        stop_asking();
+    endtask
+
+    // The ports listed ask for new pages from one cycle on and all wait.
+    // Freed one at a time, the entries must go to them in port order from
+    // the port after last, which held the claim before.
+    task automatic claim_rotation(int last, int ports[$]);
+        page_key_t pages [PORTS];
+        int        order[$];
+        int        failed;
+        foreach (ports[i]) begin
+            pages[ports[i]] = start_asking(ports[i]);
+        end
+        for (int step = 1; step <= PORTS; step++) begin
+            int p;
+            p = (last + step) % PORTS;
+            foreach (ports[i]) begin
+                if (ports[i] == p) begin
+                    order.push_back(p);
+                end
+            end
+        end
+        cycles(12);
+        failed = failures;
+        foreach (order[i]) begin
+            longint accepted;
+            int     start;
+            if (failures != failed) begin
+                break;
+            end
+            start = dtlb_tb.u_scoreboard.walk_log.size();
+            free_one_entry(accepted);
+            expect_walk(pages[order[i]], start, accepted + ADMISSION_BOUND,
+                        $sformatf("claim rotation after port %0d, entry %0d of %0d for port %0d",
+                                  last, i + 1, order.size(), order[i]));
+        end
+        flush_queue();
+    endtask
+
+    // Port x takes the claim alone and goes silent, then port y misses in
+    // every cycle. The next freed entry is kept for x, whose misses return
+    // silent cycles after the transfer of the refill that frees it. The
+    // entry is free from cycle 2 to 24 after that transfer at the latest,
+    // so x's miss at 30 comes within its 32 kept cycles and must enter
+    // first, and at 86 the claim has ended and y's page must be first.
+    task automatic kept_entry(int x, int y, int silent, bit x_first);
+        page_key_t x_page;
+        page_key_t y_page;
+        longint    accepted;
+        int        start;
+        string     context_text;
+        context_text = $sformatf("entry kept for port %0d against port %0d, misses back %0d cycles after the freeing refill",
+                                 x, y, silent);
+        x_page = start_asking(x);
+        cycles(8);
+        stop_asking();
+        y_page = start_asking(y);
+        cycles(12);
+        start = dtlb_tb.u_scoreboard.walk_log.size();
+        free_one_entry(accepted);
+        if (x_first) begin
+            cycles(int'(accepted + silent - current_cycle));
+            asking[x] = 1'b1;
+            expect_walk(x_page, start, accepted + ADMISSION_BOUND, context_text);
+        end else begin
+            expect_walk(y_page, start, accepted + silent, context_text);
+            cycles(int'(accepted + silent - current_cycle));
+            asking[x] = 1'b1;
+        end
+        cycles(12);
+        start = dtlb_tb.u_scoreboard.walk_log.size();
+        free_one_entry(accepted);
+        expect_walk(x_first ? y_page : x_page, start, accepted + ADMISSION_BOUND,
+                    {context_text, ", second entry"});
+        stop_asking();
+    endtask
+
+    // The refills of first and second are accepted in the two cycles
+    // before the large refill of walked, which is therefore listed behind
+    // both. covered, another 4 KB page inside it, was queued behind four
+    // misses that a low miss_ready holds, so it is still unsent. The large
+    // refill must skip it from two cycles after its acceptance and remove
+    // it when written, so covered is never walked.
+    task automatic cover_third_refill(int round, logic [1:0] size);
+        page_key_t first;
+        page_key_t second;
+        page_key_t walked;
+        page_key_t covered;
+        page_key_t ahead [4];
+        longint    accepted [3];
+        int        start;
+        string     context_text;
+        logic [35:0] base;
+        base = (size == SIZE_1G) ? huge_page(8 + round, 0) : large_page(64 + round, 0);
+        first = admission_page(0);
+        second = admission_page(1);
+        walked = make_key(base + 36'h0a1, 16'h0001, 8'h01);
+        covered = make_key(base + 36'h13e, 16'h0001, 8'h01);
+        context_text = $sformatf("%s refill of %s listed behind two refills", pick(size == SIZE_1G, "1 GB", "2 MB"),
+                                 key_text(walked));
+        dtlb_tb.u_l2.add_region(walked, size, 1'b0);
+        dtlb_tb.u_l2.hold(first);
+        dtlb_tb.u_l2.hold(second);
+        dtlb_tb.u_l2.hold(walked);
+        request(0, first);
+        drain();
+        request(1, second);
+        drain();
+        request(2, walked);
+        drain();
+        wait_pending_walks(3);
+
+        dtlb_tb.u_l2.ready_mode = dtlb_tb.u_l2.READY_HELD;
+        cycles(2);
+        for (int i = 0; i < 4; i++) begin
+            ahead[i] = admission_page(3);
+            request(3, ahead[i]);
+            drain();
+        end
+        request(4, covered);
+        drain();
+
+        start = dtlb_tb.u_scoreboard.walk_log.size();
+        dtlb_tb.u_l2.release_page(first);
+        wait_refill(first, accepted[0]);
+        dtlb_tb.u_l2.release_page(second);
+        wait_refill(second, accepted[1]);
+        dtlb_tb.u_l2.release_page(walked);
+        wait_refill(walked, accepted[2]);
+        if (accepted[2] - accepted[0] > 2) begin
+            note($sformatf("%s: accepted %0d cycles after the first, two intended", context_text,
+                           accepted[2] - accepted[0]));
+        end
+        cycles(30);
+        dtlb_tb.u_l2.ready_mode = dtlb_tb.u_l2.READY_ALWAYS;
+        wait_walks(200);
+        if (walks_of(covered, start) != 0) begin
+            fail($sformatf("%s: %s walked, although the refill accepted in cycle %0d covers it while unsent (section 3.4)",
+                           context_text, key_text(covered), accepted[2]));
+        end
+        expect_hit(covered);
+    endtask
+
+    task automatic run_admission();
+        int failed;
+        int last;
+        resets_possible = 1'b0;
+        dtlb_tb.u_l2.delay_min = 4;
+        dtlb_tb.u_l2.delay_max = 4;
+        dtlb_tb.u_l2.ready_mode = dtlb_tb.u_l2.READY_ALWAYS;
+        admission_next = 0;
+        asking_stop = 1'b0;
+        for (int p = 0; p < PORTS; p++) begin
+            asking[p] = 1'b0;
+        end
+        fork
+            keep_asking();
+        join_none
+
+        // handovers with one waiting port
+        fill_queue();
+        failed = failures;
+        last = -1;
+        foreach (HANDOVERS[i]) begin
+            if (failures != failed) begin
+                break;
+            end
+            lone_claim(HANDOVERS[i], $sformatf("claim handover %0d, port %0d after port %0d", i + 1,
+                                               HANDOVERS[i], last));
+            last = HANDOVERS[i];
+        end
+
+        // all six ports waiting, then four
+        if (failures == failed) begin
+            claim_rotation(last, '{0, 1, 2, 3, 4, 5});
+        end
+        if (failures == failed) begin
+            fill_queue();
+            lone_claim(2, "claim to port 2 before the second rotation");
+            claim_rotation(2, '{0, 1, 4, 5});
+        end
+
+        // kept entry
+        if (failures == failed) begin
+            fill_queue();
+            kept_entry(1, 3, 24, 1'b1);
+            kept_entry(4, 0, 80, 1'b0);
+        end
+        flush_queue();
+
+        // large refills in every place of the list
+        failed = failures;
+        for (int round = 0; round < 4 && failures == failed; round++) begin
+            cover_third_refill(round, round == 3 ? SIZE_1G : SIZE_2M);
+        end
+        asking_stop = 1'b1;
+        cycles(2);
+    endtask
+
+    // ------------------------------------------------------------------------
     // command_cut: a core command whose data phase a fabric reset cuts
     // ------------------------------------------------------------------------
 
@@ -3154,6 +3474,7 @@ module dtlb_tests
                 "repeated_miss": fork run_repeated_miss(); join
                 "command_cut":   fork run_command_cut(); join
                 "operand_cut":   fork run_operand_cut(); join
+                "admission":     fork run_admission(); join
                 default:    fail($sformatf("unknown test %s", names[n]));
             endcase
         end
