@@ -382,12 +382,12 @@ Repeated misses            Section 3.4 bounds the walk at 204 cycles in which th
                            only required within 400 cycles, because the L2 model's refill order sets it.
                            The claim handover case relies on its own request timing to meet the
                            claim's start, and with other timing it prints a note and passes
-Claim timing               The admission run requires each admitted page to be walked within
-                           ADMISSION_BOUND (40) cycles of the transfer of the refill that frees its
-                           entry, from the 24 cycles of section 4.1 and a claiming port that misses in
-                           every cycle. The freed cycle itself is not seen at the ports, so the end of
-                           a kept entry's 32 cycles is checked only at 30 and 86 cycles after that
-                           transfer. The unsent page of the large refill cases stays in the queue
+Claim timing               The admission run requires the claiming port's page to be walked within
+                           ADMISSION_BOUND (32) cycles of the transfer of the refill that frees its
+                           entry, or of the silent port's return, from the 24 cycles of section 4.1
+                           and a claiming port that misses in every cycle. The freed cycle itself is
+                           not seen at the ports, so the end of a kept entry's 32 cycles is checked
+                           only at 30 and 86 cycles after that transfer. The unsent page of the large refill cases stays in the queue
                            because four misses ahead of it fill the top's miss buffer while miss_ready
                            is low
 Cut commands               An injection performed twice on the selected entry reads like none. How a cut

@@ -2736,9 +2736,10 @@ module dtlb_tests
 
     // Core cycles from the transfer of the refill that frees an entry to the
     // walk of the claiming port's page. The refill is written within 24
-    // cycles (section 4.1), the claiming port misses in every cycle and its
-    // miss is then placed first.
-    localparam int ADMISSION_BOUND = 40;
+    // cycles (section 4.1), and the claiming port misses in every cycle, so
+    // its miss enters at once. An entry kept 32 cycles for the wrong port
+    // would take longer.
+    localparam int ADMISSION_BOUND = 32;
 
     // Cycles for every claim left to a port that no longer asks to end,
     // once the queue has free entries: 32 kept cycles and a handover for
@@ -2914,7 +2915,7 @@ module dtlb_tests
         if (x_first) begin
             cycles(int'(accepted + silent - current_cycle));
             asking[x] = 1'b1;
-            expect_walk(x_page, start, accepted + ADMISSION_BOUND, context_text);
+            expect_walk(x_page, start, accepted + silent + ADMISSION_BOUND, context_text);
         end else begin
             expect_walk(y_page, start, accepted + silent, context_text);
             cycles(int'(accepted + silent - current_cycle));
