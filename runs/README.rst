@@ -89,6 +89,14 @@ C14   dtlb_reqresp   clock tree      -104.6    -77,627   +10.1     \-         \-
 C15   dtlb_bank      GDS, sign-off   +17.9     0         +7.0      0          0     2,818          c15_request_entries.rst
 C15   dtlb_reqresp   global route    +13.4     0         +13.4     0          \-    4,362          c15_request_entries.rst
 C15   dtlb_reqresp   final report    +8.5      0         +3.0 (FF) \-         0     4,362          c15_request_entries.rst
+C15   dtlb_reqresp   sign-off        +7.5      0         +3.0      0          0     4,362          c15_request_entries.rst
+C15   dtlb_top       final report    +30.8     0         +7.0 (FF) 0          0     906            c15_request_entries.rst
+C15b  dtlb_top       final report    +86.7     0         +7.6 (FF) 0          0     903            c15_request_entries.rst
+F9    flat, all      final           -8.3      -103.5    +1.2      \-         \-    \-             c15_request_entries.rst
+F10   flat, all      final           +37.7     0         +0.6      \-         \-    \-             c15_request_entries.rst
+C16   dtlb_bank      GDS, sign-off   +17.9     0         +7.0      0          0     2,818          c15_request_entries.rst
+C16   dtlb_reqresp   final report    +1.1      0         +1.1      \-         0     n/r            c15_request_entries.rst
+C16a  dtlb_reqresp   ECO round 1     -27.3     -145.2    +25.3     \-         0     n/r            c15_request_entries.rst
 ===== ============== =============== ========= ========= ========= ========== ===== ============== =========================
 
 Hold is the worst of SS and FF. In P1 and T1 it is read before clock tree
@@ -176,7 +184,12 @@ ECO rows give the flow's report after each round.
 C15 is reqresp with the request entries, stage by stage in a fresh clone
 at 8 threads, with C12's bank copied in and signed off again; its reqresp
 rows give the flow's report after global routing and on the extracted
-database, which needed no ECO round.
+database, which needed no ECO round, and its sign-off. C15 and C15b are the
+top on C15's partitions, before and after the scan-stitching mend, read in
+the flow's report after both ECO rounds. F9 and F10 timed every level flat
+on their final databases. C16 is make signoff at commits ada0dc7 and
+e26f549, stopped in reqresp's first ECO round (C16a); its bank row is its
+sign-off, and its reqresp row the flow's report before the ECO rounds.
 E1a to E1d are ECO rounds on the bank at a shortened 1,020 ps clock, a
 test of the ECO script's renewed global-route guides, read in a session
 that loaded each final database with its extraction and the shortened

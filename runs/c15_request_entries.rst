@@ -99,8 +99,101 @@ estimates and sign-off, which is what the rounds repair (slew first, then
 setup and hold on the extraction). The build therefore runs them again,
 and the views come from their final database (make reqresp-eco-views).
 
-5 Not done in this record
+5 The release run
+=================
+
+make signoff was started from an empty build folder at commit ada0dc7 and
+brought to b3934a0 before its top stage began (both only change documents
+and the top's GDS path). Its bank signed off as in C15, and its reqresp,
+synthesized from the RTL with the arbiter's generate loop, gave 23,592
+cells and routed at +1.1 ps setup and +1.1 ps hold in the flow's report.
+Its sign-off failed as section 4 shows, so commit e26f549 put the three
+ECO rounds back, keeping the partitions' stage keys, and make signoff was
+started again there. It kept both partitions up to their final stage, and
+reqresp's first ECO round stopped in detailed routing:
+
+.. code-block:: text
+
+   ECO: 16 nets to route again
+   [ERROR DRT-1231] Pin u_miss_queue.g_entry\[3\].entry\[30\]$_DFF_P_/SE does not have access point
+
+Commit 6d4928d catches the stop and routes every signal net again on its
+guide. The round then ended with 0 violations, but 17,089 nets had new
+wires and the flow's report read -27.3 ps (TNS -145.2 ps). The run was
+stopped there. The release run is therefore not complete, and no release
+figure comes from it.
+
+6 The top
+=========
+
+The top was built in C15's clone on C15's partitions, at 4 threads with the
+targets of make signoff (top-place to top-eco), first at commit b3934a0
+(C15) and again with the scan stitching of commit 5e98611 (C15b, branch
+state b3934a0 with that commit and the bench commits 86cea2c and 860e242,
+which touch no flow input). It synthesizes to 4,257 cells with the mended
+slave, bridge and refill notices, and routes with 0 violations (218,350 um
+of wire in C15b's global route, no overflow).
+
+.. code-block:: text
+
+   C15   FIGURE final  slow  setup_wns     30.8 ps  setup_tns        0.0 ps  hold_wns    23.6 ps
+   C15   FIGURE final  fast  setup_wns    239.9 ps  setup_tns        0.0 ps  hold_wns     7.0 ps
+   C15b  FIGURE final  slow  setup_wns     86.7 ps  setup_tns        0.0 ps  hold_wns    21.1 ps
+   C15b  FIGURE final  fast  setup_wns    262.0 ps  setup_tns        0.0 ps  hold_wns     7.6 ps
+   C15b  FIGURE final  cells 6193  cell_area 902.6 um2  macro_area 28752.5 um2  hold_buffers 524  hold_area 53.2 um2 (5.90% of cell area)
+
+C15's sign-off passed slack, electrical, clocks, equivalence and the rest
+that ended, but failed crossings, and its scan shift simulation failed the
+fabric_clk chain:
+
+.. code-block:: text
+
+   fail unlisted/func: 1 crossings with no [[crossing]] entry: u_cdc_bridge.core_command_vpn[25] (core_clk) to scan_out[1] (fabric_clk)
+   FAIL chain_1      fabric_clk length unknown (traced 388), true (traced inverted), 0 of 2240 bits wrong
+
+The bridge now loads its core_clk command registers straight from the
+fabric_clk held fields, and the stitcher kept such a register behind its
+held field as a functional shift pair, so the fabric_clk chain ended on a
+core_clk flop. Commit 5e98611 keeps shift pairs within one clock domain.
+C15b's chains are 818 core_clk and 308 fabric_clk flops instead of 738 and
+388, and its crossings check passes. Its sign-off fails electrical on one
+pin:
+
+.. code-block:: text
+
+   fail slew/func/SS: 1 pins over; worst wire2518/Y 0.3719 ns (at most 0.32)
+
+wire2518 is a BUFx2 repeater that the repair placed on maint_vmid[3], a
+net from the top's maintenance logic to all four banks and to reqresp's
+refill_vmid[3]. Neither ECO round of the top saw this slew in its own
+timing, which left it as it was.
+
+7 Flat timing
+=============
+
+make flat-timing and make clock-tree ran on the final databases of C15
+(F9) and C15b (F10). The following table gives the results.
+
+=============================== ============= =============
+Flat, final databases           F9 (C15)      F10 (C15b)
+=============================== ============= =============
+func SS setup                   -8.3 ps       +37.7 ps
+func FF hold                    +1.2 ps       +0.6 ps
+shift SS and FF                 pass          pass
+Port budgets missed             13            13
+Tap spread at SS                12.8 ps       8.4 ps
+Insertion at SS                 441.1 ps      447.0 ps
+Skew across the hierarchy       74.2 ps       74.2 ps
+=============================== ============= =============
+
+F9's setup miss ran from the top's miss_ready input into its own miss
+registers. In F10 every setup and hold check passes in both modes, and the
+request path that failed release 1.0 by 46.9 ps keeps its slack. What fails
+are port budgets that the partitions were laid out against, by up to 12 ps
+(signoff/pending), so flat timing still fails.
+
+8 Not done in this record
 =========================
 
-The sign-off of this reqresp, the top and flat timing are recorded in the
-sections that follow once they ended.
+The release run, and with it the sign-off of the levels from one build of
+the final commit, is not done.
