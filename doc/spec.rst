@@ -684,7 +684,7 @@ Cells exclude taps and fill.
 Level          Estimate     Synthesized  Synthesized area um2  Note
 ============== ============ ============ ===================== =======================
 dtlb_bank      21,000       14,650       2,490                 ENTRIES 32
-dtlb_reqresp   19,000       26,160       3,660
+dtlb_reqresp   19,000       23,511       3,285
 dtlb_top own   9,000        3,904        865 (placed, T1)      AHB-Lite, bridge, L2 bus
 ============== ============ ============ ===================== =======================
 
@@ -693,8 +693,8 @@ trial syntheses of the bank alone, so 32 entries, the largest value that
 section 1 allows, brings the bank nearest its estimate. The bank stays about
 30% under the estimate, and the top logic under half of it. Neither is
 padded, because the estimates were made before the design and every cell
-serves the function. reqresp is about 40% over its estimate, mostly in the
-response crossbar and the replay entries with their hold multiplexers.
+serves the function. reqresp is about 24% over its estimate, mostly in the
+response crossbar, the request entries and the miss queue.
 
 11.2 Die outline
 ----------------

@@ -79,6 +79,22 @@ Hold at FF, routed              +2.7 ps       \-            +3.0 ps
 After the ECO rounds            +3.4 ps       \-            not needed
 =============================== ============= ============= =============
 
+Sign-off of this reqresp at commit b3934a0 (with the pending row of its
+slack removed) passed every check but mutants, whose control draw caught 12
+of 20 mutants of the miss queue's claim logic. With the bench of commits
+86cea2c and 860e242 (run admission) added to the same clone, the second
+sign-off gave SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 204 s
+   PASS  mutants      2 of 2 items passed, 918 s
+   figures: ... synth_cells=23511 ... cell_area_um2=4361.5 wire_length_um=2.7979e+05 power_mw=12.043 period_ns=1.067 setup_slack_ns=0.007462 hold_slack_ns=0.003039 ...
+   SIGNOFF PASS dtlb_reqresp: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The bank, signed off again in the same clone, gave SIGNOFF PASS with setup
++17.9 ps and hold +7.0 ps.
+
 4 Consequence
 =============
 

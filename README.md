@@ -11,118 +11,119 @@ two-level hierarchy: dtlb_top with its own logic, four copies of the
 hardened bank partition dtlb_bank (two 32x46 SRAMs each) and one hardened
 request/response partition dtlb_reqresp.
 
-![dtlb_top routed](runs/pictures/dtlb_top_route_c6.png)
+![dtlb_top routed](runs/pictures/dtlb_top_route_c15.png)
 
-The picture shows the routed top of run C6 after its timing ECO: the four
-banks (blue) and reqresp (green) around the inner corner of the L, the
-top's own cells (orange) and the core_clk H-tree (purple and pink) from the
-port on the south edge to the five partition taps. The notch for the
-neighbouring tag array is the empty quarter at the top right.
+The picture shows the routed top of run C15b after its timing ECO: the four
+banks and reqresp (green) around the inner corner of the L, with the top's
+own cells (blue, flops orange) in the channels and along the south edge.
+The notch for the neighbouring tag array is the blocked quarter at the top
+right.
 
-**Release 1.0**, from commit 16633d2 and run C6 (runs/c5_release.rst):
-dtlb_bank SIGNOFF PASS, dtlb_reqresp SIGNOFF PASS, dtlb_top SIGNOFF PASS,
-each also under `signoff run --release`. The design as a whole is **not
-signed off**, because the project's flat timing across the levels misses
-setup by 46.9 ps on the request ports into reqresp (run F8). Every other
-project check passes.
+**Release 1.0**, from commit 16633d2 and run C6 (runs/c5_release.rst), is
+the last release: dtlb_bank, dtlb_reqresp and dtlb_top each gave SIGNOFF
+PASS, also under `signoff run --release`, while flat timing missed setup by
+46.9 ps on the request ports into reqresp (run F8).
 
-Since release 1.0 the request stage has been reduced to its S0 registers,
-with the same-page compare of S0 pairs moved to S1, to close the flat
-timing miss at its cause (doc/spec.rst, section 11), and the RTL has been
-mended where a covered miss was still sent while its refill waited, where
-a repeated miss could be kept out of the miss queue for ever, and where a
-fabric reset could make a core command act twice or on cleared operands
-(doc/interface.rst, sections 3.4 and 5). The mends add reqresp inputs, so
-every level must be laid out again, and this version has not been signed
-off. reqresp's routed setup has been the limit since the request stage
-change (C9 -77.1 ps, C11 -105.4 ps). With its wire estimates calibrated to
-the extraction, reqresp of the earlier RTL routed at -67.2 ps, 6.7 ps from
-its global route, and its three ECO rounds closed it at +3.4 ps in the
-flow's report (run C12, not signed off). The
-mended RTL adds 3,536 cells to reqresp and read -110.0 ps at global route
-(run C13), where its placement estimate had shown -16.4 ps. With that
-estimate calibrated to the global route, the repairs before routing left
-these paths at -104.6 ps (run C14). They hold about 900 ps of logic in S1,
-so the next attempt is in the RTL (runs/c12_reqresp_calibrated.rst). The figures below are those of release
-1.0.
+Since then the RTL has been mended where a covered miss was still sent while
+its refill waited, where a repeated miss could be kept out of the miss queue
+for ever, and where a fabric reset could make a core command act twice or on
+cleared operands (doc/interface.rst, sections 3.4 and 5). Those mends added
+reqresp inputs, so every level was laid out again, and the mended reqresp
+first missed the cycle by about 105 ps in S1 (runs C13 and C14). Its
+request entries (doc/spec.rst, section 11) take each accepted request
+straight from the req\_ pins into one of its port's two entries, and S1
+compares 15 candidate pairs once instead of four variants of each pair.
+reqresp then synthesizes to 23,511 cells instead of 30,402, and run C15
+laid out every level from this RTL, stage by stage in a clone
+(runs/c15_request_entries.rst). Its sign-offs ran in that clone at commit
+b3934a0 with the later scan-stitching and bench commits applied, where
+reqresp's build ends at its routed database; the netlist of reqresp is
+that of commit b900282, which sign-off's equivalence check matched to the
+RTL. `make handoff` and `make handoff-check` rebuilt and checked the
+hand-off views from these databases. This version is **not signed off** and
+no release has been made from it. The figures below are those of run C15,
+with the top of C15b.
 
-Run C6 is `make signoff` on an empty build folder at commit 16633d2. It
-rebuilt every level from the checkout in 4 hours 20 minutes on 15 cores
-and signed off each one. The bank gives setup +17.9 ps and hold +7.0 ps,
-reqresp setup +2.2 ps and hold +5.3 ps after its three ECO rounds, and the
-top setup +16.1 ps and hold +5.4 ps after its two ECO rounds, with the
-partitions' delivered abstracts in its final database. The RTL is frozen
-(doc/spec.rst, section 11).
+* dtlb_bank: SIGNOFF PASS, setup +17.9 ps, hold +7.0 ps.
+* dtlb_reqresp: SIGNOFF PASS, routed without its ECO rounds, setup
+  +7.5 ps and hold +3.0 ps, with the bench of commit 860e242, whose
+  admission run catches the miss-queue claim mutants that survived the
+  earlier bench (control draw 12 of 20 before, 20 of 20 now).
+* dtlb_top (C15b): SIGNOFF OPEN, setup +85.9 ps and hold +8.7 ps, every
+  check passes but electrical, on one slew listed in `signoff/pending`. The
+  first top of C15 failed crossings and the scan shift simulation on a
+  chain that the stitcher had run across the two clock domains, which
+  commit 5e98611 mends.
+* Flat timing (F10): every setup and hold check passes in both modes
+  (func SS setup +37.7 ps, func FF hold +0.6 ps), including the request
+  path that failed release 1.0, but 13 port-budget items are missed by up
+  to 12 ps, so the check fails.
+
+The release run (`make signoff` at commits ada0dc7 and e26f549) was
+stopped, so no build of the final commit is signed off.
+Its reqresp, synthesized from the final RTL, missed sign-off without the
+ECO rounds by 2% of slew on four scan-enable pins and 0.4 ps on one
+lookup\_ output, so the build runs the three rounds again. Their first
+round then stopped in detailed routing on a pin without access point
+(DRT-1231), and the fallback of commit 6d4928d, which routes every signal
+net again, left it at -27.3 ps. `make reqresp-eco` ran last in full at
+commit d6c2d8e (run C12).
 
 ## Targets and results
 
 The following table compares the specification's targets with the measured
-results of the release run. Each figure names the run that made it
-(runs/README.rst). Figures of C6 and F8 rest on extracted parasitics, and
-the top's sign-off on the partitions' final views. The SRAM figures rest on
-its typical-only view and are estimates.
+results. Each figure names the run that made it (runs/README.rst). Figures
+of C15 rest on extracted parasitics, and the top's on the partitions' final
+views. The SRAM figures rest on its typical-only view and are estimates.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| core_clk period at SS | 1,067 ps | bank +17.9 ps, reqresp +2.2 ps, top +16.1 ps in sign-off (each signed off); flat -46.9 ps from req\_ ports into reqresp | C6, F8 |
-| Flat timing, SS and FF, both modes | clean | func SS setup -46.9 ps (req\_ ports into reqresp); every hold check passes (func FF +5.4 ps, shift FF +5.9 ps); shift setup passes | F8 |
-| Lookup latency | at most 6 cycles | 6 cycles (bench, workload run) | C6 |
-| Throughput, conflict-free | 6 translations per cycle | 6.0 (bench, workload run) | C6 |
-| Mutants caught | 85% of the all-modules draw | 30 of 30 at every level (control draws: partitions 20 of 20, top 19 of 20) | C6 |
-| Coverage | 90% of lines and branches | 100% at every level | C6 |
-| Bank cells (estimate) | about 21,000 | 14,648 synthesized, 16,197 routed (ENTRIES 32) | C6 |
-| reqresp cells (estimate) | about 19,000 | 26,160 synthesized, 31,700 final | C6 |
-| Top's own cells (estimate) | about 9,000 | 3,898 synthesized, 5,739 final | C6 |
-| Start utilization | bank 54%, reqresp 50% | 55.3%, 54.1% placed | C6 |
-| SLVT share | at most 28% of cells | bank 17.9%, reqresp 16.9%, top 7.06% (final databases) | C6 |
-| Hold buffers | under 8% of cell area | bank 1.58%, reqresp 3.49% (reqresp pads its request inputs), top 5.13% after its ECO (final databases) | C6 |
-| H-tree tap spread | at most 15 ps at SS | 11.8 ps flat on the final databases | C6 |
-| Insertion | at most 595 ps | 438.6 ps | C6 |
-| Skew across the hierarchy | at most 100 ps | 62.3 ps over 15,951 registers | C6 |
-| Static IR drop | 2.5% top, 0.5% per partition | top VDD 2.16%, VSS 2.31%; bank 0.443% VDD, 0.416% VSS; reqresp 0.407% VDD, 0.408% VSS | C6 |
-| Power, workload run at TT | reported | top 52.3 mW with the partitions, bank 9.88 mW each (SRAMs at the 3.5 mW estimate), reqresp 11.45 mW | C6 |
+| core_clk period at SS | 1,067 ps | bank +17.9 ps, reqresp +7.5 ps, top +85.9 ps in sign-off; flat +37.7 ps | C15, C15b, F10 |
+| Flat timing, SS and FF, both modes | clean | every setup and hold check passes (func SS setup +37.7 ps, func FF hold +0.6 ps, shift FF hold +6.2 ps); 13 port-budget items missed by up to 12 ps (signoff/pending) | F10 |
+| Lookup latency | at most 6 cycles | 6 cycles (bench, workload run) | C15 |
+| Throughput, conflict-free | 6 translations per cycle | 6.0 (bench, workload run) | C15 |
+| Mutants caught | 85% of the all-modules draw | 30 of 30 at every level, control draws 20 of 20 | C15 |
+| Coverage | 90% of lines and branches | 100% at every level | C15 |
+| Bank cells (estimate) | about 21,000 | 14,648 synthesized, 16,197 routed (ENTRIES 32) | C15 |
+| reqresp cells (estimate) | about 19,000 | 23,511 synthesized, 29,885 final | C15 |
+| Top's own cells (estimate) | about 9,000 | 4,252 synthesized, 6,188 final (without the five partitions) | C15b |
+| Start utilization | bank 54%, reqresp 50% | 55.3%, 57.2% placed | C15 |
+| SLVT share | at most 28% of cells | bank 17.9%, reqresp 20.1%, top 8.41% (final databases) | C15, C15b |
+| Hold buffers | under 8% of cell area | bank 1.58%, reqresp 2.39%, top 5.90% after its ECO (final databases) | C15, C15b |
+| H-tree tap spread | at most 15 ps at SS | 8.4 ps flat on the final databases | F10 |
+| Insertion | at most 595 ps | 447.0 ps | F10 |
+| Skew across the hierarchy | at most 100 ps | 74.2 ps over 15,905 registers | F10 |
+| Static IR drop | 2.5% top, 0.5% per partition | top VDD 2.16%, VSS 2.31%; bank 0.443% VDD, 0.416% VSS; reqresp 0.328% VDD, 0.353% VSS | C15, C15b |
+| Power, workload run at TT | reported | top 52.8 mW with the partitions, bank 9.88 mW each (SRAMs at the 3.5 mW estimate), reqresp 12.04 mW | C15, C15b |
 
 ## Closed and open
 
-Closed: the specification, interface and review table; both protocol
-models; the reference model and the bench, whose twelve runs pass on RTL
-and on the synthesized and final netlists of every level; coverage and
-mutants, which run in CI; the RTL of every level; constraints of both
-modes at every level; the H-tree script; the project's own checks (flat
-timing, clock-tree measurements, scan shift through every chain,
-four-state reset simulation, cell shares and utilization), each seen
-failing on its case in tests/cases; `make signoff`, which rebuilt every
-level from an empty build folder in run C6; the sign-off of every level
-(SIGNOFF PASS in C6 and under `--release`); tap spread, insertion and skew
-across the hierarchy; the hand-off views (`make handoff`, checked by
-`make handoff-check`) and the integration notes (doc/integration.rst).
+Closed: the specification, interface and review table, with the review of
+the request entries (doc/design_review.rst, section 4); both protocol
+models; the reference model and the bench, whose runs pass on RTL and on
+the synthesized and final netlists of every level; coverage and the top's
+and bank's mutants, which run in CI; constraints of both modes at every
+level; the H-tree script; the project's own checks (flat timing, clock-tree
+measurements, scan shift through every chain, four-state reset simulation,
+cell shares and utilization), each seen failing on its case in tests/cases;
+the layout of every level from the mended RTL (C15); reqresp's sign-off
+timing, which passes; tap spread, insertion and skew across the hierarchy;
+the hand-off views (`make handoff`, checked by `make handoff-check`) and the
+integration notes (doc/integration.rst).
 
-Open, with its figure and cause in `signoff/pending`: the layout and
-sign-off of every level from the mended RTL; the protocol models, which
-still check the earlier miss rules (one accepted refill, no claim), so the
-bench's refill_cover and repeated_miss runs alone cover the new ones; reqresp's setup
-after the request stage change (C9 routed at -77.1 ps on the paths from the
-S0 registers through the pair compare; C11, with interleaved request pins,
-routed at -105.4 ps before its ECO rounds; C13, with the mended miss queue,
--110.0 ps at global route); a core command after both resets in the
-four-state simulation (`make four-state-command`), whose answer stays
+Open, with its figure and cause in `signoff/pending`: one slew at the top
+(a repeater on the maint_vmid[3] broadcast, 371.9 ps against 320 ps);
+flat timing, whose port budgets are missed by up to 12 ps where the top's
+wires and H-tree arrivals in front of reqresp's req\_ and scan\_ outputs
+and of the partitions' slow-changing control inputs differ from what the
+partitions were laid out against; a core command after both resets in
+the four-state simulation (`make four-state-command`), whose answer stays
 unknown because the bridge's core half can leave reset before the fabric
-side has cleared its request; and flat timing (F8),
-whose req\_ ports into reqresp miss setup by 46.9 ps. The budgets give the
-whole request path to the core (587 ps) and to reqresp, while the top's
-port buffer and wire take about 56 ps of it, reqresp pads hold on the same
-inputs, and the register that the input delay refers to, in a bank, is
-clocked about 63 ps after reqresp's capturing registers once derated. The
-attempts are listed in `signoff/pending`. The last, run C7, took out the
-request ports' buffers and reached -12.4 ps, but the top's sign-off does
-not allow a port that meets logic without a buffer, so it was not taken
-into the flow. The sixth, the request stage reduced to its S0 registers
-(C8, C9), takes the compare off the request path, but its hold padding of
-three HB4xp67 costs 287 ps at SS and leaves reqresp's own request path
-+0.8 ps, and its S1 paths miss. The seventh (C10) interleaves the request
-pins and lowers reqresp's request minimum to the -10 ps that flat timing
-allows, which cuts that padding, and was not yet built to the top. The
-design as a whole is not signed off.
+side has cleared its request; the protocol models, which still check the
+earlier miss rules (one accepted refill, no claim), so the bench's
+refill_cover and repeated_miss runs alone cover the new ones; and the
+release run, which needs a reqresp flow that reaches sign-off from the
+final RTL. The design as a whole is not signed off.
 
 ## Layout of the repository
 
