@@ -92,6 +92,7 @@ C15   dtlb_reqresp   final report    +8.5      0         +3.0 (FF) \-         0 
 C15   dtlb_reqresp   sign-off        +7.5      0         +3.0      0          0     4,362          c15_request_entries.rst
 C15   dtlb_top       final report    +30.8     0         +7.0 (FF) 0          0     906            c15_request_entries.rst
 C15b  dtlb_top       final report    +86.7     0         +7.6 (FF) 0          0     903            c15_request_entries.rst
+C15b  dtlb_top       GDS, sign-off   +85.9     0         +8.7      0          0     903            c15_request_entries.rst
 F9    flat, all      final           -8.3      -103.5    +1.2      \-         \-    \-             c15_request_entries.rst
 F10   flat, all      final           +37.7     0         +0.6      \-         \-    \-             c15_request_entries.rst
 C16   dtlb_bank      GDS, sign-off   +17.9     0         +7.0      0          0     2,818          c15_request_entries.rst

@@ -182,7 +182,23 @@ pin:
 wire2518 is a BUFx2 repeater that the repair placed on maint_vmid[3], a
 net from the top's maintenance logic to all four banks and to reqresp's
 refill_vmid[3]. Neither ECO round of the top saw this slew in its own
-timing, which left it as it was.
+timing, which left it as it was. With that pin listed in signoff/pending
+and the partitions' sign-offs of section 3 in place, the top's sign-off in
+the same clone gave SIGNOFF OPEN:
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed, 24 s
+   PASS  drc          3 of 3 items passed, 1054 s
+   PASS  levels       2 of 2 items passed, 0 s
+   figures: ... synth_cells=4252 ... power_mw=52.792 period_ns=1.067 setup_slack_ns=0.085865 hold_slack_ns=0.008657 ...
+   SIGNOFF OPEN dtlb_top (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+make scan-shift-top, check-cells-top and four-state pass on C15b, and
+make four-state-command fails as listed. make handoff rebuilt the hand-off
+views from C15's and C15b's final databases, and make handoff-check found
+every slack of the delivered netlists, SPEF and SDC within 0.0 ps of flat
+timing on the flow's own files.
 
 7 Flat timing
 =============
