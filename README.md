@@ -109,7 +109,8 @@ cell shares and utilization), each seen failing on its case in tests/cases;
 the layout of every level from the mended RTL (C15); reqresp's sign-off
 timing, which passes; tap spread, insertion and skew across the hierarchy;
 the hand-off views (`make handoff`, checked by `make handoff-check`) and the
-integration notes (doc/integration.rst).
+integration notes (doc/integration.rst), whose register counts and chain
+lengths are still those of run C6.
 
 Open, with its figure and cause in `signoff/pending`: one slew at the top
 (a repeater on the maint_vmid[3] broadcast, 371.9 ps against 320 ps);
@@ -121,9 +122,10 @@ the four-state simulation (`make four-state-command`), whose answer stays
 unknown because the bridge's core half can leave reset before the fabric
 side has cleared its request; the protocol models, which still check the
 earlier miss rules (one accepted refill, no claim), so the bench's
-refill_cover and repeated_miss runs alone cover the new ones; and the
-release run, which needs a reqresp flow that reaches sign-off from the
-final RTL. The design as a whole is not signed off.
+refill_cover and repeated_miss runs alone cover the new ones. The release
+run, a clean make signoff of the final commit, is open as well, because
+reqresp built from the final RTL has not yet reached sign-off (see above).
+The design as a whole is not signed off.
 
 ## Layout of the repository
 
