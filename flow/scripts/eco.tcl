@@ -115,8 +115,10 @@ foreach net [signal_nets] {
     dict set wires_before [$net getName] [wire_signature $net]
 }
 set old_masters [dict create]
+set old_places  [dict create]
 foreach inst [$block getInsts] {
     dict set old_masters [$inst getName] [[$inst getMaster] getName]
+    dict set old_places  [$inst getName] [list [$inst getLocation] [$inst getOrient]]
 }
 
 # ----------------------------------------------------------------------------
@@ -234,7 +236,24 @@ foreach {name flag} {SLEW_MARGIN -slew_margin CAP_MARGIN -cap_margin} {
 # its slew, which cost 45 ps of setup. They serve hold repair only.
 set delay_cells [get_lib_cells -quiet */HB*]
 set_dont_use $delay_cells
-repair_design {*}$margins
+
+# The resizer times a net that it creates by its own estimate until the
+# net is routed globally, and only a later pass sees the global route. At
+# the top one pass left a new repeater on the maint_vmid[3] broadcast at
+# 323.9 ps of slew by the global route of its output net and 371.9 ps once
+# routed (run C15b), and a second pass sized it up to 253.1 ps. Repair
+# therefore runs at least twice, and stops once a pass leaves no violation.
+proc eco_design_violations {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+for {set pass 1} {$pass <= 4} {incr pass} {
+    repair_design {*}$margins
+    set left [eco_design_violations]
+    puts "ECO: slew and capacitance repair pass $pass leaves $left violations"
+    if {$pass >= 2 && $left == 0} {
+        break
+    }
+}
 # The resizer's own setup repair, unless the level bounds it to a number of
 # passes or leaves it out (ECO_SETUP_PASSES = 0), with the level's extra
 # flags (ECO_SETUP_FLAGS)
@@ -256,6 +275,17 @@ if {[info exists ::env(DONT_USE_CELLS)]} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Hold buffers come with new nets as well
+set_dont_use $delay_cells
+if {[eco_design_violations]} {
+    repair_design {*}$margins
+}
+unset_dont_use $delay_cells
+if {[info exists ::env(DONT_USE_CELLS)]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+puts "ECO: [eco_design_violations] slew and capacitance violations after repair"
 
 # Cells that were there before, of the same size, stay put while the new and
 # resized ones are legalized
@@ -288,7 +318,57 @@ foreach net [signal_nets] {
         lappend changed $name
     }
 }
-puts "ECO: [llength $changed] nets to route again"
+
+# Nets of the cells beside a new, resized or moved cell
+# The router works out the pin access of every cell again, and a cell whose
+# neighbour changed can lose the access point on which its kept wire lands.
+# reqresp's first round stopped so with DRT-1231 on the SE pin of an
+# untouched miss-queue flop (run C16). The nets of cells that stand in the
+# same row within four sites of a changed cell are routed again as well,
+# except clock nets, which keep the tree as built.
+set site_width [[lindex [$block getRows] 0] getSpacing]
+set reach [expr {4 * $site_width}]
+set rows [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+        dict lappend rows [[$inst getBBox] yMin] $inst
+    }
+}
+set neighbours [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $old_masters $name]
+        && [footprint_name [dict get $old_masters $name]] eq [footprint_name [[$inst getMaster] getName]]
+        && [dict get $old_places $name] eq [list [$inst getLocation] [$inst getOrient]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {![dict exists $rows [$box yMin]]} {
+        continue
+    }
+    foreach other [dict get $rows [$box yMin]] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] >= [$box xMin] - $reach && [$other_box xMin] <= [$box xMax] + $reach} {
+            dict set neighbours [$other getName] $other
+        }
+    }
+}
+set beside 0
+dict for {name inst} $neighbours {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getName] in $changed} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        lappend changed [$net getName]
+        incr beside
+    }
+}
+puts "ECO: [llength $changed] nets to route again, $beside of them on [dict size $neighbours] cells beside a changed cell"
 # The changed nets are routed globally even where their gcells overflow,
 # and the detailed router settles them. On reqresp, whose M2 and M3 are
 # 73% used, the first round's 150 changed nets stopped here with GRT-0116
@@ -302,19 +382,36 @@ set violations 0
 if {[llength $changed]} {
     set start [clock seconds]
 
-    # The router can stop with DRT-1231 on a pin that it finds without an
-    # access point, also on a net that the ECO did not touch (reqresp's first
-    # round, on a scan flop's SE pin). Every signal wire is then taken out
-    # and routed again on its guide, which is slower but settles the pin.
-    if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-        puts "ECO: detailed routing stopped ($message), so every signal net is routed again"
-        foreach net [signal_nets] {
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
+    # Should the router still stop on a pin without an access point
+    # (DRT-1231), the wires of every net on that pin's cell are taken out
+    # and the route is run again, at most three times. Any other stop ends
+    # the round.
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+            break
+        }
+        if {$attempt > 3 || ![regexp {Pin (\S+)/[^/\s]+ does not have} $message -> cell_name]} {
+            error "ECO: detailed routing stopped: $message"
+        }
+        set cell [$block findInst [string map {\\ {}} $cell_name]]
+        if {$cell eq "NULL"} {
+            error "ECO: detailed routing stopped on a pin of '$cell_name', which the database lacks: $message"
+        }
+        set freed {}
+        foreach iterm [$cell getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                set wire [$net getWire]
+                if {$wire ne "NULL"} {
+                    odb::dbWire_destroy $wire
+                }
+                lappend freed [$net getName]
+                if {[$net getName] ni $changed} {
+                    lappend changed [$net getName]
+                }
             }
         }
-        detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+        puts "ECO: detailed routing stopped ($message), so the nets of $cell_name ([join $freed {, }]) are routed again"
     }
     set violations [detailed_route_num_drvs]
     puts "ECO: detailed routing took [expr {[clock seconds] - $start}] s"
