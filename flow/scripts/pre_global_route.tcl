@@ -21,3 +21,20 @@ if {[info exists ::env(GRT_REPAIR_MAX_ITERATIONS)] && [info commands flow_repair
         flow_repair_timing_helper {*}$args
     }
 }
+
+# Slew and capacitance repair in two passes
+# The resizer times the nets of the buffers that it inserts by its own
+# estimate, and they are routed globally only after it ends. The second
+# pass times them from their global route and repairs what the first left.
+if {[info commands flow_repair_design_helper] eq ""} {
+    rename repair_design_helper flow_repair_design_helper
+    proc repair_design_helper {} {
+        flow_repair_design_helper
+        global_route -start_incremental
+        detailed_placement
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+        puts "Second repair pass on the global route of the first pass's nets"
+        flow_repair_design_helper
+    }
+}
