@@ -615,63 +615,30 @@ the cells at each level. Hold buffers stay under 8% of the cell area at each
 level. Timing is checked with 5% OCV derates on cells and nets and 10% on the
 SRAMs, with 32 ps setup and 8 ps hold uncertainty.
 
-11 Sizing record and RTL freeze
-===============================
+11 RTL freeze and sizing
+========================
 
-The RTL was first frozen at the commit that opens the replay-buffer clock
-gates without the issue decision. It was opened once more for the replay
-buffer alone (run R6). In run R5 the replay buffer held every setup miss of
-reqresp after repair at global routing (down to -31.9 ps). These misses lie
-on the one-cycle loop from the head entries and the occupancy flops through
-the merge and the slot choice back to the same flops. The entries sat behind
-clock gates, which the tree builder puts on a branch of their own from the
-root. A path between a gated and an ungated flop therefore kept almost none
-of its common clock path, lost most of the 5% derate on both clock paths,
-and saw the gated flops about 20 ps late. The entries are now clocked every
-cycle, like the occupancy flops. They gain little from gating, because the
-gates opened on every cycle with a request in S0. The behaviour at the ports
-is unchanged, so the interface, the protocol models and the testbench stay
-as they are. The RTL was frozen again at that commit.
+The RTL is frozen at commit e2ffbc9. Later changes to rtl/ are made as ECOs
+on the frozen design's database, so that make rebuilds that database
+unchanged.
 
-It was opened a third time for the request stage, because flat timing across
-the levels failed on the request ports (run F8, -46.9 ps on req_vmid[11]).
-The request stage used to compare the six incoming requests with each other
-on the way into S0, so a 60-bit equality tree sat behind the top's port
-buffer and wire (56 ps), reqresp's hold padding (51 ps) and a high-fanout
-input buffer (61 ps), within the 448 ps that the request budget left. S0 now
-holds only the request registers, as in section 2. The pairs of S0 requests
-are compared in S1 from the S0 flops, beside the existing compares of replay
-heads with S0 requests, which have the same depth and run in parallel, so
-S1 gains no logic depth. It gains load, however. Each S0 field now drives
-five more compares, and reqresp's routed setup fell from -49.4 ps to
--77.1 ps on paths from the S0 registers to the slot flops (run C9). The page offset VA[11:0] is no longer carried to
-reqresp, whose request port is now req_vpn (VA[47:12] of each port), because
-nothing in reqresp read it. Latency, throughput and the behaviour at the
-ports are unchanged, so the interface, the protocol models and the testbench
-stay as they are. The RTL was frozen again at that commit.
+Three choices on reqresp's request side set its timing, and a change to the
+RTL must keep them:
 
-It was opened a fourth time to mend four faults seen at the top's ports. A
-miss covered by an accepted refill that waited behind another maintenance
-operation was still sent, a repeated miss in a higher slot could lose the
-miss stage in every cycle, and a fabric reset during a core command's data
-phase could make the command act twice or on cleared operands. The mends add
-reqresp inputs (refill_accepted\_), the list of accepted refills and the
-claim of section 5.3 in the miss queue, and the held operands of section 6
-in the bridge. A routed partition cannot gain ports by an ECO, so every level
-is laid out again from this RTL (run C13 on), and reqresp synthesized to
-30,402 cells and 4,148 um2 (run C13).
-
-It was opened a fifth time because that reqresp missed the cycle by about
-105 ps in S1 (run C14). Each port's two request entries now take the request
-from the req\_ pins in the cycle of acceptance, and the entry at the port's
-read pointer is its S1 candidate. S1 therefore compares 15 pairs of
-candidates instead of four variants of each pair (S0 and replay head on
-either side), and no entry write waits for the issue decision, which now
-moves only the read pointer and the occupancy flags. The S0 data registers
-are gone. reqresp synthesizes to 23,511 cells and 3,285 um2 (run C15). The
-behaviour at the ports is unchanged. The RTL is frozen again at that
-commit, and later changes to rtl/ are made as ECOs on the frozen design's
-database.
+* Each port's two request entries are written from the req\_ pins in every
+  cycle in which req_ready is high, at the port's write pointer, so their
+  write enables come from flops. The entry at the read pointer is the
+  port's S1 candidate, and the issue decision moves only the read pointers
+  and the occupancy flags.
+* The req\_ pins reach only the request entries. The same-page compares of
+  the merge are made in S1, once for each of the 15 pairs of the six
+  candidates, so nothing in S0 adds delay behind the top's port buffer and
+  wire.
+* The request entries and the occupancy flags are clocked every cycle and
+  not through clock gates. The tree builder puts gated registers on a
+  branch of their own from the root, so a path between a gated and an
+  ungated flop keeps almost none of its common clock path and loses most
+  of the derate credit.
 
 11.1 Cell counts
 ----------------
@@ -684,7 +651,7 @@ Cells exclude taps and fill.
 Level          Estimate     Synthesized  Synthesized area um2  Note
 ============== ============ ============ ===================== =======================
 dtlb_bank      21,000       14,650       2,490                 ENTRIES 32
-dtlb_reqresp   19,000       23,511       3,285
+dtlb_reqresp   19,000       23,592       3,297
 dtlb_top own   9,000        3,904        865 (placed, T1)      AHB-Lite, bridge, L2 bus
 ============== ============ ============ ===================== =======================
 
@@ -706,9 +673,8 @@ from the partition masters.
 * A bank holds 2,490 um2 of cells and 136 um2 of SRAM. At 54% and an aspect
   of 2.04 its core is about 49.5 by 101.0 um, and with 1.0 um core margins
   the bank is drawn 51.512 by 103.004 um.
-* reqresp holds 4,009 um2 of cells after scan insertion (run R6), against
-  4,067 um2 before the replay entries lost their clock gates. At 50% its
-  core is 8,018 um2. It is drawn square, 91.170 um on a side with its margins,
+* reqresp holds 3,605 um2 of cells after scan insertion. At 50% its core
+  is 7,192 um2. It is drawn square, 86.768 um on a side with its margins,
   because its crossbars run mostly east to west. In a 117 by 69 um outline
   the horizontal layers M2 and M4 were 97% and 91% used at placement, and
   global routing overflowed (run R2).
@@ -717,13 +683,13 @@ from the partition masters.
 * W/2 is the larger of the west half (west margin 4.32 um, the bank pair
   51.512 + 4.648 + 51.512 um, inner channel 4.32 um) and the east half
   (inner channel, the pair, the east margin), rounded up to the 0.432 um
-  grid, which gives 116.64 um. reqresp (91.170 um) stands with its
-  north-east corner at the inner corner, 8.9 um from bank 2, and leaves a
-  strip of about 20 um between its west side and the west edge.
+  grid, which gives 116.64 um. reqresp (86.768 um) stands with its
+  north-east corner near the inner corner, 8.704 um from bank 2, and leaves
+  a strip of 25.488 um between its west side and the west edge.
 
 The die is therefore an L of 233.28 by 233.28 um with the notch above
 (116.64, 116.64), 40,814 um2 in all. The plain channels are the spine
-(11.476 um), the bank pair (4.648 um) and reqresp to bank 2 (8.903 um),
+(11.476 um), the bank pair (4.648 um) and reqresp to bank 2 (8.704 um),
 all within the 12 um of section 7.
 
 12 Verification
