@@ -115,11 +115,9 @@ foreach net [signal_nets] {
     dict set wires_before [$net getName] [wire_signature $net]
 }
 set old_masters [dict create]
-set old_places  [dict create]
 foreach inst [$block getInsts] {
     dict set old_masters [$inst getName] [[$inst getMaster] getName]
-    dict set old_places  [$inst getName] [list [$inst getLocation] [$inst getOrient]]
-}
+    }
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -319,56 +317,7 @@ foreach net [signal_nets] {
     }
 }
 
-# Nets of the cells beside a new, resized or moved cell
-# The router works out the pin access of every cell again, and a cell whose
-# neighbour changed can lose the access point on which its kept wire lands.
-# reqresp's first round stopped so with DRT-1231 on the SE pin of an
-# untouched miss-queue flop (run C16). The nets of cells that stand in the
-# same row within four sites of a changed cell are routed again as well,
-# except clock nets, which keep the tree as built.
-set site_width [[lindex [$block getRows] 0] getSpacing]
-set reach [expr {4 * $site_width}]
-set rows [dict create]
-foreach inst [$block getInsts] {
-    if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
-        dict lappend rows [[$inst getBBox] yMin] $inst
-    }
-}
-set neighbours [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $old_masters $name]
-        && [footprint_name [dict get $old_masters $name]] eq [footprint_name [[$inst getMaster] getName]]
-        && [dict get $old_places $name] eq [list [$inst getLocation] [$inst getOrient]]} {
-        continue
-    }
-    set box [$inst getBBox]
-    if {![dict exists $rows [$box yMin]]} {
-        continue
-    }
-    foreach other [dict get $rows [$box yMin]] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] >= [$box xMin] - $reach && [$other_box xMin] <= [$box xMax] + $reach} {
-            dict set neighbours [$other getName] $other
-        }
-    }
-}
-set beside 0
-dict for {name inst} $neighbours {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getName] in $changed} {
-            continue
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        lappend changed [$net getName]
-        incr beside
-    }
-}
-puts "ECO: [llength $changed] nets to route again, $beside of them on [dict size $neighbours] cells beside a changed cell"
+puts "ECO: [llength $changed] nets to route again"
 # The changed nets are routed globally even where their gcells overflow,
 # and the detailed router settles them. On reqresp, whose M2 and M3 are
 # 73% used, the first round's 150 changed nets stopped here with GRT-0116
@@ -382,20 +331,27 @@ set violations 0
 if {[llength $changed]} {
     set start [clock seconds]
 
-    # Should the router still stop on a pin without an access point
-    # (DRT-1231), the wires of every net on that pin's cell are taken out
-    # and the route is run again, at most three times. Any other stop ends
-    # the round.
+    # The router can stop with DRT-1231 on a pin that it finds without an
+    # access point, on a net that the round did not touch (in reqresp's first
+    # round at the final RTL, the SE pin of an unchanged miss-queue flop whose
+    # neighbours and nets were all unchanged). The wires of every net on the
+    # named cell are then taken out, so that the router connects them again
+    # from its own access points, and the route runs again, at most three
+    # times. The router's messages are caught to find the cell, and printed.
     for {set attempt 1} {1} {incr attempt} {
-        if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+        utl::redirectStringBegin
+        set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1} message]
+        set output [utl::redirectStringEnd]
+        puts $output
+        if {!$failed} {
             break
         }
-        if {$attempt > 3 || ![regexp {Pin (\S+)/[^/\s]+ does not have} $message -> cell_name]} {
+        if {$attempt > 3 || ![regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have} $output -> cell_name]} {
             error "ECO: detailed routing stopped: $message"
         }
-        set cell [$block findInst [string map {\\ {}} $cell_name]]
+        set cell [$block findInst $cell_name]
         if {$cell eq "NULL"} {
-            error "ECO: detailed routing stopped on a pin of '$cell_name', which the database lacks: $message"
+            error "ECO: detailed routing stopped on a pin of '$cell_name', which the database lacks"
         }
         set freed {}
         foreach iterm [$cell getITerms] {
@@ -411,7 +367,7 @@ if {[llength $changed]} {
                 }
             }
         }
-        puts "ECO: detailed routing stopped ($message), so the nets of $cell_name ([join $freed {, }]) are routed again"
+        puts "ECO: detailed routing stopped on a pin of $cell_name, so its nets ([join $freed {, }]) are routed again"
     }
     set violations [detailed_route_num_drvs]
     puts "ECO: detailed routing took [expr {[clock seconds] - $start}] s"
