@@ -65,3 +65,12 @@ export GRT_REPAIR_TNS_END_PERCENT = 0
 # after the tree may therefore use the HB delay cells, which give about
 # four times the delay of a BUFx2 in 1.4 times its area.
 export HOLD_DELAY_CELLS        = */HB*xp67_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Slew margin
+# ----------------------------------------------------------------------------
+# reqresp repairs slew 20% below the limit, where the other levels use 10%.
+# Routed at 10%, four scan-enable pins reached 326 ps in sign-off against the
+# 320 ps limit, about 13% above the global route's estimate (run C16). At
+# 20% the routed database passes sign-off's slew check (run C17b).
+export SLEW_MARGIN             = 20
