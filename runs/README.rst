@@ -98,6 +98,13 @@ F10   flat, all      final           +37.7     0         +0.6      \-         \-
 C16   dtlb_bank      GDS, sign-off   +17.9     0         +7.0      0          0     2,818          c15_request_entries.rst
 C16   dtlb_reqresp   final report    +1.1      0         +1.1      \-         0     n/r            c15_request_entries.rst
 C16a  dtlb_reqresp   ECO round 1     -27.3     -145.2    +25.3     \-         0     n/r            c15_request_entries.rst
+C17a  dtlb_reqresp   final report    +1.1      0         +1.1      \-         0     4,364          c17_eco_convergence.rst
+C17a  dtlb_reqresp   ECO round 1     -27.3     -145.2    +25.3     \-         0     n/r            c17_eco_convergence.rst
+C17a  dtlb_reqresp   ECO round 1     +5.6      0         +16.5     \-         0     n/r            c17_eco_convergence.rst
+C17b  dtlb_reqresp   final report    +3.0      0         +4.0      \-         0     4,376          c17_eco_convergence.rst
+C17b  dtlb_reqresp   ECO round 3     +7.2      0         +4.0      \-         0     n/r            c17_eco_convergence.rst
+C17b  dtlb_reqresp   sign-off, part  +10.9     0         +5.5      \-         \-    n/r            c17_eco_convergence.rst
+C15c  dtlb_top       ECO round 2     +86.7     0         +7.5 (FF) \-         0     n/r            c17_eco_convergence.rst
 ===== ============== =============== ========= ========= ========= ========== ===== ============== =========================
 
 Hold is the worst of SS and FF. In P1 and T1 it is read before clock tree
@@ -191,6 +198,11 @@ the flow's report after both ECO rounds. F9 and F10 timed every level flat
 on their final databases. C16 is make signoff at commits ada0dc7 and
 e26f549, stopped in reqresp's first ECO round (C16a); its bank row is its
 sign-off, and its reqresp row the flow's report before the ECO rounds.
+C17a repeats C16's reqresp stage by stage, then its first ECO round with
+the ECO script of C16 (first C17a ECO row) and with the final one (second).
+C17b is reqresp with a 20% slew margin, to its third ECO round and four of
+sign-off's checks (part). C15c is the top's second ECO round of C15b run
+again with the repeated slew repair.
 E1a to E1d are ECO rounds on the bank at a shortened 1,020 ps clock, a
 test of the ECO script's renewed global-route guides, read in a session
 that loaded each final database with its extraction and the shortened
