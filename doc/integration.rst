@@ -21,11 +21,13 @@ budgets are derived in the design specification (doc/spec.rst).
 
 Coordinates are in um from the lower-left corner of the bounding box, with
 the block in R0. Every figure names the run that made it (runs/README.rst).
-Release 1.0 rests on run C6, ``make signoff`` from an empty build folder,
-and on F8, flat timing on C6's final databases. Older runs are named where
-a figure has not been measured again. Every level gives SIGNOFF PASS in C6,
-but flat timing across the levels still misses setup on the request ports,
-so the design as a whole is not signed off (section 9).
+The hand-off views were written by ``make handoff`` from the final
+databases of run C15 (dtlb_bank and dtlb_reqresp) and run C15b (dtlb_top,
+built on the partitions of C15). Flat timing and the clock-tree
+measurements of run F10 were made on the same databases. dtlb_bank and
+dtlb_reqresp give SIGNOFF PASS. dtlb_top gives SIGNOFF OPEN on one slew,
+and flat timing misses 13 partition port budgets by up to 12 ps, so the
+block is not signed off (section 9).
 
 2 Outline and placement
 =======================
@@ -53,7 +55,7 @@ The notch is the square from (116.640, 116.640) to (233.280, 233.280). Its
 two inner edges are called the notch's west edge (x = 116.640) and the
 notch's south edge (y = 116.640), and they meet at the inner corner. The
 core is the same L inset by 1.080 um, and its rows stop at the notch. In
-the final database of C6 the notch holds no cell and no wire, and it is
+the final database of C15b the notch holds no cell and no wire, and it is
 obstructed on M1 to M9 and Pad.
 
 2.2 Partitions
@@ -61,7 +63,7 @@ obstructed on M1 to M9 and Pad.
 
 Every partition is placed and locked by flow/dtlb_top/partitions.tcl at the
 origin that outline.tcl computes. The following table gives their boxes in
-the final database of C6 and the x of each core_clk pin, which lies on the
+the final database of C15b and the x of each core_clk pin, which lies on the
 edge that faces the spine.
 
 =========== ============ ====== ===================== ===================== ============
@@ -71,16 +73,16 @@ u_bank0     dtlb_bank    MX     (4.320, 116.640)      (55.832, 219.644)     27.1
 u_bank1     dtlb_bank    MX     (60.480, 116.640)     (111.992, 219.644)    83.277
 u_bank2     dtlb_bank    R0     (120.960, 2.160)      (172.472, 105.164)    143.757
 u_bank3     dtlb_bank    R0     (177.120, 2.160)      (228.632, 105.164)    199.917
-u_reqresp   dtlb_reqresp R0     (20.736, 12.960)      (111.906, 104.130)    66.321
+u_reqresp   dtlb_reqresp R0     (25.488, 17.280)      (112.256, 104.048)    68.877
 =========== ============ ====== ===================== ===================== ============
 
 Banks 0 and 1 hang above the spine mirrored and banks 2 and 3 stand below
 it, so the pins of every bank face the spine. The spine runs the full width
 from y = 105.164 to 116.640 um (11.476 um). The other channels are 4.648 um
-between the banks of a pair and 9.054 um between reqresp and bank 2. In
-C6 the top's own cells stand along the south edge, west of reqresp, in the
-spine and in the channel between reqresp and bank 2, and the resp\_ port
-buffers of ports 0 to 3 stand between bank 1 and the notch's west edge.
+between the banks of a pair and 8.704 um between reqresp and bank 2. The
+top's own cells stand along the south edge, west of reqresp, in the spine
+and in the channel between reqresp and bank 2, and the resp\_ port buffers
+of ports 0 to 3 stand between bank 1 and the notch's west edge.
 
 2.3 Pins
 --------
@@ -89,23 +91,23 @@ flow/dtlb_top/pins.tcl places every signal port with place_pin, because
 the stock pin placer does not handle the rectilinear die. Ports that reach
 a partition pin are ordered along the edge like those pins, so their wires
 do not cross, and ports that reach none follow them in bit order. The
-following table gives the pins of C6 by edge. From and to are pin centres
-along the edge.
+following table gives the pins of C15b by edge. From and to are pin
+centres along the edge.
 
 ============ ============= =========================================== ====================== ===== =====
 Edge         Edge at       Ports                                       From, to (um)          Layer Count
 ============ ============= =========================================== ====================== ===== =====
-West         x = 0         req\_, all six ports                        y 14.316, 103.020      M4    280
-West         x = 0         req\_, all six ports                        y 14.032, 102.864      M6    170
+West         x = 0         req\_, all six ports                        y 18.444, 103.980      M4    275
+West         x = 0         req\_, all six ports                        y 18.704, 103.952      M6    175
 Notch west   x = 116.640   resp\_ of ports 0 to 3                      y 120.684, 156.588     M4    196
 Notch south  y = 116.640   resp\_ of ports 4 and 5                     x 120.684, 156.588     M5    98
-South        y = 0         ahb\_                                       x 22.764, 48.684       M5    82
-South        y = 0         refill\_                                    x 48.972, 83.820       M5    110
-South        y = 0         miss\_                                      x 84.204, 103.692      M5    62
-South        y = 0         fabric_clk, fabric_rst_n, core_rst_n,       x 103.980, 104.940     M5    4
+South        y = 0         ahb\_                                       x 27.516, 51.996       M5    82
+South        y = 0         refill\_                                    x 52.380, 85.308       M5    110
+South        y = 0         miss\_                                      x 85.596, 104.124      M5    62
+South        y = 0         fabric_clk, fabric_rst_n, core_rst_n,       x 104.412, 105.276     M5    4
                            scan_en, in this order
-South        y = 0         scan_in[0] to scan_in[11]                   x 105.228, 108.780     M5    12
-South        y = 0         scan_out[0] to scan_out[11]                 x 109.068, 112.620     M5    12
+South        y = 0         scan_in[0] to scan_in[11]                   x 105.564, 108.924     M5    12
+South        y = 0         scan_out[0] to scan_out[11]                 x 109.212, 112.572     M5    12
 South        y = 0         core_clk                                    x 116.604              M5    1
 ============ ============= =========================================== ====================== ===== =====
 
@@ -115,14 +117,14 @@ corner, with the first 4 um of each notch edge left free. core_clk sits
 alone at the middle of the south edge, at the foot of the channel that
 takes the clock trunk up to the spine.
 
-The west edge carries 444 request inputs and the six req_ready outputs. In
-C6 every request input reached a reqresp pin through a port buffer. The
-page offset VA[11:0] of each port (req_va[48p+11:48p], 72 inputs) now ends
-at the top's ports with no port buffer and no partition pin, so 372 request
-inputs reach reqresp through port buffers. The request ports are ordered
-by bit from south to north: bit b of each field for ports 0 to 5 side by
-side, then bit b + 1, the fields in the order req_valid, req_ready,
-req_user, req_vmid, req_asid and req_vpn (bits 12 and up of req_va).
+The west edge carries 444 request inputs and the six req_ready outputs.
+The page offset VA[11:0] of each port (req_va[48p+11:48p], 72 inputs) ends
+at the top's ports with no port buffer and no partition pin, and the other
+372 request inputs reach reqresp through port buffers. The request ports
+are ordered by bit from south to north: bit b of each field for ports 0 to
+5 side by side, then bit b + 1, the fields in the order req_valid,
+req_ready, req_user, req_vmid, req_asid and req_vpn (bits 12 and up of
+req_va). The 72 page-offset inputs follow at the north end in bit order.
 
 Pins use every second routing track and reach 0.192 um in from the edge.
 The following table gives their shapes.
@@ -167,14 +169,14 @@ session, so that a fast view never takes the slow clock-to-output. The
 clock is propagated through the partition's own tree, so every arc
 includes its insertion, and the SDC is read without set_driving_cell and
 with a source latency of 0. The abstract blocks M1 to M5 over the
-partition. The following table gives the partition abstracts of C6, as
+partition. The following table gives the partition abstracts of C15, as
 ``make handoff`` delivers them.
 
 ============ ================ ================================================= ==============================
 Master       Size (um)        Signal pins                                       Power pins
 ============ ================ ================================================= ==============================
 dtlb_bank    51.512 x 103.004 North edge (the spine edge in R0) on M3 and M5    11 VDD and 11 VSS straps on M5
-dtlb_reqresp 91.170 x 91.170  req\_ on the west and resp\_ on the east edge on  17 VDD and 17 VSS straps on M5
+dtlb_reqresp 86.768 x 86.768  req\_ on the west and resp\_ on the east edge on  16 VDD and 16 VSS straps on M5
                               M2 and M4, lookup\_, result\_ and core_clk on the
                               north edge on M3 and M5, the top's buses, reset
                               and scan on the south edge on M5
@@ -184,53 +186,60 @@ The views are built by make targets and are not kept in the repository.
 ``make handoff`` builds the views of every level for integration from the
 final databases in build/flow. ``make bank-views``, ``make reqresp-views``
 and ``make top-handoff-views`` write one level's flow views next to its
-results (LEF and the slow, typical and fast Liberty). reqresp's final
-database is that of its post-route timing ECO (``make reqresp-eco``,
-variant eco), and the build writes its views from it (``make
-reqresp-eco-views``). Both
-partitions repair setup with a margin (bank 20 ps, reqresp 40 ps), and
-reqresp pads request hold itself (section 4.2).
+results (LEF and the slow, typical and fast Liberty). When reqresp's
+post-route timing ECO runs (``make reqresp-eco``, variant eco), the views
+are written from the ECO's final database (``make reqresp-eco-views``). In
+C15 reqresp's routed database met setup and hold without the ECO, and its
+delivered views come from that database (base variant). Both partitions
+repair setup with a margin (bank 20 ps, reqresp 40 ps), and reqresp pads
+request hold itself (section 4.2).
 
-In the release run C6 the top was placed, routed and signed off on the
-final views of C6's partitions. Placement and global routing read the
-views without their M5 obstruction (section 7.4 of the design specification
-gives the reason), and from detailed routing on the top carries the
-abstracts as delivered, so its final database names the same LEF as
-``make handoff`` delivers.
+The top of C15b was placed, routed and signed off on the final views of
+the partitions of C15. Placement and global routing read the views without
+their M5 obstruction (section 7.4 of the design specification gives the
+reason), and from detailed routing on the top carries the abstracts as
+delivered, so its final database names the same LEF as ``make handoff``
+delivers.
 
-reqresp's request address port is now req_vpn[215:0], which carries
-VA[47:12] of each port, 36 bits a port (port p at req_vpn[36p+35:36p]). It
-replaces the req_va[287:0] of C6, whose page-offset bits reqresp did not
-read, so reqresp has 372 request inputs (req_valid, req_vpn, req_asid,
-req_vmid and req_user) where C6's abstract has 444.
+reqresp's request address port is req_vpn[215:0], which carries VA[47:12]
+of each port, 36 bits a port (port p at req_vpn[36p+35:36p]). reqresp
+therefore has 372 request inputs (req_valid, req_vpn, req_asid, req_vmid
+and req_user).
 
 3.3 Top views
 -------------
 
-The top's own views are written the same way, each corner with the
-partitions' views of that corner. The following table lists the files of
-the top.
+The top's abstract and Liberty views are written the same way, each corner
+with the partitions' views of that corner. The following table lists the
+files of the top that ``make handoff`` delivers.
 
-================= =============================================================
-File              Contents
-================= =============================================================
-dtlb_top.lef      Abstract, 233.28 x 233.28 um, VDD and VSS up to the M9 straps
-dtlb_top_slow.lib Timing model at SS (also \_typ and \_fast)
-6_final.def       Routed database with the L-shaped DIEAREA
-6_final.gds       Layout with the partitions' GDS merged in
-================= =============================================================
+================== ============================================================
+File               Contents
+================== ============================================================
+dtlb_top.lef       Abstract, 233.28 x 233.28 um, VDD and VSS up to the M9 straps
+dtlb_top_slow.lib  Timing model at SS (also \_fast at FF)
+dtlb_top.v         Netlist of the top's own logic and the partition instances
+dtlb_top_slow.spef Extracted parasitics of the top (also \_fast)
+dtlb_top_func.sdc  Constraints of functional mode (also \_shift)
+dtlb_top.gds       Layout with the delivered partition GDS merged in
+================== ============================================================
 
 The abstract LEF obstructs the L on every layer it uses and leaves the
 notch free, because flow/scripts/write_views.tcl cuts each obstruction to
 the die polygon. Its SIZE is still the bounding box, so a placer that reads
 only the SIZE must be given the notch as free space. The kit has no
-layout of the SRAM macro fakeram_32x46, so its eight instances are empty
-cells in the GDS and the macro's layout must be supplied by the chip. The
-core_clk clock-tree-path attributes of the top's slow Liberty view are
-136.5 to 146.0 ps (max_clock_tree_path) and 325.8 to 347.3 ps
-(min_clock_tree_path) in run C6. The first lie near the partition pin
-arrivals and the second below the mean register arrival of 359.3 ps, so
-chip clock balancing should use the register arrivals of section 5.2.
+layout of the SRAM macro fakeram_32x46, so its eight instances are carried
+in the GDS as the macro's LEF abstract (outline and pins, no devices), and
+the macro's layout must be supplied by the chip. The core_clk
+clock-tree-path attributes of the top's slow Liberty view are 137.3 to
+147.1 ps (max_clock_tree_path) and 320.9 to 344.7 ps (min_clock_tree_path)
+in run C15b. The first lie near the partition pin arrivals and the second
+below the mean register arrival of 352.4 ps, so chip clock balancing should
+use the register arrivals of section 5.2.
+
+``make handoff-check`` times the delivered netlists, SPEF and SDC flat. For
+the hand-off of C15b its worst setup and hold slacks equal those of flat
+timing on the flow's own files in every mode and corner.
 
 4 Timing budgets
 ================
@@ -241,9 +250,9 @@ chip clock balancing should use the register arrivals of section 5.2.
 The top's port budgets are the specification's, locked in
 signoff/dtlb_top.limits.toml and applied by constraints/dtlb_top.sdc. Every
 delay counts from the mean arrival of its clock at the block's own
-registers (at_mean_arrival). For core_clk this is 359.3 ps after the pin
-at SS and 239.4 ps at FF, and for fabric_clk 167.8 ps and 101.8 ps (run
-C6). The chip's clock tree must treat each clock pin as a sink with that
+registers (at_mean_arrival). For core_clk this is 352.4 ps after the pin
+at SS and 232.7 ps at FF, and for fabric_clk 169.1 ps and 101.8 ps (run
+C15b). The chip's clock tree must treat each clock pin as a sink with that
 insertion. The following table gives the budgets of functional mode.
 
 ================================ ========== ======== ======== =================================
@@ -310,19 +319,15 @@ H-tree, so that hold is padded at reqresp's request entries and the top keeps
 plain wires on those ports. The maxima of reqresp's req\_ and resp\_
 ports, reserve\_ inputs and scan_in take in the top's own path to or from
 the pin: its port buffers and wires, and the top's registers where they
-launch. The resp\_, reserve\_ and scan_in maxima are set from flat timing
-in run F3 (476.1, 605.9 and 615.2 ps), which exceeded the earlier budgets
-of 373 and 500 ps by up to 103 ps, and reqresp's own paths kept 138 ps or
-more of room under them (run R8). F8 measured 476.2, 534.7 and 612.8 ps
-against them.
+launch. Flat timing measures them against these budgets (section 4.3).
 
 The req\_ maximum of 650 ps is the top's 587 ps plus the top's port buffer
-and wire in front of the pin, which F8 measured at up to 57.4 ps, with
-5.6 ps left for a rebuilt top. reqresp's request stage S0 holds only the
-request entries, and the same-page compare of the requests is made in S1, so
-the path from a req\_ pin to an entry is an input buffer, the entry's write
-multiplexer and hold padding. C6 was built with the compare in S0 and a req\_ maximum of 587 ps,
-and its request figures in this document are against that budget.
+and wire in front of the pin (design specification, section 10.2). F10
+gives no figure for the top's port path on its own, because flat timing
+reports only the arrival at reqresp's pin (section 4.3). reqresp writes each
+accepted request from the req\_ pins straight into one of its port's two
+request entries, so the path from a req\_ pin to an entry is an input
+buffer, the entry's write multiplexer and hold padding.
 
 In the shift SDCs (dtlb_bank_shift.sdc and dtlb_reqresp_shift.sdc) core_clk
 runs at 10,000 ps. scan_en, scan_in and scan_out, and reqresp's req\_ and
@@ -342,34 +347,33 @@ top reading the partitions through their views. Flat timing
 netlist and SPEF together in four sessions (func and shift, SS and FF),
 and compares the flat arrival at each partition pin with the budget in that
 partition's SDC. ``make clock-tree`` measures the H-tree and the skew
-across the hierarchy. The following table gives the latest results.
+across the hierarchy. The following table gives the results.
 
 ================================== ============================================================ =========
 Check                              Result                                                       Run
 ================================== ============================================================ =========
-Bank sign-off, setup and hold      Setup +17.9 ps at SS, hold +7.0 ps at FF, signed off         C6
-reqresp sign-off, setup and hold   Setup +2.2 ps at SS (output lookup_vpn[30]), hold +5.3 ps    C6
-                                   at FF, signed off
-Top sign-off on the views          Setup +16.1 ps at SS (miss_ready to                          C6
-                                   u_l2_interface.miss_asid[1]), hold +5.4 ps at FF, signed off
-Top, flow's report after its ECO   Setup +21.1 ps at SS, hold +2.3 ps at FF                     C6
-Flat, func SS                      Setup -46.9 ps, TNS -546.8 ps (req\_ ports into reqresp),    F8
-                                   hold +21.6 ps
-Flat, func FF                      Setup +148.3 ps, hold +5.4 ps (within the top's maintenance  F8
-                                   registers)
-Flat, shift SS and FF              Setup passes, hold +27.0 ps at SS and +5.9 ps at FF          F8
-req\_ into reqresp                 At most 644.4 ps against C6's 587 ps                         F8
-resp\_ out of reqresp              476.2 ps against 500 ps                                      F8
-refill\_ into reqresp, minimum     29.9 ps against 30 ps at FF                                  F8
-miss\_ out of reqresp, minimum     29.9 ps at SS and 16.1 ps at FF against 0 ps                 F8
-Scan inputs of the partitions      Up to 638.1 ps against 600 ps (banks), 612.8 against 650 ps  F8
-                                   (reqresp)
+Bank sign-off, setup and hold      Setup +17.9 ps at SS (output scan_out[1]), hold +7.0 ps at   C15
+                                   FF, SIGNOFF PASS
+reqresp sign-off, setup and hold   Setup +7.5 ps at SS (output lookup_vmid[31]), hold +3.0 ps   C15
+                                   at FF, SIGNOFF PASS
+Top sign-off on the views          Setup +85.9 ps at SS (miss_ready to the clock gate of        C15b
+                                   u_l2_interface.g_miss_entry[0]), hold +8.7 ps at FF,
+                                   SIGNOFF OPEN on one slew (section 9)
+Top, flow's report after its ECO   Setup +86.7 ps at SS, hold +7.6 ps at FF                     C15b
+Flat, func SS                      Setup +37.7 ps, TNS 0 (within reqresp, from                  F10
+                                   u_replay_buffer.read_pointer[0] to pending[5]), hold
+                                   +21.1 ps
+Flat, func FF                      Setup +245.3 ps, hold +0.6 ps (from the top's refill         F10
+                                   entries into reqresp's miss queue)
+Flat, shift SS and FF              Setup passes, hold +26.4 ps at SS and +6.2 ps at FF          F10
+req\_ into reqresp                 At most 650.8 ps at SS against 650 ps                        F10
+resp\_ out of reqresp              At most 461.9 ps at SS against 500 ps                        F10
+reserve\_ into reqresp             At most 266.9 ps at SS against 650 ps                        F10
+miss\_ out of reqresp, minimum     32.2 ps at SS and 20.2 ps at FF against 0 ps                 F10
+Scan inputs of the partitions      Up to 644.8 ps against 700 ps (banks), 602.6 ps against      F10
+                                   650 ps (reqresp)
+Partition port budgets             13 missed by up to 12 ps (section 9)                         F10
 ================================== ============================================================ =========
-
-The inner corner no longer limits any path (F2 had -249.1 ps across it).
-Of the partition budgets, F8 fails reqresp's req\_ maximum, the banks'
-scan_in maximum and, by 0.1 ps at FF, reqresp's refill\_ minimum. Section 9
-explains the request paths and what the chip must allow for them.
 
 5 Clocks
 ========
@@ -378,14 +382,14 @@ explains the request paths and what the chip must allow for them.
 -------------------
 
 core_clk runs from its pin on the south edge through a foot buffer and a
-109.5 um trunk up the channel between reqresp and bank 2 to six branch heads
-in the spine. Five heads each drive one branch through a mid buffer to a tap
+109.5 um trunk (C15b) up the channel between reqresp and bank 2 to six
+branch heads in the spine. Five heads each drive one branch through a mid buffer to a tap
 2.5 um into the spine beside a partition's core_clk pin, and the sixth feeds
 the top's own registers. Every branch is about 90 um long from head to tap,
 and short branches reach that length by a detour through their mid buffer.
 The tree buffers are BUFx12f and the wires are on M6 and M7 at minimum
 width. The nets that stay clear of the inner corner have double spacing. The
-following table gives the buffer centres of C6.
+following table gives the buffer centres of C15b.
 
 ================== ==================== ====================== ======================
 Branch             Head (um)            Mid (um)               Tap (um)
@@ -394,14 +398,14 @@ u_bank0            (110.54, 110.84)     (67.01, 108.95)        (27.11, 114.35)
 u_bank1            (111.51, 110.84)     (55.03, 110.03)        (83.27, 114.35)
 u_bank2            (112.48, 110.84)     (119.02, 80.06)        (143.75, 107.60)
 u_bank3            (113.45, 110.84)     (158.00, 111.11)       (199.91, 107.60)
-u_reqresp          (114.43, 110.84)     (48.01, 111.11)        (66.31, 106.25)
+u_reqresp          (114.43, 110.84)     (48.98, 111.11)        (68.90, 106.52)
 Top registers      (115.40, 110.84)     \-                     \-
 ================== ==================== ====================== ======================
 
 The six heads abut in their row from x 110.05 um, with a well tap
 (htree_head_tap) at the east end. The foot buffer htree_foot stands at
 (116.59, 2.57). The top's registers hang on a local tree below their head,
-balanced between its clock gate groups by 27 BUFx2 at the group roots and
+balanced between its clock gate groups by 37 BUFx2 at the group roots and
 not padded further (no BUFx4).
 
 5.2 Arrival and latency
@@ -410,39 +414,37 @@ not padded further (no BUFx4).
 Each partition builds its own tree below its core_clk pin, padded ahead of
 its root by flow/scripts/post_cts.tcl until the mean register latency
 reaches 250 ps at SS on placement parasitics. After routing it is 245.4 ps
-in the bank and 247.5 ps in reqresp at SS (run C6). The following table
+in the bank and 250.0 ps in reqresp at SS (run C15). The following table
 gives, for each partition, the arrival at its tap input and pin (the top's
-final report, htree_final.rpt), its mean latency below the pin
-(``make clock-tree`` at SS, the partition's own sign-off at FF) and its
-registers' arrival from the core_clk pin (``make clock-tree``), all from
-run C6. Times are in ps.
+final report of C15b, htree_final.rpt), its mean latency below the pin
+(``make clock-tree`` of F10 at SS, the partition's own sign-off of C15 at
+FF) and its registers' arrival from the core_clk pin (``make clock-tree``
+of F10). Times are in ps.
 
 ============ ========== ======== ======== ============ ============ ==================
 Partition    Tap SS     Pin SS   Pin FF   Below SS     Below FF     Registers SS
 ============ ========== ======== ======== ============ ============ ==================
-u_bank0      127.5      145.6    102.3    243.3        150.5        370.7 to 403.4
-u_bank1      128.2      145.5    102.4    243.3        150.5        370.6 to 403.4
-u_bank2      115.0      133.8    93.2     243.3        150.5        359.0 to 391.7
-u_bank3      126.8      145.5    101.3    243.3        150.5        370.6 to 403.4
-u_reqresp    124.7      141.2    99.3     245.2        155.5        364.2 to 406.4
+u_bank0      119.3      137.7    96.1     243.3        150.5        362.8 to 395.5
+u_bank1      120.1      137.7    96.3     243.3        150.5        362.8 to 395.5
+u_bank2      114.0      133.6    93.5     243.5        150.5        358.9 to 391.6
+u_bank3      121.8      140.4    98.1     243.4        150.5        365.6 to 398.3
+u_reqresp    125.3      142.0    100.5    247.8        157.2        377.3 to 414.1
 ============ ========== ======== ======== ============ ============ ==================
 
-The top's own 750 core_clk registers arrive at 344.1 to 397.4 ps at SS
-(mean 359.3 ps) and 230.7 to 273.3 ps at FF (mean 239.4 ps) in run C6. The
-following table compares the tree with section 8 of the design
+The top's own 818 core_clk registers arrive at 339.9 to 360.7 ps at SS
+(mean 352.4 ps) and 223.6 to 243.1 ps at FF (mean 232.7 ps) in run C15b.
+The following table compares the tree with section 8 of the design
 specification.
 
 ============================= ============= =========================================== =======
 Figure                        Limit         Measured                                    Run
 ============================= ============= =========================================== =======
-Spread of the partition pins  15 ps         11.8 ps at SS (133.8 to 145.6 ps)           C6
-Insertion to any register     595 ps        438.6 ps at u_reqresp s3_vpn[24]            C6
-Skew across the hierarchy     100 ps        62.3 ps over 15,951 registers               C6
-Latency below a partition pin 250 +/- 20 ps 243.3 to 245.2 ps (mean)                    C6
+Spread of the partition pins  15 ps         8.4 ps at SS (133.6 to 142.0 ps)            F10
+Insertion to any register     595 ps        447.0 ps at u_reqresp                       F10
+                                            u_miss_queue.g_entry[0].entry[10]
+Skew across the hierarchy     100 ps        74.2 ps over 15,905 registers               F10
+Latency below a partition pin 250 +/- 20 ps 243.3 to 247.8 ps (mean)                    F10
 ============================= ============= =========================================== =======
-
-In F2, before the inner corner was cleared, bank 2's branch was 37.6 ps
-behind bank 0's.
 
 5.3 Rebuilding the tree
 -----------------------
@@ -468,10 +470,10 @@ top's reports.
 5.4 fabric_clk and the bridge
 -----------------------------
 
-fabric_clk enters on the south edge at x = 103.980 um and drives an
-ordinary tree built by the flow in the top only. Its 239 registers are the
+fabric_clk enters on the south edge at x = 104.412 um and drives an
+ordinary tree built by the flow in the top only. Its 308 registers are the
 AHB-Lite slave and the fabric half of the bridge, and their mean arrival is
-167.8 ps at SS, 125.6 ps at TT and 101.8 ps at FF (C6 sign-off). The two
+169.1 ps at SS, 126.1 ps at TT and 101.8 ps at FF (C15b sign-off). The two
 clocks are asynchronous. The following table gives the synchronizers, each
 two flops of dtlb_sync in the receiving domain.
 
@@ -487,7 +489,7 @@ u_core_ready_sync       fabric_clk     Core domain out of reset (STATUS[0])
 
 The bridge's held command and response fields are qualified by the
 handshake, and sign-off lists them in signoff/dtlb_top.toml (241 crossings
-in C6). A core command typically completes within 8 fabric_clk cycles
+in C15b). A core command typically completes within 8 fabric_clk cycles
 (interface specification, section 6.2).
 
 6 Power
@@ -527,7 +529,7 @@ whole L, VDD and VSS alternating as on a chessboard, wholly inside the L and
 clear of the notch. It writes the bumps to bumps.txt and their feed points
 to power_sources.toml in the top's results. The feed points of a bump lie
 on the M9 straps of its net under its pad, 4 um apart. The following table
-gives the bumps of run C6.
+gives the bumps of run C15b.
 
 ==== ========================== ========================== ===== ===========
 Rail Columns x (um)             Rows y (um)                Bumps Feed points
@@ -555,20 +557,18 @@ Percentages are of 0.70 V.
 ============ ====== ======================================== ======================================== =====
 Level        Share  VDD drop                                 VSS drop                                 Run
 ============ ====== ======================================== ======================================== =====
-dtlb_top     2.5%   2.16% (15.1 mV) over u_bank3             2.31% (16.2 mV) over u_bank3             C6
-dtlb_bank    0.5%   0.443% (3.10 mV) at a clock buffer       0.416% (2.91 mV) at a clock buffer       C6
-dtlb_reqresp 0.5%   0.407% (2.85 mV) at a clock buffer       0.408% (2.85 mV) at a clock buffer       C6
+dtlb_top     2.5%   2.16% (15.1 mV) over u_bank3             2.31% (16.2 mV) over u_bank3             C15b
+dtlb_bank    0.5%   0.443% (3.10 mV) at a clock buffer       0.416% (2.91 mV) at a clock buffer       C15
+dtlb_reqresp 0.5%   0.328% (2.30 mV) at a clock buffer       0.353% (2.47 mV) at an output buffer     C15
 ============ ====== ======================================== ======================================== =====
 
 Added up, VDD drops 2.60% and VSS 2.72% at a bank, within the 3% of the
-whole. Both worst points of the top lie over bank 3 near (204.8, 53.6). In
-T3b, before the bumps became a chessboard of 24 a rail, the top's VSS drop
-was 2.95%. Sign-off gives 52.3 mW for the whole block at the workload's
-activity (C6), of which 51.0 mW is in the partitions and 1.32 mW in the
-top's own logic. A bank takes 9.88 mW and reqresp 11.45 mW in their own
-sign-offs of C6, and 7.33 mW of a bank's 9.88 mW is in its two SRAMs, each
-counted with 1.0 mW added. The SRAM figure is an estimate of 3.5 mW per
-copy.
+whole. Both worst points of the top lie over bank 3 near (204.8, 53.6).
+Sign-off gives 52.8 mW for the whole block at the workload's activity
+(C15b), of which 51.6 mW is in the partitions and 1.24 mW in the top's own
+logic. A bank takes 9.88 mW and reqresp 12.04 mW in their own sign-offs of
+C15, and 7.33 mW of a bank's 9.88 mW is in its two SRAMs, each counted with
+1.0 mW added. The SRAM figure is an estimate of 3.5 mW per copy.
 
 7 Scan
 ======
@@ -579,31 +579,32 @@ each chain runs up and back through strips about 6 um wide at right angles
 to the edge that holds the scan pins, so both of its ends lie on that edge,
 and functional shift pairs such as synchronizer stages stay together in
 order. Chains never mix clock domains. The following table gives the
-chains at the top's ports in run C6, from the stitch reports
-(scan_chains.txt in each level's reports). Register names are given
-without their synthesis suffix.
+chains at the top's ports in run C15b (top) and C15 (partitions), from the
+stitch reports (scan_chains.txt in each level's reports) and the polarity
+traced by the scan shift check. Register names are given without their
+synthesis suffix.
 
-====== ========= ========== ===== ========================================== ================================= ========
-Chain  Level     Clock      Flops First flop                                 Last flop                         Out
-====== ========= ========== ===== ========================================== ================================= ========
-0      dtlb_top  core_clk   750   u_maintenance.log_count[7]                 u_maintenance.response_vmid[6]    inverted
-1      dtlb_top  fabric_clk 239   u_cdc_bridge.u_core_ready_sync.first_stage u_ahb_slave.entry_vmid[4]         true
-2      u_reqresp core_clk   2,169 reset_n                                    u_miss_queue.marker_asid[11]      inverted
-3      u_reqresp core_clk   2,168 u_miss_queue.marker_asid[13]               u_response_crossbar.resp_hit[5]   true
-4      u_bank0   core_clk   1,357 held_asid[8]                               rst_n                             inverted
-5      u_bank0   core_clk   1,357 u_datapath.result_ppn[28]                  u_tag_cam.g_entry[24].vpn[21]     inverted
-6, 7   u_bank1   core_clk   1,357 as chains 4 and 5                          as chains 4 and 5                 inverted
-8, 9   u_bank2   core_clk   1,357 as chains 4 and 5                          as chains 4 and 5                 inverted
-10, 11 u_bank3   core_clk   1,357 as chains 4 and 5                          as chains 4 and 5                 inverted
-====== ========= ========== ===== ========================================== ================================= ========
+====== ========= ========== ===== ========================================= ================================== ========
+Chain  Level     Clock      Flops First flop                                Last flop                          Out
+====== ========= ========== ===== ========================================= ================================== ========
+0      dtlb_top  core_clk   818   u_l2_interface.g_miss_entry[0].stored[40] partition_rst_n                    true
+1      dtlb_top  fabric_clk 308   u_ahb_slave.transfer_size[1]              u_cdc_bridge.held_vpn[25]          inverted
+2      u_reqresp core_clk   2,112 reset_n                                   u_miss_queue.g_accepted[0].page[3] inverted
+3      u_reqresp core_clk   2,111 u_miss_queue.g_accepted[0].page[14]       u_response_crossbar.resp_ppn[186]  true
+4      u_bank0   core_clk   1,357 held_asid[8]                              rst_n                              inverted
+5      u_bank0   core_clk   1,357 u_datapath.result_ppn[28]                 u_tag_cam.g_entry[24].vpn[21]      inverted
+6, 7   u_bank1   core_clk   1,357 as chains 4 and 5                         as chains 4 and 5                  inverted
+8, 9   u_bank2   core_clk   1,357 as chains 4 and 5                         as chains 4 and 5                  inverted
+10, 11 u_bank3   core_clk   1,357 as chains 4 and 5                         as chains 4 and 5                  inverted
+====== ========= ========== ===== ========================================= ================================== ========
 
 Chain c runs from scan_in[c] to scan_out[c]. Chains 2b+4 and 2b+5 are
 chains 0 and 1 of bank b, and chains 2 and 3 those of reqresp, each
 connected straight to the partition's pins without inversion. Out tells
 whether scan_out gives the complement of the data shifted in, which
 follows from the number of flops (each shifts through its QN output) and
-of inverters on the links. The chains hold 16,182 flops in all, and the
-longest takes 2,169 shift cycles, 21.7 us at the 100 MHz shift clock.
+of inverters on the links. The chains hold 16,205 flops in all, and the
+longest takes 2,112 shift cycles, 21.1 us at the 100 MHz shift clock.
 
 In shift mode scan_en is 1, which also opens every clock gate through its
 test enable, and both clocks run at 10 ns. Chain 1 is shifted by
@@ -611,8 +612,8 @@ fabric_clk and every other chain by core_clk. ``make scan-shift-top``
 (scripts/scan_shift.py) traces every chain back from its scan_out in the
 routed top with the partitions' netlists in place and simulates the shift.
 It passed on all twelve chains with no bit wrong on the final databases
-of C6, as did ``make scan-shift-reqresp`` and ``make scan-shift-bank`` on
-the partitions' own two chains. The stitching of the top and of reqresp
+of C15b and C15, as did ``make scan-shift-reqresp`` and ``make
+scan-shift-bank`` on the partitions' own two chains. The stitching of the top and of reqresp
 follows each placement, so their first and last flops can change with
 every new placement.
 
@@ -641,9 +642,9 @@ Every core flop therefore enters and leaves reset in the same cycle, and
 the core domain's outputs follow core_rst_n within six core_clk cycles,
 both when it falls and when it rises. The fabric domain follows
 fabric_rst_n on the third fabric_clk edge, and ahb_hreadyout stays low until
-then. Either reset may be asserted alone. What each does at the ports, and
-the rule that the L2 TLB is reset with core_rst_n, are given in sections 5
-and 8 of the interface specification. ``make four-state`` simulates the RTL
+then. Either reset may be asserted alone. What each does at the ports is
+given in sections 5 and 8 of the interface specification, and the rule that
+the L2 TLB is reset with core_rst_n in its section 2.5. ``make four-state`` simulates the RTL
 from an unknown state with resets of four cycles, and checks that the
 control outputs are known from the sixth core_clk cycle and the third
 fabric_clk edge on. Once both resets have ended, it reads STATUS over
@@ -660,25 +661,50 @@ on the unknown held fields before any entry is valid.
 9 Open items
 ============
 
-Every level gives SIGNOFF PASS in run C6, and every level has a routed
-database and a GDS from that run. Of the project's own checks, flat timing
-across the levels is the one that fails. signoff/pending holds it with its
-figure and cause, and the following table summarizes it.
+dtlb_bank and dtlb_reqresp give SIGNOFF PASS in run C15 and dtlb_top gives
+SIGNOFF OPEN in run C15b, and every level has a routed database and a GDS
+from these runs. signoff/pending holds each open item with its figure and
+cause. The following table summarizes them.
 
 =========================== ================================================================== ========
 Item                        Figure                                                             Run
 =========================== ================================================================== ========
-Flat timing                 setup -46.9 ps at SS from the req\_ ports into reqresp (TNS        F8
-                            -546.8 ps), req\_ arrival 644.4 against C6's 587 ps budget,
-                            refill\_ minimum 29.9 against 30 ps at FF, banks' scan_in up to
-                            638.1 against 600 ps, every hold check and shift mode pass
+Top sign-off, electrical    One pin over the slew limit at SS in both modes, wire2518/Y at     C15b
+                            371.9 ps against 320 ps. wire2518 is a BUFx2 repeater on
+                            maint_vmid[3], the net from the top's maintenance logic to all
+                            four banks and to reqresp's refill_vmid[3]
+Flat timing                 13 partition port budgets missed by up to 12 ps (table below)      F10
+Four-state command          ``make four-state-command`` leaves ahb_hreadyout and ahb_hresp     C15b
+                            unknown at fabric_clk edge 13 (section 8)
 =========================== ================================================================== ========
 
-In C6 reqresp's request budget gave the whole 587 ps before its pins to the
-core, while the top's port buffer and wire add up to 57.4 ps (F8), and the
-register that the input delay refers to, in a bank, is clocked about 63 ps
-after reqresp's capturing registers once derated. reqresp's req\_ maximum
-is now 650 ps, which takes in the top's port path, with the same-page
-compare moved to S1 (section 4.2), but no run has closed reqresp against it
-yet. Until one does, the chip must drive the req\_ ports at least 47 ps
-ahead of their 587 ps budget, which is F8's worst slack.
+The missed budgets are those of the partitions' own SDC (section 4.2), which
+the partitions were laid out against. The top's wires and H-tree arrivals
+in front of reqresp's req\_ inputs, req_ready and scan_out take up to 12 ps
+more than those maxima allow, and give up to 8 ps less than the minima of
+the partitions' slow-changing control inputs. Flat hold passes at every
+one of these pins. The following table gives the items, all from
+F10.
+
+====== ====== ======================================== ============= ===========
+Mode   Corner Partition pins                           Measured (ps) Budget (ps)
+====== ====== ======================================== ============= ===========
+func   SS     reqresp req\_ inputs, maximum             650.8         650
+func   SS     reqresp req_ready, maximum               599.0         587
+func   SS     reqresp scan_out, maximum                510.3         500
+func   FF     reqresp req_ready, maximum               591.4         587
+func   FF     reqresp scan_out, maximum                503.8         500
+func   FF     bank 3 maint\_ inputs, minimum           29.6          30
+func   FF     reqresp core_rst_n, minimum              24.6          30
+func   FF     reqresp miss_credit, minimum             22.3          30
+func   FF     reqresp reserve_valid, minimum           29.3          30
+func   FF     reqresp refill\_ inputs, minimum          17.7          20
+shift  FF     reqresp core_rst_n, minimum              25.2          30
+shift  FF     reqresp miss_credit, minimum             22.9          30
+shift  FF     reqresp reserve_valid, minimum           29.9          30
+====== ====== ======================================== ============= ===========
+
+These items concern the split of each path between the levels. The chip's
+own port budgets of section 4.1 hold, because flat timing applies them at
+the top's ports and passes every setup and hold check, the request ports
+with their 587 ps included.
