@@ -11,90 +11,42 @@ two-level hierarchy: dtlb_top with its own logic, four copies of the
 hardened bank partition dtlb_bank (two 32x46 SRAMs each) and one hardened
 request/response partition dtlb_reqresp.
 
-![dtlb_top routed](runs/pictures/dtlb_top_route_c15.png)
+![dtlb_top routed](runs/pictures/dtlb_top_route_c18.png)
 
-The picture shows the routed top of run C15b after its timing ECO: the four
-banks and reqresp (green) around the inner corner of the L, with the top's
-own cells (blue, flops orange) in the channels and along the south edge.
-The notch for the neighbouring tag array is the blocked quarter at the top
-right.
+The picture shows the routed top of run C18 after its timing ECO: the four
+banks (blue) and reqresp (green) around the inner corner of the L, with the
+top's own cells (orange) in the channels and along the south edge, and the
+pins (red) along its edges. The notch for the
+neighbouring tag array is the empty quarter at the top right.
 
-**Release 1.0**, from commit 16633d2 and run C6 (runs/c5_release.rst), is
-the last release: dtlb_bank, dtlb_reqresp and dtlb_top each gave SIGNOFF
-PASS, also under `signoff run --release`, while flat timing missed setup by
-46.9 ps on the request ports into reqresp (run F8).
-
-Since then the RTL has been mended where a covered miss was still sent while
-its refill waited, where a repeated miss could be kept out of the miss queue
-for ever, and where a fabric reset could make a core command act twice or on
-cleared operands (doc/interface.rst, sections 3.4 and 5). Those mends added
-reqresp inputs, so every level was laid out again, and the mended reqresp
-first missed the cycle by about 105 ps in S1 (runs C13 and C14). Its
-request entries (doc/spec.rst, section 11) take each accepted request
-straight from the req\_ pins into one of its port's two entries, and S1
-compares 15 candidate pairs once instead of four variants of each pair.
-reqresp then synthesizes to 23,511 cells instead of 30,402, and run C15
-laid out every level from this RTL, stage by stage in a clone
-(runs/c15_request_entries.rst). Its sign-offs ran in that clone at commit
-b3934a0 with the later scan-stitching and bench commits applied, where
-reqresp's build ends at its routed database; the netlist of reqresp is
-that of commit b900282, which sign-off's equivalence check matched to the
-RTL. `make handoff` and `make handoff-check` rebuilt and checked the
-hand-off views from these databases. This version is **not signed off** and
-no release has been made from it. The figures below are those of run C15,
-with the top of C15b.
-
-* dtlb_bank: SIGNOFF PASS, setup +17.9 ps, hold +7.0 ps.
-* dtlb_reqresp: SIGNOFF PASS, routed without its ECO rounds, setup
-  +7.5 ps and hold +3.0 ps, with the bench of commit 860e242, whose
-  admission run catches the miss-queue claim mutants that survived the
-  earlier bench (control draw 12 of 20 before, 20 of 20 now).
-* dtlb_top (C15b): SIGNOFF OPEN, setup +85.9 ps and hold +8.7 ps, every
-  check passes but electrical, on one slew listed in `signoff/pending`. The
-  first top of C15 failed crossings and the scan shift simulation on a
-  chain that the stitcher had run across the two clock domains, which
-  commit 5e98611 mends.
-* Flat timing (F10): every setup and hold check passes in both modes
-  (func SS setup +37.7 ps, func FF hold +0.6 ps), including the request
-  path that failed release 1.0, but 13 port-budget items are missed by up
-  to 12 ps, so the check fails.
-
-The release run (`make signoff` at commits ada0dc7 and e26f549) was
-stopped, so no build of the final commit is signed off.
-Its reqresp, synthesized from the final RTL, missed sign-off without the
-ECO rounds by 2% of slew on four scan-enable pins and 0.4 ps on one
-lookup\_ output, so the build runs the three rounds again. Their first
-round then stopped in detailed routing on a pin without access point
-(DRT-1231), and the fallback of commit 6d4928d, which routes every signal
-net again, left it at -27.3 ps. `make reqresp-eco` ran last in full at
-commit d6c2d8e (run C12).
+@@STATUS@@
 
 ## Targets and results
 
 The following table compares the specification's targets with the measured
 results. Each figure names the run that made it (runs/README.rst). Figures
-of C15 rest on extracted parasitics, and the top's on the partitions' final
+of C18 rest on extracted parasitics, and the top's on the partitions' final
 views. The SRAM figures rest on its typical-only view and are estimates.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| core_clk period at SS | 1,067 ps | bank +17.9 ps, reqresp +7.5 ps, top +85.9 ps in sign-off; flat +37.7 ps | C15, C15b, F10 |
-| Flat timing, SS and FF, both modes | clean | every setup and hold check passes (func SS setup +37.7 ps, func FF hold +0.6 ps, shift FF hold +6.2 ps); 13 port-budget items missed by up to 12 ps (signoff/pending) | F10 |
-| Lookup latency | at most 6 cycles | 6 cycles (bench, workload run) | C15 |
-| Throughput, conflict-free | 6 translations per cycle | 6.0 (bench, workload run) | C15 |
-| Mutants caught | 85% of the all-modules draw | 30 of 30 at every level, control draws 20 of 20 | C15 |
-| Coverage | 90% of lines and branches | 100% at every level | C15 |
-| Bank cells (estimate) | about 21,000 | 14,648 synthesized, 16,197 routed (ENTRIES 32) | C15 |
-| reqresp cells (estimate) | about 19,000 | 23,511 synthesized, 29,885 final | C15 |
-| Top's own cells (estimate) | about 9,000 | 4,252 synthesized, 6,188 final (without the five partitions) | C15b |
-| Start utilization | bank 54%, reqresp 50% | 55.3%, 57.2% placed | C15 |
-| SLVT share | at most 28% of cells | bank 17.9%, reqresp 20.1%, top 8.41% (final databases) | C15, C15b |
-| Hold buffers | under 8% of cell area | bank 1.58%, reqresp 2.39%, top 5.90% after its ECO (final databases) | C15, C15b |
+| core_clk period at SS | 1,067 ps | bank +17.9 ps, reqresp +11.0 ps, top @@TOPSETUP@@ in sign-off; flat @@FLATSETUP@@ | C18, F11 |
+| Flat timing, SS and FF, both modes | clean | @@FLAT@@ | F11 |
+| Lookup latency | at most 6 cycles | 6 cycles (bench, workload run) | C18 |
+| Throughput, conflict-free | 6 translations per cycle | 6.0 (bench, workload run) | C18 |
+| Mutants caught | 85% of the all-modules draw | 30 of 30 at every level, control draws 20 of 20 | C18 |
+| Coverage | 90% of lines and branches | 100% at every level | C18 |
+| Bank cells (estimate) | about 21,000 | 14,648 synthesized, 16,197 routed (ENTRIES 32) | C18 |
+| reqresp cells (estimate) | about 19,000 | 23,592 synthesized, 29,865 final | C18 |
+| Top's own cells (estimate) | about 9,000 | @@TOPCELLS@@ (without the five partitions) | C18 |
+| Start utilization | bank 54%, reqresp 50% | 55.3%, 57.0% placed | C18 |
+| SLVT share | at most 28% of cells | bank 17.9%, reqresp 17.1%, top @@TOPSLVT@@ (final databases) | C18 |
+| Hold buffers | under 8% of cell area | bank 1.58%, reqresp 2.45%, top @@TOPHOLD@@ after its ECO (final databases) | C18 |
 | H-tree tap spread | at most 15 ps at SS | 8.4 ps flat on the final databases | F10 |
 | Insertion | at most 595 ps | 447.0 ps | F10 |
 | Skew across the hierarchy | at most 100 ps | 74.2 ps over 15,905 registers | F10 |
-| Static IR drop | 2.5% top, 0.5% per partition | top VDD 2.16%, VSS 2.31%; bank 0.443% VDD, 0.416% VSS; reqresp 0.328% VDD, 0.353% VSS | C15, C15b |
-| Power, workload run at TT | reported | top 52.8 mW with the partitions, bank 9.88 mW each (SRAMs at the 3.5 mW estimate), reqresp 12.04 mW | C15, C15b |
+| Static IR drop, worst rail | 2.5% top, 0.5% per partition | top @@TOPIR@@; bank 0.443%; reqresp 0.381% | C18 |
+| Power, workload run at TT | reported | top @@TOPPOWER@@ with the partitions, bank 9.88 mW each (SRAMs at the 3.5 mW estimate), reqresp 12.07 mW | C18 |
 
 ## Closed and open
 
