@@ -22,12 +22,12 @@ budgets are derived in the design specification (doc/spec.rst).
 Coordinates are in um from the lower-left corner of the bounding box, with
 the block in R0. Every figure names the run that made it (runs/README.rst).
 The hand-off views were written by ``make handoff`` from the final
-databases of run C15 (dtlb_bank and dtlb_reqresp) and run C15b (dtlb_top,
-built on the partitions of C15). Flat timing and the clock-tree
-measurements of run F10 were made on the same databases. dtlb_bank and
-dtlb_reqresp give SIGNOFF PASS. dtlb_top gives SIGNOFF OPEN on one slew,
-and flat timing misses 13 partition port budgets by up to 12 ps, so the
-block is not signed off (section 9).
+databases of run C18, which built dtlb_bank, dtlb_reqresp and dtlb_top, and
+whose reqresp database is the final database of reqresp's timing ECO. Flat
+timing and the clock-tree measurements of run F11 were made on the same
+databases. dtlb_bank, dtlb_reqresp and dtlb_top give SIGNOFF PASS, and flat
+timing passes every check, the partition port budgets included. One
+project check of the RTL remains open (section 9).
 
 2 Outline and placement
 =======================
@@ -55,7 +55,7 @@ The notch is the square from (116.640, 116.640) to (233.280, 233.280). Its
 two inner edges are called the notch's west edge (x = 116.640) and the
 notch's south edge (y = 116.640), and they meet at the inner corner. The
 core is the same L inset by 1.080 um, and its rows stop at the notch. In
-the final database of C15b the notch holds no cell and no wire, and it is
+the final database of C18 the notch holds no cell and no wire, and it is
 obstructed on M1 to M9 and Pad.
 
 2.2 Partitions
@@ -63,7 +63,7 @@ obstructed on M1 to M9 and Pad.
 
 Every partition is placed and locked by flow/dtlb_top/partitions.tcl at the
 origin that outline.tcl computes. The following table gives their boxes in
-the final database of C15b and the x of each core_clk pin, which lies on the
+the final database of C18 and the x of each core_clk pin, which lies on the
 edge that faces the spine.
 
 =========== ============ ====== ===================== ===================== ============
@@ -73,16 +73,17 @@ u_bank0     dtlb_bank    MX     (4.320, 116.640)      (55.832, 219.644)     27.1
 u_bank1     dtlb_bank    MX     (60.480, 116.640)     (111.992, 219.644)    83.277
 u_bank2     dtlb_bank    R0     (120.960, 2.160)      (172.472, 105.164)    143.757
 u_bank3     dtlb_bank    R0     (177.120, 2.160)      (228.632, 105.164)    199.917
-u_reqresp   dtlb_reqresp R0     (25.488, 17.280)      (112.256, 104.048)    68.877
+u_reqresp   dtlb_reqresp R0     (25.056, 17.280)      (111.968, 104.192)    68.517
 =========== ============ ====== ===================== ===================== ============
 
 Banks 0 and 1 hang above the spine mirrored and banks 2 and 3 stand below
 it, so the pins of every bank face the spine. The spine runs the full width
 from y = 105.164 to 116.640 um (11.476 um). The other channels are 4.648 um
-between the banks of a pair and 8.704 um between reqresp and bank 2. The
+between the banks of a pair and 8.992 um between reqresp and bank 2. The
 top's own cells stand along the south edge, west of reqresp, in the spine
 and in the channel between reqresp and bank 2, and the resp\_ port buffers
-of ports 0 to 3 stand between bank 1 and the notch's west edge.
+of ports 0 to 3 stand between bank 1 and the notch's west edge. Two
+repeaters of the top stand in the channel between banks 2 and 3.
 
 2.3 Pins
 --------
@@ -91,23 +92,23 @@ flow/dtlb_top/pins.tcl places every signal port with place_pin, because
 the stock pin placer does not handle the rectilinear die. Ports that reach
 a partition pin are ordered along the edge like those pins, so their wires
 do not cross, and ports that reach none follow them in bit order. The
-following table gives the pins of C15b by edge. From and to are pin
+following table gives the pins of C18 by edge. From and to are pin
 centres along the edge.
 
 ============ ============= =========================================== ====================== ===== =====
 Edge         Edge at       Ports                                       From, to (um)          Layer Count
 ============ ============= =========================================== ====================== ===== =====
-West         x = 0         req\_, all six ports                        y 18.444, 103.980      M4    275
-West         x = 0         req\_, all six ports                        y 18.704, 103.952      M6    175
+West         x = 0         req\_, all six ports                        y 18.444, 104.172      M4    272
+West         x = 0         req\_, all six ports                        y 18.704, 104.080      M6    178
 Notch west   x = 116.640   resp\_ of ports 0 to 3                      y 120.684, 156.588     M4    196
 Notch south  y = 116.640   resp\_ of ports 4 and 5                     x 120.684, 156.588     M5    98
-South        y = 0         ahb\_                                       x 27.516, 51.996       M5    82
-South        y = 0         refill\_                                    x 52.380, 85.308       M5    110
-South        y = 0         miss\_                                      x 85.596, 104.124      M5    62
-South        y = 0         fabric_clk, fabric_rst_n, core_rst_n,       x 104.412, 105.276     M5    4
+South        y = 0         ahb\_                                       x 27.084, 51.756       M5    82
+South        y = 0         refill\_                                    x 52.044, 85.260       M5    110
+South        y = 0         miss\_                                      x 85.548, 104.076      M5    62
+South        y = 0         fabric_clk, fabric_rst_n, core_rst_n,       x 104.364, 105.324     M5    4
                            scan_en, in this order
-South        y = 0         scan_in[0] to scan_in[11]                   x 105.564, 108.924     M5    12
-South        y = 0         scan_out[0] to scan_out[11]                 x 109.212, 112.572     M5    12
+South        y = 0         scan_in[0] to scan_in[11]                   x 105.612, 108.972     M5    12
+South        y = 0         scan_out[0] to scan_out[11]                 x 109.260, 112.620     M5    12
 South        y = 0         core_clk                                    x 116.604              M5    1
 ============ ============= =========================================== ====================== ===== =====
 
@@ -169,14 +170,14 @@ session, so that a fast view never takes the slow clock-to-output. The
 clock is propagated through the partition's own tree, so every arc
 includes its insertion, and the SDC is read without set_driving_cell and
 with a source latency of 0. The abstract blocks M1 to M5 over the
-partition. The following table gives the partition abstracts of C15, as
+partition. The following table gives the partition abstracts of C18, as
 ``make handoff`` delivers them.
 
 ============ ================ ================================================= ==============================
 Master       Size (um)        Signal pins                                       Power pins
 ============ ================ ================================================= ==============================
 dtlb_bank    51.512 x 103.004 North edge (the spine edge in R0) on M3 and M5    11 VDD and 11 VSS straps on M5
-dtlb_reqresp 86.768 x 86.768  req\_ on the west and resp\_ on the east edge on  16 VDD and 16 VSS straps on M5
+dtlb_reqresp 86.912 x 86.912  req\_ on the west and resp\_ on the east edge on  16 VDD and 16 VSS straps on M5
                               M2 and M4, lookup\_, result\_ and core_clk on the
                               north edge on M3 and M5, the top's buses, reset
                               and scan on the south edge on M5
@@ -189,17 +190,17 @@ and ``make top-handoff-views`` write one level's flow views next to its
 results (LEF and the slow, typical and fast Liberty). When reqresp's
 post-route timing ECO runs (``make reqresp-eco``, variant eco), the views
 are written from the ECO's final database (``make reqresp-eco-views``). In
-C15 reqresp's routed database met setup and hold without the ECO, and its
-delivered views come from that database (base variant). Both partitions
+C18 reqresp ran its three ECO rounds, and its delivered views come from
+the final database of the last round (eco variant). Both partitions
 repair setup with a margin (bank 20 ps, reqresp 40 ps), and reqresp pads
 request hold itself (section 4.2).
 
-The top of C15b was placed, routed and signed off on the final views of
-the partitions of C15. Placement and global routing read the views without
-their M5 obstruction (section 7.4 of the design specification gives the
-reason), and from detailed routing on the top carries the abstracts as
-delivered, so its final database names the same LEF as ``make handoff``
-delivers.
+In C18 the top was placed, routed and signed off on the final views of
+the partitions of the same run. Placement and global routing read the views
+without their M5 obstruction (section 7.4 of the design specification
+gives the reason), and from detailed routing on the top carries the
+abstracts as delivered, so its final database names the same LEF as ``make
+handoff`` delivers.
 
 reqresp's request address port is req_vpn[215:0], which carries VA[47:12]
 of each port, 36 bits a port (port p at req_vpn[36p+35:36p]). reqresp
@@ -231,14 +232,14 @@ only the SIZE must be given the notch as free space. The kit has no
 layout of the SRAM macro fakeram_32x46, so its eight instances are carried
 in the GDS as the macro's LEF abstract (outline and pins, no devices), and
 the macro's layout must be supplied by the chip. The core_clk
-clock-tree-path attributes of the top's slow Liberty view are 137.3 to
-147.1 ps (max_clock_tree_path) and 320.9 to 344.7 ps (min_clock_tree_path)
-in run C15b. The first lie near the partition pin arrivals and the second
-below the mean register arrival of 352.4 ps, so chip clock balancing should
+clock-tree-path attributes of the top's slow Liberty view are 144.3 to
+153.6 ps (max_clock_tree_path) and 335.5 to 361.0 ps (min_clock_tree_path)
+in run C18. The first lie near the partition pin arrivals and the second
+below the mean register arrival of 366.1 ps, so chip clock balancing should
 use the register arrivals of section 5.2.
 
 ``make handoff-check`` times the delivered netlists, SPEF and SDC flat. For
-the hand-off of C15b its worst setup and hold slacks equal those of flat
+the hand-off of C18 its worst setup and hold slacks equal those of flat
 timing on the flow's own files in every mode and corner.
 
 4 Timing budgets
@@ -250,9 +251,9 @@ timing on the flow's own files in every mode and corner.
 The top's port budgets are the specification's, locked in
 signoff/dtlb_top.limits.toml and applied by constraints/dtlb_top.sdc. Every
 delay counts from the mean arrival of its clock at the block's own
-registers (at_mean_arrival). For core_clk this is 352.4 ps after the pin
-at SS and 232.7 ps at FF, and for fabric_clk 169.1 ps and 101.8 ps (run
-C15b). The chip's clock tree must treat each clock pin as a sink with that
+registers (at_mean_arrival). For core_clk this is 366.1 ps after the pin
+at SS and 243.7 ps at FF, and for fabric_clk 169.1 ps and 102.1 ps (run
+C18). The chip's clock tree must treat each clock pin as a sink with that
 insertion. The following table gives the budgets of functional mode.
 
 ================================ ========== ======== ======== =================================
@@ -322,7 +323,7 @@ the pin: its port buffers and wires, and the top's registers where they
 launch. Flat timing measures them against these budgets (section 4.3).
 
 The req\_ maximum of 650 ps is the top's 587 ps plus the top's port buffer
-and wire in front of the pin (design specification, section 10.2). F10
+and wire in front of the pin (design specification, section 10.2). F11
 gives no figure for the top's port path on its own, because flat timing
 reports only the arrival at reqresp's pin (section 4.3). reqresp writes each
 accepted request from the req\_ pins straight into one of its port's two
@@ -352,27 +353,28 @@ across the hierarchy. The following table gives the results.
 ================================== ============================================================ =========
 Check                              Result                                                       Run
 ================================== ============================================================ =========
-Bank sign-off, setup and hold      Setup +17.9 ps at SS (output scan_out[1]), hold +7.0 ps at   C15
+Bank sign-off, setup and hold      Setup +17.9 ps at SS (output scan_out[1]), hold +7.0 ps at   C18
                                    FF, SIGNOFF PASS
-reqresp sign-off, setup and hold   Setup +7.5 ps at SS (output lookup_vmid[31]), hold +3.0 ps   C15
+reqresp sign-off, setup and hold   Setup +11.0 ps at SS (output lookup_vmid[19]), hold +5.5 ps  C18
                                    at FF, SIGNOFF PASS
-Top sign-off on the views          Setup +85.9 ps at SS (miss_ready to the clock gate of        C15b
-                                   u_l2_interface.g_miss_entry[0]), hold +8.7 ps at FF,
-                                   SIGNOFF OPEN on one slew (section 9)
-Top, flow's report after its ECO   Setup +86.7 ps at SS, hold +7.6 ps at FF                     C15b
-Flat, func SS                      Setup +37.7 ps, TNS 0 (within reqresp, from                  F10
-                                   u_replay_buffer.read_pointer[0] to pending[5]), hold
-                                   +21.1 ps
-Flat, func FF                      Setup +245.3 ps, hold +0.6 ps (from the top's refill         F10
-                                   entries into reqresp's miss queue)
-Flat, shift SS and FF              Setup passes, hold +26.4 ps at SS and +6.2 ps at FF          F10
-req\_ into reqresp                 At most 650.8 ps at SS against 650 ps                        F10
-resp\_ out of reqresp              At most 461.9 ps at SS against 500 ps                        F10
-reserve\_ into reqresp             At most 266.9 ps at SS against 650 ps                        F10
-miss\_ out of reqresp, minimum     32.2 ps at SS and 20.2 ps at FF against 0 ps                 F10
-Scan inputs of the partitions      Up to 644.8 ps against 700 ps (banks), 602.6 ps against      F10
+Top sign-off on the views          Setup +39.9 ps at SS (from the input miss_ready to           C18
+                                   u_l2_interface.miss_asid[2]), hold +7.1 ps at FF, SIGNOFF
+                                   PASS
+Top, flow's report after its ECO   Setup +38.1 ps at SS, hold +7.1 ps at FF                     C18
+Flat, func SS                      Setup +17.5 ps, TNS 0 (from the input miss_ready to          F11
+                                   u_l2_interface.miss_asid[2]), hold +8.2 ps
+Flat, func FF                      Setup +229.5 ps, hold +5.5 ps (within reqresp, from          F11
+                                   u_replay_buffer.req_ready[2] to
+                                   u_miss_queue.g_entry[0].entry[40])
+Flat, shift SS and FF              Setup passes, hold +30.1 ps at SS and +7.3 ps at FF          F11
+req\_ into reqresp                 At most 629.7 ps at SS against 650 ps                        F11
+req_ready out of reqresp           At most 585.8 ps at SS against 587 ps                        F11
+resp\_ out of reqresp              At most 455.2 ps at SS against 500 ps                        F11
+reserve\_ into reqresp             At most 322.7 ps at SS against 650 ps                        F11
+miss\_ out of reqresp, minimum     31.9 ps at SS and 14.3 ps at FF against 0 ps                 F11
+Scan inputs of the partitions      Up to 624.1 ps against 700 ps (banks), 616.0 ps against      F11
                                    650 ps (reqresp)
-Partition port budgets             13 missed by up to 12 ps (section 9)                         F10
+Partition port budgets             All met, 41 port groups in each of the four sessions         F11
 ================================== ============================================================ =========
 
 5 Clocks
@@ -382,14 +384,14 @@ Partition port budgets             13 missed by up to 12 ps (section 9)         
 -------------------
 
 core_clk runs from its pin on the south edge through a foot buffer and a
-109.5 um trunk (C15b) up the channel between reqresp and bank 2 to six
+109.5 um trunk (C18) up the channel between reqresp and bank 2 to six
 branch heads in the spine. Five heads each drive one branch through a mid buffer to a tap
 2.5 um into the spine beside a partition's core_clk pin, and the sixth feeds
 the top's own registers. Every branch is about 90 um long from head to tap,
 and short branches reach that length by a detour through their mid buffer.
 The tree buffers are BUFx12f and the wires are on M6 and M7 at minimum
 width. The nets that stay clear of the inner corner have double spacing. The
-following table gives the buffer centres of C15b.
+following table gives the buffer centres of C18.
 
 ================== ==================== ====================== ======================
 Branch             Head (um)            Mid (um)               Tap (um)
@@ -398,14 +400,14 @@ u_bank0            (110.54, 110.84)     (67.01, 108.95)        (27.11, 114.35)
 u_bank1            (111.51, 110.84)     (55.03, 110.03)        (83.27, 114.35)
 u_bank2            (112.48, 110.84)     (119.02, 80.06)        (143.75, 107.60)
 u_bank3            (113.45, 110.84)     (158.00, 111.11)       (199.91, 107.60)
-u_reqresp          (114.43, 110.84)     (48.98, 111.11)        (68.90, 106.52)
+u_reqresp          (114.43, 110.84)     (48.98, 111.11)        (68.53, 106.52)
 Top registers      (115.40, 110.84)     \-                     \-
 ================== ==================== ====================== ======================
 
 The six heads abut in their row from x 110.05 um, with a well tap
 (htree_head_tap) at the east end. The foot buffer htree_foot stands at
 (116.59, 2.57). The top's registers hang on a local tree below their head,
-balanced between its clock gate groups by 37 BUFx2 at the group roots and
+balanced between its clock gate groups by 35 BUFx2 at the group roots and
 not padded further (no BUFx4).
 
 5.2 Arrival and latency
@@ -414,36 +416,36 @@ not padded further (no BUFx4).
 Each partition builds its own tree below its core_clk pin, padded ahead of
 its root by flow/scripts/post_cts.tcl until the mean register latency
 reaches 250 ps at SS on placement parasitics. After routing it is 245.4 ps
-in the bank and 250.0 ps in reqresp at SS (run C15). The following table
+in the bank and 247.8 ps in reqresp at SS (run C18). The following table
 gives, for each partition, the arrival at its tap input and pin (the top's
-final report of C15b, htree_final.rpt), its mean latency below the pin
-(``make clock-tree`` of F10 at SS, the partition's own sign-off of C15 at
+final report of C18, htree_final.rpt), its mean latency below the pin
+(``make clock-tree`` of F11 at SS, the partition's own sign-off of C18 at
 FF) and its registers' arrival from the core_clk pin (``make clock-tree``
-of F10). Times are in ps.
+of F11). Times are in ps.
 
 ============ ========== ======== ======== ============ ============ ==================
 Partition    Tap SS     Pin SS   Pin FF   Below SS     Below FF     Registers SS
 ============ ========== ======== ======== ============ ============ ==================
-u_bank0      119.3      137.7    96.1     243.3        150.5        362.8 to 395.5
-u_bank1      120.1      137.7    96.3     243.3        150.5        362.8 to 395.5
-u_bank2      114.0      133.6    93.5     243.5        150.5        358.9 to 391.6
-u_bank3      121.8      140.4    98.1     243.4        150.5        365.6 to 398.3
-u_reqresp    125.3      142.0    100.5    247.8        157.2        377.3 to 414.1
+u_bank0      127.9      145.9    102.3    243.3        150.5        371.0 to 403.8
+u_bank1      124.4      141.6    99.6     243.3        150.5        366.7 to 399.5
+u_bank2      120.8      140.1    98.0     243.4        150.5        365.3 to 398.1
+u_bank3      130.3      149.1    104.0    243.3        150.5        374.2 to 407.0
+u_reqresp    125.4      141.9    99.5     245.7        155.6        370.1 to 402.4
 ============ ========== ======== ======== ============ ============ ==================
 
-The top's own 818 core_clk registers arrive at 339.9 to 360.7 ps at SS
-(mean 352.4 ps) and 223.6 to 243.1 ps at FF (mean 232.7 ps) in run C15b.
+The top's own 818 core_clk registers arrive at 354.4 to 379.0 ps at SS
+(mean 366.1 ps) and 235.1 to 252.0 ps at FF (mean 243.7 ps) in run C18.
 The following table compares the tree with section 8 of the design
 specification.
 
 ============================= ============= =========================================== =======
 Figure                        Limit         Measured                                    Run
 ============================= ============= =========================================== =======
-Spread of the partition pins  15 ps         8.4 ps at SS (133.6 to 142.0 ps)            F10
-Insertion to any register     595 ps        447.0 ps at u_reqresp                       F10
-                                            u_miss_queue.g_entry[0].entry[10]
-Skew across the hierarchy     100 ps        74.2 ps over 15,905 registers               F10
-Latency below a partition pin 250 +/- 20 ps 243.3 to 247.8 ps (mean)                    F10
+Spread of the partition pins  15 ps         9.0 ps at SS (140.1 to 149.1 ps)            F11
+Insertion to any register     595 ps        439.6 ps at u_bank3                         F11
+                                            u_tag_cam.g_entry[24].vpn[5]
+Skew across the hierarchy     100 ps        52.6 ps over 15,905 registers               F11
+Latency below a partition pin 250 +/- 20 ps 243.3 to 245.7 ps (mean)                    F11
 ============================= ============= =========================================== =======
 
 5.3 Rebuilding the tree
@@ -470,10 +472,10 @@ top's reports.
 5.4 fabric_clk and the bridge
 -----------------------------
 
-fabric_clk enters on the south edge at x = 104.412 um and drives an
+fabric_clk enters on the south edge at x = 104.364 um and drives an
 ordinary tree built by the flow in the top only. Its 308 registers are the
 AHB-Lite slave and the fabric half of the bridge, and their mean arrival is
-169.1 ps at SS, 126.1 ps at TT and 101.8 ps at FF (C15b sign-off). The two
+169.1 ps at SS, 126.2 ps at TT and 102.1 ps at FF (C18 sign-off). The two
 clocks are asynchronous. The following table gives the synchronizers, each
 two flops of dtlb_sync in the receiving domain.
 
@@ -489,7 +491,7 @@ u_core_ready_sync       fabric_clk     Core domain out of reset (STATUS[0])
 
 The bridge's held command and response fields are qualified by the
 handshake, and sign-off lists them in signoff/dtlb_top.toml (241 crossings
-in C15b). A core command typically completes within 8 fabric_clk cycles
+in C18). A core command typically completes within 8 fabric_clk cycles
 (interface specification, section 6.2).
 
 6 Power
@@ -529,7 +531,7 @@ whole L, VDD and VSS alternating as on a chessboard, wholly inside the L and
 clear of the notch. It writes the bumps to bumps.txt and their feed points
 to power_sources.toml in the top's results. The feed points of a bump lie
 on the M9 straps of its net under its pad, 4 um apart. The following table
-gives the bumps of run C15b.
+gives the bumps of run C18.
 
 ==== ========================== ========================== ===== ===========
 Rail Columns x (um)             Rows y (um)                Bumps Feed points
@@ -557,17 +559,17 @@ Percentages are of 0.70 V.
 ============ ====== ======================================== ======================================== =====
 Level        Share  VDD drop                                 VSS drop                                 Run
 ============ ====== ======================================== ======================================== =====
-dtlb_top     2.5%   2.16% (15.1 mV) over u_bank3             2.31% (16.2 mV) over u_bank3             C15b
-dtlb_bank    0.5%   0.443% (3.10 mV) at a clock buffer       0.416% (2.91 mV) at a clock buffer       C15
-dtlb_reqresp 0.5%   0.328% (2.30 mV) at a clock buffer       0.353% (2.47 mV) at an output buffer     C15
+dtlb_top     2.5%   2.16% (15.1 mV) over u_bank3             2.31% (16.2 mV) over u_bank3             C18
+dtlb_bank    0.5%   0.443% (3.10 mV) at a clock buffer       0.416% (2.91 mV) at a clock buffer       C18
+dtlb_reqresp 0.5%   0.376% (2.63 mV) at a clock buffer       0.381% (2.67 mV) at a clock inverter     C18
 ============ ====== ======================================== ======================================== =====
 
 Added up, VDD drops 2.60% and VSS 2.72% at a bank, within the 3% of the
 whole. Both worst points of the top lie over bank 3 near (204.8, 53.6).
 Sign-off gives 52.8 mW for the whole block at the workload's activity
-(C15b), of which 51.6 mW is in the partitions and 1.24 mW in the top's own
-logic. A bank takes 9.88 mW and reqresp 12.04 mW in their own sign-offs of
-C15, and 7.33 mW of a bank's 9.88 mW is in its two SRAMs, each counted with
+(C18), of which 51.6 mW is in the partitions and 1.23 mW in the top's own
+logic. A bank takes 9.88 mW and reqresp 12.07 mW in their own sign-offs of
+C18, and 7.33 mW of a bank's 9.88 mW is in its two SRAMs, each counted with
 1.0 mW added. The SRAM figure is an estimate of 3.5 mW per copy.
 
 7 Scan
@@ -579,24 +581,24 @@ each chain runs up and back through strips about 6 um wide at right angles
 to the edge that holds the scan pins, so both of its ends lie on that edge,
 and functional shift pairs such as synchronizer stages stay together in
 order. Chains never mix clock domains. The following table gives the
-chains at the top's ports in run C15b (top) and C15 (partitions), from the
-stitch reports (scan_chains.txt in each level's reports) and the polarity
-traced by the scan shift check. Register names are given without their
-synthesis suffix.
+chains at the top's ports in run C18, from the stitch reports
+(scan_chains.txt in each level's reports) and the polarity traced by the
+scan shift check. Register names are given without their synthesis
+suffix.
 
-====== ========= ========== ===== ========================================= ================================== ========
-Chain  Level     Clock      Flops First flop                                Last flop                          Out
-====== ========= ========== ===== ========================================= ================================== ========
-0      dtlb_top  core_clk   818   u_l2_interface.g_miss_entry[0].stored[40] partition_rst_n                    true
-1      dtlb_top  fabric_clk 308   u_ahb_slave.transfer_size[1]              u_cdc_bridge.held_vpn[25]          inverted
-2      u_reqresp core_clk   2,112 reset_n                                   u_miss_queue.g_accepted[0].page[3] inverted
-3      u_reqresp core_clk   2,111 u_miss_queue.g_accepted[0].page[14]       u_response_crossbar.resp_ppn[186]  true
-4      u_bank0   core_clk   1,357 held_asid[8]                              rst_n                              inverted
-5      u_bank0   core_clk   1,357 u_datapath.result_ppn[28]                 u_tag_cam.g_entry[24].vpn[21]      inverted
-6, 7   u_bank1   core_clk   1,357 as chains 4 and 5                         as chains 4 and 5                  inverted
-8, 9   u_bank2   core_clk   1,357 as chains 4 and 5                         as chains 4 and 5                  inverted
-10, 11 u_bank3   core_clk   1,357 as chains 4 and 5                         as chains 4 and 5                  inverted
-====== ========= ========== ===== ========================================= ================================== ========
+====== ========= ========== ===== ========================================= =================================== ========
+Chain  Level     Clock      Flops First flop                                Last flop                           Out
+====== ========= ========== ===== ========================================= =================================== ========
+0      dtlb_top  core_clk   818   u_l2_interface.g_miss_entry[0].stored[47] partition_rst_n                     true
+1      dtlb_top  fabric_clk 308   u_ahb_slave.transfer_size[1]              u_cdc_bridge.held_opcode[1]         inverted
+2      u_reqresp core_clk   2,112 reset_n                                   u_miss_queue.g_accepted[0].page[57] inverted
+3      u_reqresp core_clk   2,111 u_miss_queue.g_accepted[2].page[24]       u_response_crossbar.resp_hit[5]     true
+4      u_bank0   core_clk   1,357 held_asid[8]                              rst_n                               inverted
+5      u_bank0   core_clk   1,357 u_datapath.result_ppn[28]                 u_tag_cam.g_entry[24].vpn[21]       inverted
+6, 7   u_bank1   core_clk   1,357 as chains 4 and 5                         as chains 4 and 5                   inverted
+8, 9   u_bank2   core_clk   1,357 as chains 4 and 5                         as chains 4 and 5                   inverted
+10, 11 u_bank3   core_clk   1,357 as chains 4 and 5                         as chains 4 and 5                   inverted
+====== ========= ========== ===== ========================================= =================================== ========
 
 Chain c runs from scan_in[c] to scan_out[c]. Chains 2b+4 and 2b+5 are
 chains 0 and 1 of bank b, and chains 2 and 3 those of reqresp, each
@@ -612,8 +614,8 @@ fabric_clk and every other chain by core_clk. ``make scan-shift-top``
 (scripts/scan_shift.py) traces every chain back from its scan_out in the
 routed top with the partitions' netlists in place and simulates the shift.
 It passed on all twelve chains with no bit wrong on the final databases
-of C15b and C15, as did ``make scan-shift-reqresp`` and ``make
-scan-shift-bank`` on the partitions' own two chains. The stitching of the top and of reqresp
+of C18, as did ``make scan-shift-reqresp`` and ``make scan-shift-bank`` on
+the partitions' own two chains. The stitching of the top and of reqresp
 follows each placement, so their first and last flops can change with
 every new placement.
 
@@ -661,50 +663,20 @@ on the unknown held fields before any entry is valid.
 9 Open items
 ============
 
-dtlb_bank and dtlb_reqresp give SIGNOFF PASS in run C15 and dtlb_top gives
-SIGNOFF OPEN in run C15b, and every level has a routed database and a GDS
-from these runs. signoff/pending holds each open item with its figure and
-cause. The following table summarizes them.
+dtlb_bank, dtlb_reqresp and dtlb_top give SIGNOFF PASS in run C18, and
+every level has a routed database and a GDS from that run. Flat timing of
+F11 passes every setup and hold check in both modes at SS and FF, and meets
+every partition port budget of section 4.2. signoff/pending holds each open
+item with its figure and cause. The following table gives the one item
+that remains open.
 
 =========================== ================================================================== ========
 Item                        Figure                                                             Run
 =========================== ================================================================== ========
-Top sign-off, electrical    One pin over the slew limit at SS in both modes, wire2518/Y at     C15b
-                            371.9 ps against 320 ps. wire2518 is a BUFx2 repeater on
-                            maint_vmid[3], the net from the top's maintenance logic to all
-                            four banks and to reqresp's refill_vmid[3]
-Flat timing                 13 partition port budgets missed by up to 12 ps (table below)      F10
-Four-state command          ``make four-state-command`` leaves ahb_hreadyout and ahb_hresp     C15b
+Four-state command          ``make four-state-command`` leaves ahb_hreadyout and ahb_hresp     C18
                             unknown at fabric_clk edge 13 (section 8)
 =========================== ================================================================== ========
 
-The missed budgets are those of the partitions' own SDC (section 4.2), which
-the partitions were laid out against. The top's wires and H-tree arrivals
-in front of reqresp's req\_ inputs, req_ready and scan_out take up to 12 ps
-more than those maxima allow, and give up to 8 ps less than the minima of
-the partitions' slow-changing control inputs. Flat hold passes at every
-one of these pins. The following table gives the items, all from
-F10.
-
-====== ====== ======================================== ============= ===========
-Mode   Corner Partition pins                           Measured (ps) Budget (ps)
-====== ====== ======================================== ============= ===========
-func   SS     reqresp req\_ inputs, maximum             650.8         650
-func   SS     reqresp req_ready, maximum               599.0         587
-func   SS     reqresp scan_out, maximum                510.3         500
-func   FF     reqresp req_ready, maximum               591.4         587
-func   FF     reqresp scan_out, maximum                503.8         500
-func   FF     bank 3 maint\_ inputs, minimum           29.6          30
-func   FF     reqresp core_rst_n, minimum              24.6          30
-func   FF     reqresp miss_credit, minimum             22.3          30
-func   FF     reqresp reserve_valid, minimum           29.3          30
-func   FF     reqresp refill\_ inputs, minimum          17.7          20
-shift  FF     reqresp core_rst_n, minimum              25.2          30
-shift  FF     reqresp miss_credit, minimum             22.9          30
-shift  FF     reqresp reserve_valid, minimum           29.9          30
-====== ====== ======================================== ============= ===========
-
-These items concern the split of each path between the levels. The chip's
-own port budgets of section 4.1 hold, because flat timing applies them at
-the top's ports and passes every setup and hold check, the request ports
-with their 587 ps included.
+The chip's own port budgets of section 4.1 hold, because flat timing
+applies them at the top's ports and passes every setup and hold check, the
+request ports with their 587 ps included.
