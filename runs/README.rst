@@ -105,6 +105,13 @@ C17b  dtlb_reqresp   final report    +3.0      0         +4.0      \-         0 
 C17b  dtlb_reqresp   ECO round 3     +7.2      0         +4.0      \-         0     n/r            c17_eco_convergence.rst
 C17b  dtlb_reqresp   sign-off, part  +10.9     0         +5.5      \-         \-    n/r            c17_eco_convergence.rst
 C15c  dtlb_top       ECO round 2     +86.7     0         +7.5 (FF) \-         0     n/r            c17_eco_convergence.rst
+C18   dtlb_bank      GDS, sign-off   +17.9     0         +7.0      0          0     2,818          c18_release.rst
+C18   dtlb_reqresp   ECO round 3     +7.2      0         +4.0      \-         0     4,376          c18_release.rst
+C18   dtlb_reqresp   GDS, sign-off   +11.0     0         +5.5      0          0     4,376          c18_release.rst
+C18   dtlb_top       final report    -1.6      -1.6      +6.7      \-         0     894            c18_release.rst
+C18   dtlb_top       ECO round 2     +38.1     0         +7.1 (FF) \-         0     904            c18_release.rst
+C18   dtlb_top       GDS, sign-off   +39.9     0         +7.1      0          0     904            c18_release.rst
+F11   flat, all      final           +17.5     0         +5.5      \-         \-    \-             c18_release.rst
 ===== ============== =============== ========= ========= ========= ========== ===== ============== =========================
 
 Hold is the worst of SS and FF. In P1 and T1 it is read before clock tree
@@ -203,6 +210,11 @@ the ECO script of C16 (first C17a ECO row) and with the final one (second).
 C17b is reqresp with a 20% slew margin, to its third ECO round and four of
 sign-off's checks (part). C15c is the top's second ECO round of C15b run
 again with the repeated slew repair.
+C18 is make signoff from an empty build folder at commit e4477cc, which
+stopped in the top's first ECO round on one routing violation, resumed in
+the same folder at commit 8cc5ce2 with the bank's and reqresp's stages and
+sign-offs kept by their content keys. F11 timed every level flat on C18's
+final databases.
 E1a to E1d are ECO rounds on the bank at a shortened 1,020 ps clock, a
 test of the ECO script's renewed global-route guides, read in a session
 that loaded each final database with its extraction and the shortened
