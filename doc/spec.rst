@@ -652,7 +652,7 @@ Level          Estimate     Synthesized  Synthesized area um2  Note
 ============== ============ ============ ===================== =======================
 dtlb_bank      21,000       14,650       2,490                 ENTRIES 32
 dtlb_reqresp   19,000       23,592       3,297
-dtlb_top own   9,000        3,904        865 (placed, T1)      AHB-Lite, bridge, L2 bus
+dtlb_top own   9,000        4,252        904 (final, C18)      AHB-Lite, bridge, L2 bus
 ============== ============ ============ ===================== =======================
 
 A bank of 24, 28 and 32 entries gave about 10,800, 12,300 and 14,000 cells in
@@ -674,7 +674,7 @@ from the partition masters.
   of 2.04 its core is about 49.5 by 101.0 um, and with 1.0 um core margins
   the bank is drawn 51.512 by 103.004 um.
 * reqresp holds 3,605 um2 of cells after scan insertion. At 50% its core
-  is 7,192 um2. It is drawn square, 86.768 um on a side with its margins,
+  is 7,192 um2. It is drawn square, 86.912 um on a side with its margins,
   because its crossbars run mostly east to west. In a 117 by 69 um outline
   the horizontal layers M2 and M4 were 97% and 91% used at placement, and
   global routing overflowed (run R2).
@@ -683,13 +683,13 @@ from the partition masters.
 * W/2 is the larger of the west half (west margin 4.32 um, the bank pair
   51.512 + 4.648 + 51.512 um, inner channel 4.32 um) and the east half
   (inner channel, the pair, the east margin), rounded up to the 0.432 um
-  grid, which gives 116.64 um. reqresp (86.768 um) stands with its
-  north-east corner near the inner corner, 8.704 um from bank 2, and leaves
-  a strip of 25.488 um between its west side and the west edge.
+  grid, which gives 116.64 um. reqresp (86.912 um) stands with its
+  north-east corner near the inner corner, 8.992 um from bank 2, and leaves
+  a strip of 25.056 um between its west side and the west edge.
 
 The die is therefore an L of 233.28 by 233.28 um with the notch above
 (116.64, 116.64), 40,814 um2 in all. The plain channels are the spine
-(11.476 um), the bank pair (4.648 um) and reqresp to bank 2 (8.704 um),
+(11.476 um), the bank pair (4.648 um) and reqresp to bank 2 (8.992 um),
 all within the 12 um of section 7.
 
 12 Verification
