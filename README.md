@@ -20,15 +20,17 @@ pins (red) along its edges. The notch for the
 neighbouring tag array is the empty quarter at the top right.
 
 **Status.** Run C18 (runs/c18_release.rst) built every level with `make
-signoff` from an empty build folder and gave SIGNOFF PASS at dtlb_bank, dtlb_reqresp and dtlb_top. The project's own
-checks pass, flat timing with every partition port budget included (F11),
-except the four-state command run, which `signoff/pending` lists. The
-hand-off views (`make handoff`, checked by `make handoff-check`) and the
-integration notes (doc/integration.rst) come from this build. The run
-started at commit e4477cc and stopped in the top's first ECO round on one
-routing violation. It was resumed in the same build folder at commit
-8cc5ce2, which changes only the top's flow, and it kept the bank's and
-reqresp's stages and sign-offs by their content keys.
+signoff` from an empty build folder and gave SIGNOFF PASS at dtlb_bank,
+dtlb_reqresp and dtlb_top. The project's own checks pass, flat timing with
+every partition port budget included (F11), except the four-state command
+run, which `signoff/pending` lists. The hand-off views (`make handoff`,
+checked by `make handoff-check`) and the integration notes
+(doc/integration.rst) come from this build. The run started at commit
+e4477cc and stopped in the top's first ECO round on one routing violation.
+It was resumed in the same build folder at commit 8cc5ce2, which changes
+only the top's flow, and once more at commit 02c134c, which removes two
+pending rows that no longer failed. Both kept the bank's and reqresp's
+stages and sign-offs by their content keys.
 
 Release 1.0 (commit 16633d2, run C6) is the last release.
 
@@ -53,9 +55,9 @@ views. The SRAM figures rest on its typical-only view and are estimates.
 | Start utilization | bank 54%, reqresp 50% | 55.3%, 57.0% placed | C18 |
 | SLVT share | at most 28% of cells | bank 17.9%, reqresp 17.1%, top 8.49% (final databases) | C18 |
 | Hold buffers | under 8% of cell area | bank 1.58%, reqresp 2.45%, top 5.99% after its ECO (final databases) | C18 |
-| H-tree tap spread | at most 15 ps at SS | 8.4 ps flat on the final databases | F10 |
-| Insertion | at most 595 ps | 447.0 ps | F10 |
-| Skew across the hierarchy | at most 100 ps | 74.2 ps over 15,905 registers | F10 |
+| H-tree tap spread | at most 15 ps at SS | 9.0 ps flat on the final databases | F11 |
+| Insertion | at most 595 ps | 439.6 ps | F11 |
+| Skew across the hierarchy | at most 100 ps | 52.6 ps over 15,905 registers | F11 |
 | Static IR drop, worst rail | 2.5% top, 0.5% per partition | top 2.31%; bank 0.443%; reqresp 0.381% | C18 |
 | Power, workload run at TT | reported | top 52.8 mW with the partitions, bank 9.88 mW each (SRAMs at the 3.5 mW estimate), reqresp 12.07 mW | C18 |
 
